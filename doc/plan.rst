@@ -1,0 +1,586 @@
+Arboga-IWF specification
+========================
+
+Arboga-IWF is one slice of the mobile-edge switch. It sits inline on a 400GbE
+port group, takes GTP-U G-PDUs addressed to one of its local endpoints, strips
+the outer Ethernet, IPv4, UDP and GTP-U headers, and sends the inner IPv4 or
+IPv6 packet on inside Ethernet, IPv4, UDP and VXLAN with a synthesized inner
+Ethernet header. Every other frame leaves unmodified, with a disposition that
+says why. The block is flat, in ASAP7, and runs at 1.2 GHz (833 ps) at the SS
+corner (0.63 V, 100 C). It has about 50,000 cells and 20 SRAM macros.
+
+The ports, registers and table words are in :doc:`interface`. This page says
+what the slice does with a frame, how the units share the work, and how the
+layout is derived.
+
+Frame processing
+----------------
+
+Byte 0 of a beat is ``data[511:504]`` and byte 63 is ``data[7:0]``. A frame
+of N bytes takes ``ceil(N/64)`` beats, and its last beat carries
+``empty = 64*beats - N``, the number of unused bytes at the low end. Byte
+offsets below count from the first byte of the frame (destination MAC). Bytes
+at or beyond the end of the frame read as zero wherever the parser looks at
+them.
+
+Recognition
+~~~~~~~~~~~
+
+The outer frame is Ethernet with EtherType 0x0800 at bytes 12-13 (no VLAN tag)
+and IPv4 at byte 14. The checks run in the order of the table. The first that
+applies decides the disposition, and later rows are not looked at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 15
+
+   * - Step
+     - Condition
+     - Disposition
+   * - 1
+     - EtherType is not 0x0800, or the IPv4 version (byte 14, bits 7:4) is
+       not 4, or the destination address (bytes 30-33) matches no valid
+       local endpoint
+     - BYPASS
+   * - 2
+     - Protocol (byte 23) is not 17
+     - BYPASS
+   * - 3
+     - IHL (byte 14, bits 3:0) is not 5
+     - PUNT
+   * - 4
+     - MF (byte 20, bit 5) is set, or the fragment offset (bytes 20-21,
+       bits 12:0) is not zero
+     - PUNT
+   * - 5
+     - UDP destination port (bytes 36-37) is not 2152
+     - BYPASS
+   * - 6
+     - GTP-U flags (byte 42): version (bits 7:5) is not 1, or PT (bit 4)
+       is 0
+     - PUNT
+   * - 7
+     - Message type (byte 43) is not 255 (G-PDU)
+     - PUNT
+   * - 8
+     - The header chain is malformed, holds an unknown
+       comprehension-required extension, or ends beyond the parse window
+       (below)
+     - PUNT
+   * - 9
+     - The inner version (first nibble of the inner packet) is neither 4
+       nor 6, or the inner length L (below) is under the inner base header
+       (20 bytes for IPv4, 40 for IPv6, a negative L counting as under) or
+       over 65,485
+     - PUNT
+   * - 10
+     - The frame ends before the inner base header is complete (at byte
+       42 + H + 20 for IPv4, 42 + H + 40 for IPv6)
+     - PUNT
+   * - 11
+     - The tunnel lookup misses
+     - PUNT
+   * - 12
+     - Otherwise
+     - FORWARD
+
+The local endpoint index is the lowest ``i`` for which ``LEP_VALID[i]`` is
+set and ``LEP_ADDR[i]`` equals the destination address. Fragments (step 4)
+are punted because the slice can't reassemble them: the first fragment would
+otherwise end short of its GTP-U length and the others carry no UDP header.
+Echo, error indication and end marker messages to a local endpoint are punted
+(step 7), so that they reach the control processor.
+
+A FORWARD frame whose data ends before the inner packet does (the frame is
+shorter than 42 + H + L bytes) leaves as ERROR, with the inner bytes that were
+there. Bytes beyond 42 + H + L (Ethernet padding, for example) are dropped.
+BYPASS and PUNT frames are never checked against any length field.
+
+GTP-U header chain
+~~~~~~~~~~~~~~~~~~
+
+The header length H counts from byte 42 to the first byte of the inner packet,
+which is at byte 42 + H. H is always a multiple of 4.
+
+- If none of E, S and PN (byte 42, bits 2, 1, 0) is set, H = 8.
+- Otherwise the 4-byte optional field follows (bytes 50-53) and H starts at
+  12. The next extension header type is byte 53 when E is set, and is taken as
+  0 when E is clear.
+- While the next type is not 0, an extension header starts at byte 42 + H.
+  Its first byte is its length in units of 4 bytes, and its last byte
+  (42 + H + 4*length - 1) is the next type. H grows by 4*length.
+- A length of 0 is malformed.
+- A type with bit 7 set that is not in the known list is an unknown
+  comprehension-required extension (TS 29.281, section 5.2.1). Known types
+  are 0x40 (UDP port), 0x81 (RAN container), 0x82 (long PDCP PDU number),
+  0x83 (service class indicator), 0x84 (NR RAN container), 0x85 (PDU session
+  container) and 0xC0 (PDCP PDU number). Unknown types with bit 7 clear are
+  skipped like known ones.
+- The chain ends beyond the parse window when H would exceed
+  ``PARSE_WINDOW_BYTES`` (W), or when a length byte lies at or beyond byte
+  42 + W.
+
+The window is therefore bytes 42 to 42 + W - 1, and H takes (W - 8)/4 + 1
+values, 8, 12, ... W. With W = 48 the inner packet starts at byte 50 to 90.
+
+The inner length is ``L = GTP-U length - (H - 8)``, where the GTP-U length
+(bytes 44-45) counts every byte after the 8-byte mandatory header. The output
+carries exactly L inner bytes (fewer only for ERROR).
+
+Inner fields
+~~~~~~~~~~~~
+
+With the inner packet at byte ``s = 42 + H`` the parser takes these fields.
+Fields that lie beyond the end of the frame read as zero, which can only
+happen to the ports, since step 10 punts shorter frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - IPv4 (version 4)
+     - IPv6 (version 6)
+   * - Source address
+     - bytes s+12 to s+15
+     - bytes s+8 to s+23
+   * - Destination address
+     - bytes s+16 to s+19
+     - bytes s+24 to s+39
+   * - Protocol
+     - byte s+9
+     - next header, byte s+6
+   * - Ports (source, destination)
+     - bytes s+20 to s+23 when the protocol is 6 or 17 and the inner IHL is
+       5, else zero
+     - bytes s+40 to s+43 when the next header is 6 or 17, else zero
+   * - TTL or hop limit
+     - byte s+8
+     - byte s+7
+   * - TOS or traffic class
+     - byte s+1
+     - bits 3:0 of byte s, bits 7:4 of byte s+1
+
+The flow hash is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final XOR, over 37 bytes in this order: source address (16
+bytes), destination address (16), protocol (1), source port (2), destination
+port (2). An IPv4 address is written as 12 zero bytes followed by its 4 bytes.
+For example, an inner IPv4 UDP packet from 10.0.0.1 port 1234 to 10.0.0.2
+port 80 hashes the bytes ``00 x12, 0a 00 00 01, 00 x12, 0a 00 00 02, 11, 04
+d2, 00 50``.
+
+Tunnel lookup
+~~~~~~~~~~~~~
+
+The key is the 35-bit value ``{TEID, endpoint}``: the TEID from bytes 46-49
+and the 3-bit local endpoint index. Each of the four ways hashes the key to a
+9-bit bucket index with a CRC-9: starting from zero, the key is shifted in
+from bit 34 (TEID bit 31) down to bit 0 (endpoint bit 0); for each bit, the
+feedback is the register's bit 8 XOR the key bit, the register shifts left by
+one within 9 bits, and when the feedback is 1 the low 9 bits of the way's
+polynomial are XORed in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Polynomial
+   * - 0
+     - 0x211 (x^9 + x^4 + 1)
+   * - 1
+     - 0x259 (x^9 + x^6 + x^4 + x^3 + 1)
+   * - 2
+     - 0x2D1 (x^9 + x^7 + x^6 + x^4 + 1)
+   * - 3
+     - 0x36D (x^9 + x^8 + x^6 + x^5 + x^3 + x^2 + 1)
+
+Bit 8 of the bucket index selects the bank and bits 7:0 the row. A bucket
+holds two entries. Entry e of a way hits when its valid bit is set and its
+TEID and endpoint equal the key. The lowest way with a hit wins, and within a
+bucket entry 0 wins over entry 1. Software must not place one key twice, and
+the order only makes the result defined when it does. The hit entry's 10-bit
+profile index selects the profile row.
+
+Header built for FORWARD
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output frame is one header beat of exactly 64 bytes followed by the L
+inner bytes, the first of them at output byte 64. The profile row is the one
+read for this frame at its lookup. The registers are read when the header is
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0-5
+     - Outer destination MAC
+     - profile VTEP MAC
+   * - 6-11
+     - Outer source MAC
+     - ``OUTER_SMAC``
+   * - 12-13
+     - EtherType
+     - 0x0800
+   * - 14
+     - Version, IHL
+     - 0x45
+   * - 15
+     - TOS
+     - ``{profile DSCP, 2'b00}``
+   * - 16-17
+     - Total length
+     - 50 + L
+   * - 18-19
+     - Identification
+     - 0
+   * - 20-21
+     - Flags, fragment offset
+     - 0x4000 (DF)
+   * - 22
+     - TTL
+     - ``ENCAP.TTL``, or the inner TTL or hop limit when the profile's TTL
+       select is set
+   * - 23
+     - Protocol
+     - 17
+   * - 24-25
+     - Header checksum
+     - one's-complement sum of the ten header words, with this field zero
+   * - 26-29
+     - Source address
+     - ``LEP_ADDR[profile source select]``
+   * - 30-33
+     - Destination address
+     - profile VTEP address
+   * - 34-35
+     - UDP source port
+     - ``0xC000 | flow hash[13:0]``
+   * - 36-37
+     - UDP destination port
+     - ``ENCAP.PORT``
+   * - 38-39
+     - UDP length
+     - 30 + L
+   * - 40-41
+     - UDP checksum
+     - 0
+   * - 42-49
+     - VXLAN
+     - 0x08, three zero bytes, the profile VNI (3 bytes), a zero byte
+   * - 50-55
+     - Inner destination MAC
+     - ``INNER_DMAC[profile inner MAC select]``
+   * - 56-61
+     - Inner source MAC
+     - ``INNER_SMAC``
+   * - 62-63
+     - EtherType
+     - 0x0800 for inner IPv4, 0x86DD for inner IPv6
+
+The last output beat carries ``out_empty = (64 - L mod 64) mod 64`` (for
+ERROR, with the inner bytes actually sent in place of L). The profile's spare
+copy flag is stored and read back, and the frozen design does not act on it.
+
+Unmodified frames
+~~~~~~~~~~~~~~~~~
+
+BYPASS and PUNT frames leave exactly as they came: the same bytes, the same
+number of beats and the same empty count.
+
+Ingress frame tracking
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is open from its start beat to its end beat. A beat that arrives while
+no frame is open and has ``in_sop`` low is dropped before the FIFO and the
+parser. A start beat that arrives while a frame is open closes that frame: it
+is taken as the open frame's last beat, with end set and an empty count of 0,
+and the open frame leaves as ERROR. That beat starts no lookup and no new
+frame, and the beats that follow it are dropped until the next start. The
+parser and the realigner see the closing beat as an ordinary last beat, so an
+open FORWARD frame is still re-encapsulated and a BYPASS or PUNT frame still
+leaves unmodified. Only its disposition changes.
+
+A start is accepted at most every second cycle, because ``in_ready`` drops in
+the cycle after a one-beat frame is accepted. This keeps every other cycle
+free for table access and bounds the descriptor rate.
+
+Dispositions
+~~~~~~~~~~~~
+
+``out_disp`` is valid with ``out_eop``, because an ERROR is found only at the
+end of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``out_disp``
+     - Name
+     - Frame
+   * - 0
+     - FORWARD
+     - Re-encapsulated in VXLAN
+   * - 1
+     - BYPASS
+     - Unmodified, not for this slice
+   * - 2
+     - PUNT
+     - Unmodified, GTP-U for this slice that can't be terminated
+   * - 3
+     - ERROR
+     - Length disagreement or a frame closed by a new start; to be discarded
+
+Frames leave in the order they arrived.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Instance
+     - Contents
+   * - Ingress parser
+     - ``u_parser``
+     - Frame tracking, outer checks, local-endpoint match, chain walk through
+       the parse window, inner offset and length, inner fields and flow hash
+   * - Tunnel lookup
+     - ``u_lookup``
+     - Four way hashes, 8 map macros, bank select, bucket compare, hit select
+   * - Profile table
+     - ``u_profile``
+     - 4 profile macros, bank select, profile register
+   * - Delay FIFO
+     - ``u_fifo``
+     - 8 FIFO macros (64 beats of 512 bits), per-beat start, end and empty,
+       descriptor queue of 16 entries
+   * - Byte realigner
+     - ``u_realign``
+     - Shifts the inner packet to start at output byte 64
+   * - Header builder
+     - ``u_builder``
+     - Header fields, IPv4 length and checksum, UDP length and source port,
+       merge, egress register and skid entry
+   * - Register port
+     - ``u_mgmt``, ``u_regs``
+     - ``u_mgmt`` in the ``mgmt_clk`` domain (port, row staging,
+       handshake), ``u_regs`` in the ``clk`` domain (registers, counters,
+       table access, map clear)
+
+Everything ahead of the FIFO and the descriptor queue runs at a fixed rate and
+never stalls. Both table reads happen there, so each frame carries the profile
+fields of its own lookup in its descriptor. The back end pops a descriptor,
+builds the header beat and merges it ahead of the realigned inner packet. Its
+stages stall together on a registered copy of ``out_valid & !out_ready``.
+
+The nominal latency from ``in_sop`` accepted to ``out_sop`` is 11 cycles with
+``out_ready`` high. The requirement is at most 16, and the 5 cycles between
+are kept for stages that timing closure may add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - in
+     - Port registers
+   * - 1
+     - P1
+     - Beat 0: outer checks, endpoint match, key
+   * - 2
+     - L1
+     - Four way hashes, map address at the macro pins
+   * - 3
+     - L2
+     - Map read (218 ps), bank select, two-entry compare in each way, hit
+       select, profile index register
+   * - 4
+     - R1
+     - Profile address at the macro pins
+   * - 5
+     - R2
+     - Profile read, bank select, profile register
+   * - 2-5
+     - P2-P3
+     - Chain walk over beats 0-1 (and beat 2 for the IPv6 ports when H is 44
+       or more), inner offset and length, flow hash
+   * - 6
+     - D
+     - Descriptor written
+   * - 7
+     - B1
+     - Header fields, checksum partial sums
+   * - 8
+     - B2
+     - Checksum fold, UDP source port
+   * - 9
+     - M
+     - Header beat merged ahead of the realigned first inner beat
+   * - 10
+     - out
+     - Egress register
+
+The map read and its compare share one cycle. Each way compares its own bucket
+next to its two macros and sends only a hit and a 10-bit profile index to the
+central hit select, so the long wire from the farthest way carries 11 bits,
+not 256. The outer checksum adds the word holding version, IHL and TOS last,
+in stage M, where the realigned first inner beat is already registered.
+
+Egress handshake
+~~~~~~~~~~~~~~~~
+
+``out_ready`` drives the egress register's load enable directly, and the
+register also loads whenever it is empty. A skid entry takes the beat that the
+stage behind had already launched when ``out_ready`` fell. The rest of the
+back end stalls on the registered copy of ``out_valid & !out_ready``. An empty
+egress register therefore fills whatever ``out_ready`` does, and a crossbar
+that waits for ``out_valid`` before it raises ``out_ready`` can't deadlock the
+slice.
+
+Ingress handshake
+~~~~~~~~~~~~~~~~~
+
+``in_ready`` is a register. Its next value reads ``in_valid``, ``in_sop`` and
+``in_eop`` straight from the pins, so that it can drop in the cycle after a
+one-beat frame. It also drops when the FIFO or the descriptor queue could
+overflow with the beats already in flight, during reset and during the map
+clear.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Organisation
+     - Instances
+   * - Tunnel map
+     - ``fakeram_256x128``
+     - 8
+     - 4 ways of 2 banks, 512 two-entry buckets a way
+     - ``u_lookup.u_way*_bank*``
+   * - Profile
+     - ``fakeram_256x128``
+     - 4
+     - 1,024 rows of 128 bits, bank = index[9:8]
+     - ``u_profile.u_bank*``
+   * - Delay FIFO
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 entries of 512 bits, one 64-bit slice a macro
+     - ``u_fifo.u_slice*``
+
+Each macro sits behind a wrapper (``map_ram``, ``profile_ram``,
+``fifo_ram``). The kit's ``fakeregfile_64x64`` model has the wrong ports, so
+the project has its own 1R1W model with the LEF's pins, and its own
+``fakeram_256x128`` model, because the kit's ORs each write into the old row.
+Both macro views are typical-only, so every timing figure that involves them
+is an estimate.
+
+Map and profile reads each come at most once every two cycles, so every other
+cycle of each table is free for a register-port access. An access waits for
+the next free cycle of its own table.
+
+A core reset clears the map's valid bits by writing zero into every map row,
+256 cycles with all 8 macros together. ``in_ready`` stays low and register
+requests wait until the clear is done. Profiles are not cleared, since no
+valid map entry points at them after the clear.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Use
+   * - ``clk``
+     - 833 ps
+     - 10 ns
+     - Everything but the register port's own side
+   * - ``mgmt_clk``
+     - 4 ns
+     - 10 ns
+     - ``u_mgmt``, asynchronous to ``clk``
+
+Each domain has its own active-low reset (``rst_n``, ``mgmt_rst_n``),
+synchronized in its domain by a two-flop synchronizer and used as a
+synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+Both clocks must run during reset, and a reset must be held low for at least
+four cycles of its clock. A clock gate's enable is its bank's enable or the
+domain's synchronized reset, so every gated register with a reset value sees
+the reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Two ``clk`` edges after ``rst_n`` falls the core is in reset: ``in_ready``
+and ``out_valid`` are low, frames in flight are lost (a frame on the egress
+port may stop without ``out_eop``), the counters and registers return to their
+reset values, and the map clear runs once ``rst_n`` rises. A register request
+that is in flight waits, and is carried out once the clear is done. Every core
+operation is idempotent, so doing it again is harmless. The management side
+keeps its state.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_ack`` stays low while ``u_mgmt`` is in reset, and the request to the core
+drops. The core cancels an access that is still waiting for its table or for
+the clear when it sees the request fall. An access that has already started
+finishes, and its acknowledge returns to idle. The held address, data and
+staged row, and the core's read-data register, have no reset. After the reset
+``u_mgmt`` keeps the request low and the held fields unchanged for eight
+``mgmt_clk`` cycles and until its synchronized acknowledge has read 0 for two
+cycles, so neither a stale acknowledge nor an access already issued can meet
+the first access after the reset. Traffic is not affected.
+
+Crossings
+~~~~~~~~~
+
+The request and acknowledge cross through two-flop synchronizers. The held
+address, write data and staged row, and the read data, are stable while the
+synchronized level that qualifies them is high. Crossings are bounded by a
+maximum delay of one core period with clock latency ignored, and their hold
+checks are removed. No clock groups are used.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by
+case analysis. In ``shift`` it is left free and timed as a port, because with
+the clock gates' test enable held at 1 the timer would pass no edge through
+them and leave the gated registers untimed.
+
+Test
+----
+
+Every flop becomes an ``SDFH`` scan flop after the floorplan, and the chains
+are stitched by location after global placement: chains 0 to 14 in the
+``clk`` domain and chain 15 in the ``mgmt_clk`` domain. No chain crosses a
+domain or ends on a synchronizer's first stage. Clock gates are ``ICGx*``
+cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test enable.
+Every register bank of 32 bits or more with a hold condition is gated.
+
+The design is flat, so no flat timing across levels is needed.
+
+Size
+----
+
+``PARSE_WINDOW_BYTES`` (W) sets the parser, the flow-hash field extraction and
+the realigner together. The realigner needs (W - 8)/4 + 1 shift amounts plus
+the unshifted path for unmodified frames, so (W - 8)/4 + 2 inputs for each
+output byte. W is planned at 48 and accepted from 24 to 64 in steps of 4, and
+is set to the value whose synthesized cell count comes nearest 50,000.
