@@ -166,7 +166,7 @@ bytes), destination address (16), protocol (1), source port (2), destination
 port (2). An IPv4 address is written as 12 zero bytes followed by its 4 bytes.
 For example, an inner IPv4 UDP packet from 10.0.0.1 port 1234 to 10.0.0.2
 port 80 hashes the bytes ``00 x12, 0a 00 00 01, 00 x12, 0a 00 00 02, 11, 04
-d2, 00 50``.
+d2, 00 50`` to 0x0ED8, and the UDP source port is then 0xCED8.
 
 Tunnel lookup
 ~~~~~~~~~~~~~
@@ -248,7 +248,8 @@ built.
      - 17
    * - 24-25
      - Header checksum
-     - one's-complement sum of the ten header words, with this field zero
+     - the standard IPv4 checksum: the complement of the one's-complement
+       sum of the ten header words, taken with this field zero
    * - 26-29
      - Source address
      - ``LEP_ADDR[profile source select]``
@@ -281,14 +282,17 @@ built.
      - 0x0800 for inner IPv4, 0x86DD for inner IPv6
 
 The last output beat carries ``out_empty = (64 - L mod 64) mod 64`` (for
-ERROR, with the inner bytes actually sent in place of L). The profile's spare
+ERROR, with the inner bytes actually sent in place of L). Its bytes after the
+last inner byte are zero, so that padding and bytes of a closing beat never
+leave the slice. The profile's spare
 copy flag is stored and read back, and the frozen design does not act on it.
 
 Unmodified frames
 ~~~~~~~~~~~~~~~~~
 
 BYPASS and PUNT frames leave exactly as they came: the same bytes, the same
-number of beats and the same empty count.
+number of beats and the same empty count. The unused bytes of the last beat
+are passed on as they came.
 
 Ingress frame tracking
 ~~~~~~~~~~~~~~~~~~~~~~

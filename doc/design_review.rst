@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements and the
+plan alone. The review worked concrete cases through it and kept only faults
+that a failing case shows. A second reading of the plan added five cases (R1
+to R5). Each row gives the failing case, its
+severity, what changed, and the bench run or sign-off check that covers it.
+Bench runs are named by their plusargs (``test=interrupt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - ``out_ready`` low for one cycle while a beat is on the pins: with a
+       registered ``out_ready`` the next beat was chosen without knowing it,
+       so a beat is lost or shown twice.
+     - serious
+     - ``out_ready`` drives the egress register's load enable directly; a
+       skid entry takes the beat already launched; the back end stalls on
+       the registered copy.
+     - ``test=random`` (both seeds), ``test=stall``; timing of the
+       ``out_ready`` path in sign-off's ``slack``
+   * - O2
+     - Starts at cycles 0, 2 and 4 put three frames between the lookup and
+       the merge, but the back end held only one beside the current one.
+     - moderate
+     - B1, B2 and M each hold their own frame's fields and stall together.
+     - ``test=workload`` (one frame every two cycles)
+   * - O3
+     - A one-beat frame in cycle 20 is seen only in cycle 21, so a second
+       start is accepted in cycle 21.
+     - moderate
+     - ``in_ready``'s next value reads ``in_valid``, ``in_sop`` and
+       ``in_eop`` from the pins.
+     - ``test=interrupt`` (one-beat frames back to back)
+   * - O4
+     - A one-cycle ``out_ready`` drop moves back-end profile reads onto the
+       cycles that register writes use.
+     - moderate
+     - The profile read moved to the front end, right after the map hit.
+     - ``test=regs`` (writes during traffic)
+   * - O5
+     - An Echo Request to a local endpoint left as BYPASS and never reached
+       the control processor.
+     - moderate
+     - Every GTP-U message other than G-PDU to a local endpoint is PUNT.
+     - ``test=directed``
+   * - O6
+     - W = 48 gives 11 shift amounts, and a BYPASS frame between forwarded
+       ones needs shift 0.
+     - moderate
+     - (W - 8)/4 + 2 inputs for each output byte, one unshifted.
+     - ``test=random`` (mixed dispositions)
+   * - L1
+     - A core reset at beat 4 of an 8-beat frame: beats 4 to 7 arrive after
+       the clear without a start, enter the FIFO with no descriptor, and
+       every later frame leaves under its predecessor's descriptor.
+     - serious
+     - Beats outside an open frame are dropped ahead of the FIFO and the
+       parser; a start inside an open frame closes it with ERROR.
+     - ``test=core_reset``, ``test=interrupt``
+   * - L2
+     - The egress register held by a closed clock gate keeps ``out_valid``
+       high through a core reset.
+     - serious
+     - A clock gate's enable is its bank's enable or the synchronized reset.
+     - ``test=core_reset`` (``out_valid`` low during reset with
+       ``out_ready`` low before it)
+   * - L3
+     - A profile rewritten while queued frames still use it: the frames
+       leave with the new tenant's VNI.
+     - serious
+     - Both table reads happen before the queue, and each descriptor
+       carries its own profile fields.
+     - ``test=regs`` (profile rewrite under backpressure)
+   * - L4
+     - Same case as O1, from the limits side.
+     - serious
+     - As O1.
+     - As O1
+   * - L5
+     - A one-cycle ``mgmt_rst_n`` pulse just after a read's acknowledge: the
+       next access sees the stale acknowledge and returns old data.
+     - moderate
+     - Held fields and the core's read data have no reset; after the reset
+       ``u_mgmt`` waits for its synchronized acknowledge to read 0 for two
+       cycles.
+     - ``test=mgmt_reset``
+   * - B1
+     - Profile macros' clock pins at the far end of routing-only channels:
+       about 110 ps of clock slew against a limit of 60 ps.
+     - serious
+     - Profile pairs flipped (west R180, east MX) so their clock and address
+       pins face the band below.
+     - Floorplan check in CI; sign-off's ``clocks`` and ``electrical``
+   * - B2
+     - The FIFO block draws 12 mW in 61 x 58 um, and with one source point a
+       bump the worst rail reads about 2.6%.
+     - moderate
+     - Each bump is modelled as sources on every M9 strap under a 16 um pad,
+       and the FIFO block is placed with a bump of each rail inside it.
+     - Sign-off's ``ir``
+   * - B3
+     - ``scan_en`` held constant in every mode leaves the gated registers
+       untimed in shift, and sign-off rejects such an enable.
+     - moderate
+     - ``scan_en`` is free in ``shift`` and in the flow's constraints, and
+       timed against the 2.0 ns shift budget.
+     - Sign-off's ``sdc`` and ``slack`` in mode ``shift``
+   * - B4
+     - Sizing by synthesized count leaves the routed netlist well over
+       50,000 cells once hold buffers are in.
+     - moderate
+     - None: the requirements count cells at synthesis, as sign-off's size
+       check does. The routed count is reported beside it.
+     - Sign-off's ``size``
+   * - R1
+     - The crossbar holds ``out_ready`` low until it sees ``out_valid``;
+       with the egress register loaded only on ``out_ready`` the slice
+       never sends and hangs.
+     - serious
+     - The egress register also loads when it is empty; the back end stalls
+       on ``out_valid & !out_ready``.
+     - ``test=egress_wait``
+   * - R2
+     - The first fragment of a 1,536-byte GTP-U packet is forwarded and
+       ends as ERROR, and the later fragments leave as BYPASS.
+     - moderate
+     - Recognition step 4: MF set or a nonzero fragment offset at a local
+       endpoint gives PUNT, ahead of the port check.
+     - ``test=directed``
+   * - R3
+     - "Ends inside the parse span" read as the window punts a valid
+       79-byte G-PDU, and ties the result to the window size.
+     - moderate
+     - Step 10 punts only frames that end before the inner base header is
+       complete; absent port bytes hash as zero.
+     - ``test=window``, ``test=directed``
+   * - R4
+     - A start inside an open frame leaves no beat to carry ERROR, and two
+       starts can come in consecutive cycles.
+     - moderate
+     - The start beat becomes the open frame's last beat, with ERROR; it
+       starts no lookup, and its frame's later beats are dropped.
+     - ``test=interrupt``
+   * - R5
+     - A management reset while a write waits for the map clear: the core
+       later samples held fields that a new access is loading, and its
+       acknowledge completes the new access.
+     - moderate
+     - The core cancels a waiting access when its synchronized request
+       falls, and after a reset ``u_mgmt`` keeps the request low and the
+       held fields unchanged for eight cycles.
+     - ``test=mgmt_reset``
+
+The review also checked, and found sound, the byte offsets and the key in
+beat 0, the 64-byte header, the length arithmetic, the 11-cycle latency, the
+table sizes and address map, the outline and macro row, pin counts per edge,
+the map read-plus-compare cycle, the port budgets, the crossing bounds and the
+size of the late change.
