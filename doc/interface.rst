@@ -156,8 +156,10 @@ one-beat frame is accepted, ``in_ready`` is low in the next cycle. The
 upstream may otherwise send beats back to back. Beats outside a frame are
 dropped, and a start inside an open frame ends that frame (see :doc:`plan`).
 
-With ``out_ready`` held high, a start of frame leaves 11 cycles after it was
-accepted, and never more than 16. The slice sustains one beat a cycle in and
+With ``out_ready`` held high and no earlier frame still waiting in the queue,
+a start of frame leaves 11 cycles after it was accepted (at most 16 are
+allowed). Frames that grow on the output, sent back to back, arrive faster
+than the egress can send them and wait in the queue. The slice sustains one beat a cycle in and
 out, and one frame every two cycles, when every frame is two beats in and two
 beats out.
 
@@ -381,7 +383,9 @@ When requests meet
    * - A register access and a management reset
      - The access is dropped without ``reg_ack``. The core cancels it if it
        was still waiting, and finishes it if it had started. The next access
-       can start eight ``mgmt_clk`` cycles after the reset at the earliest.
+       can start eight ``mgmt_clk`` cycles after the reset at the earliest. A
+       host that still holds ``reg_req`` when the reset ends has its access
+       carried out then, as a new one.
    * - ``out_ready`` falling while a beat is in flight to the egress
        register
      - The skid entry takes that beat. No beat is lost or sent twice.
@@ -396,8 +400,8 @@ Resets at the ports
    :header-rows: 1
 
    * - Port
-     - During ``rst_n`` low (from the second ``clk`` edge)
-     - During ``mgmt_rst_n`` low (from the second ``mgmt_clk`` edge)
+     - During ``rst_n`` low (from the third ``clk`` edge)
+     - During ``mgmt_rst_n`` low (from the third ``mgmt_clk`` edge)
    * - ``in_ready``
      - 0, and stays 0 until the map clear ends
      - unaffected

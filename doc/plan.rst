@@ -413,8 +413,9 @@ are kept for stages that timing closure may add.
      - Profile read, bank select, profile register
    * - 2-5
      - P2-P3
-     - Chain walk over beats 0-1 (and beat 2 for the IPv6 ports when H is 44
-       or more), inner offset and length, flow hash
+     - Chain walk over beats 0-1 (and beat 2 for inner fields past byte 127,
+       such as the IPv6 ports when H is 44 or more), inner offset and
+       length, flow hash
    * - 6
      - D
      - Descriptor written
@@ -530,7 +531,7 @@ the reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Two ``clk`` edges after ``rst_n`` falls the core is in reset: ``in_ready``
+From the third ``clk`` edge after ``rst_n`` falls the core is in reset: ``in_ready``
 and ``out_valid`` are low, frames in flight are lost (a frame on the egress
 port may stop without ``out_eop``), the counters and registers return to their
 reset values, and the map clear runs once ``rst_n`` rises. A register request

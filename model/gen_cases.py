@@ -655,6 +655,9 @@ selects, truncated frames (ERROR) and a frame closed by a start inside it.
     # FORWARD, every way and entry, both inner versions
     flow = inner_ipv4(rng, 84, 17, source=ipv4(10, 0, 0, 1), destination=ipv4(10, 0, 0, 2), sport=1234, dport=80)
     case.send(setup.gpdu(example, inner=flow), expect=(fw, 12))
+    # 79-byte G-PDU: inner IPv4 UDP with one payload byte, ends inside the window
+    keepalive = inner_ipv4(rng, 29, 17, sport=4500, dport=4500)
+    case.send(setup.gpdu(plain[1], inner=keepalive), expect=(fw, 12))
     for i, tunnel in enumerate(cluster):
         case.send(setup.gpdu(tunnel, version=4, length=40 + 24 * i, header_length=[8, 12, 16, 20][i % 4],
                              protocol=[6, 17, 1, 6][i % 4]), expect=(fw, 12))

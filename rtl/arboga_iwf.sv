@@ -192,42 +192,171 @@ module arboga_iwf #(
         .access_rdata     (profile_access_rdata)
     );
 
-    iwf_backend u_backend (
-        .clk                (clk),
-        .core_reset         (core_reset),
-        .scan_en            (scan_en),
-        .beat_valid         (beat_valid),
-        .beat_data          (beat_data),
-        .beat_sop           (beat_sop),
-        .beat_eop           (beat_eop),
-        .beat_empty         (beat_empty),
-        .beat_abort         (beat_abort),
-        .parse_valid        (parse_valid),
-        .parse_disp         (parse_disp),
-        .parse_header_words (parse_header_words),
-        .parse_inner_length (parse_inner_length),
-        .parse_inner_v6     (parse_inner_v6),
-        .parse_flow_hash    (parse_flow_hash),
-        .parse_inner_ttl    (parse_inner_ttl),
-        .result_valid       (result_valid),
-        .result_hit         (result_hit),
-        .result_profile     (result_profile),
-        .ingress_stop       (ingress_stop),
-        .cfg_lep_addr       (cfg_lep_addr),
-        .cfg_outer_smac     (cfg_outer_smac),
-        .cfg_inner_smac     (cfg_inner_smac),
-        .cfg_ttl            (cfg_ttl),
-        .cfg_vxlan_port     (cfg_vxlan_port),
-        .cfg_inner_dmac     (cfg_inner_dmac),
-        .out_data           (out_data),
-        .out_valid          (out_valid),
-        .out_sop            (out_sop),
-        .out_eop            (out_eop),
-        .out_empty          (out_empty),
-        .out_disp           (out_disp),
-        .out_ready          (out_ready),
-        .egress_frame_done  (egress_frame_done),
-        .egress_frame_disp  (egress_frame_disp)
+    // FIFO read port, replayed until taken
+    logic         fifo_take;
+    logic         fifo_valid;
+    logic [511:0] fifo_data;
+    logic         fifo_sop;
+    logic         fifo_eop;
+    logic [5:0]   fifo_empty;
+    logic         fifo_abort;
+
+    // descriptor to the realigner
+    logic         align_desc_take;
+    logic         align_desc_valid;
+    logic [1:0]   align_desc_disp;
+    logic [4:0]   align_desc_header_words;
+    logic [15:0]  align_desc_inner_length;
+
+    // descriptor to the header builder
+    logic         header_desc_take;
+    logic         header_desc_valid;
+    logic [15:0]  header_desc_inner_length;
+    logic         header_desc_inner_v6;
+    logic [13:0]  header_desc_flow_hash;
+    logic [7:0]   header_desc_inner_ttl;
+    logic [31:0]  header_desc_vtep_addr;
+    logic [47:0]  header_desc_vtep_mac;
+    logic [23:0]  header_desc_vni;
+    logic [5:0]   header_desc_dscp;
+    logic [2:0]   header_desc_source_select;
+    logic [2:0]   header_desc_inner_mac_select;
+    logic         header_desc_ttl_select;
+    logic         header_desc_spare_copy;
+
+    // realigned beats to the merge stage
+    logic         inner_take;
+    logic         inner_valid;
+    logic [511:0] inner_data;
+    logic         inner_sop;
+    logic         inner_eop;
+    logic [5:0]   inner_empty;
+    logic [1:0]   inner_disp;
+    logic         inner_forward;
+
+    // back-end stall, registered out_valid & !out_ready
+    logic         backend_stall;
+
+    iwf_fifo u_fifo (
+        .clk                          (clk),
+        .core_reset                   (core_reset),
+        .scan_en                      (scan_en),
+        .beat_valid                   (beat_valid),
+        .beat_data                    (beat_data),
+        .beat_sop                     (beat_sop),
+        .beat_eop                     (beat_eop),
+        .beat_empty                   (beat_empty),
+        .beat_abort                   (beat_abort),
+        .parse_valid                  (parse_valid),
+        .parse_disp                   (parse_disp),
+        .parse_header_words           (parse_header_words),
+        .parse_inner_length           (parse_inner_length),
+        .parse_inner_v6               (parse_inner_v6),
+        .parse_flow_hash              (parse_flow_hash),
+        .parse_inner_ttl              (parse_inner_ttl),
+        .result_valid                 (result_valid),
+        .result_hit                   (result_hit),
+        .result_profile               (result_profile),
+        .ingress_stop                 (ingress_stop),
+        .fifo_take                    (fifo_take),
+        .fifo_valid                   (fifo_valid),
+        .fifo_data                    (fifo_data),
+        .fifo_sop                     (fifo_sop),
+        .fifo_eop                     (fifo_eop),
+        .fifo_empty                   (fifo_empty),
+        .fifo_abort                   (fifo_abort),
+        .align_desc_take              (align_desc_take),
+        .align_desc_valid             (align_desc_valid),
+        .align_desc_disp              (align_desc_disp),
+        .align_desc_header_words      (align_desc_header_words),
+        .align_desc_inner_length      (align_desc_inner_length),
+        .header_desc_take             (header_desc_take),
+        .header_desc_valid            (header_desc_valid),
+        .header_desc_inner_length     (header_desc_inner_length),
+        .header_desc_inner_v6         (header_desc_inner_v6),
+        .header_desc_flow_hash        (header_desc_flow_hash),
+        .header_desc_inner_ttl        (header_desc_inner_ttl),
+        .header_desc_vtep_addr        (header_desc_vtep_addr),
+        .header_desc_vtep_mac         (header_desc_vtep_mac),
+        .header_desc_vni              (header_desc_vni),
+        .header_desc_dscp             (header_desc_dscp),
+        .header_desc_source_select    (header_desc_source_select),
+        .header_desc_inner_mac_select (header_desc_inner_mac_select),
+        .header_desc_ttl_select       (header_desc_ttl_select),
+        .header_desc_spare_copy       (header_desc_spare_copy)
+    );
+
+    iwf_realign #(
+        .PARSE_WINDOW_BYTES (PARSE_WINDOW_BYTES)
+    ) u_realign (
+        .clk                     (clk),
+        .core_reset              (core_reset),
+        .scan_en                 (scan_en),
+        .stall                   (backend_stall),
+        .fifo_take               (fifo_take),
+        .fifo_valid              (fifo_valid),
+        .fifo_data               (fifo_data),
+        .fifo_sop                (fifo_sop),
+        .fifo_eop                (fifo_eop),
+        .fifo_empty              (fifo_empty),
+        .fifo_abort              (fifo_abort),
+        .align_desc_take         (align_desc_take),
+        .align_desc_valid        (align_desc_valid),
+        .align_desc_disp         (align_desc_disp),
+        .align_desc_header_words (align_desc_header_words),
+        .align_desc_inner_length (align_desc_inner_length),
+        .inner_take              (inner_take),
+        .inner_valid             (inner_valid),
+        .inner_data              (inner_data),
+        .inner_sop               (inner_sop),
+        .inner_eop               (inner_eop),
+        .inner_empty             (inner_empty),
+        .inner_disp              (inner_disp),
+        .inner_forward           (inner_forward)
+    );
+
+    iwf_builder u_builder (
+        .clk                          (clk),
+        .core_reset                   (core_reset),
+        .scan_en                      (scan_en),
+        .stall                        (backend_stall),
+        .header_desc_take             (header_desc_take),
+        .header_desc_valid            (header_desc_valid),
+        .header_desc_inner_length     (header_desc_inner_length),
+        .header_desc_inner_v6         (header_desc_inner_v6),
+        .header_desc_flow_hash        (header_desc_flow_hash),
+        .header_desc_inner_ttl        (header_desc_inner_ttl),
+        .header_desc_vtep_addr        (header_desc_vtep_addr),
+        .header_desc_vtep_mac         (header_desc_vtep_mac),
+        .header_desc_vni              (header_desc_vni),
+        .header_desc_dscp             (header_desc_dscp),
+        .header_desc_source_select    (header_desc_source_select),
+        .header_desc_inner_mac_select (header_desc_inner_mac_select),
+        .header_desc_ttl_select       (header_desc_ttl_select),
+        .header_desc_spare_copy       (header_desc_spare_copy),
+        .inner_take                   (inner_take),
+        .inner_valid                  (inner_valid),
+        .inner_data                   (inner_data),
+        .inner_sop                    (inner_sop),
+        .inner_eop                    (inner_eop),
+        .inner_empty                  (inner_empty),
+        .inner_disp                   (inner_disp),
+        .inner_forward                (inner_forward),
+        .cfg_lep_addr                 (cfg_lep_addr),
+        .cfg_outer_smac               (cfg_outer_smac),
+        .cfg_inner_smac               (cfg_inner_smac),
+        .cfg_ttl                      (cfg_ttl),
+        .cfg_vxlan_port               (cfg_vxlan_port),
+        .cfg_inner_dmac               (cfg_inner_dmac),
+        .out_data                     (out_data),
+        .out_valid                    (out_valid),
+        .out_sop                      (out_sop),
+        .out_eop                      (out_eop),
+        .out_empty                    (out_empty),
+        .out_disp                     (out_disp),
+        .out_ready                    (out_ready),
+        .egress_frame_done            (egress_frame_done),
+        .egress_frame_disp            (egress_frame_disp)
     );
 
     iwf_mgmt u_mgmt (
