@@ -334,17 +334,26 @@ module iwf_builder (
         .gated_clk   (egress_clk)
     );
 
+    // Flags are zero without a beat, so that no control output is unknown after reset.
+    logic egress_beat;
+
+    assign egress_beat = skid_valid || launch;
+
     always_ff @(posedge egress_clk) begin
         if (core_reset) begin
             out_valid <= 1'b0;
+            out_sop   <= 1'b0;
+            out_eop   <= 1'b0;
+            out_empty <= 6'd0;
+            out_disp  <= 2'd0;
         end else begin
-            out_valid <= skid_valid || launch;
+            out_valid <= egress_beat;
+            out_sop   <= egress_beat && (skid_valid ? skid_sop : merge_sop);
+            out_eop   <= egress_beat && (skid_valid ? skid_eop : merge_eop);
+            out_empty <= egress_beat ? (skid_valid ? skid_empty : merge_empty) : 6'd0;
+            out_disp  <= egress_beat ? (skid_valid ? skid_disp : merge_disp) : 2'd0;
         end
-        out_data  <= skid_valid ? skid_data : merge_data;
-        out_sop   <= skid_valid ? skid_sop : merge_sop;
-        out_eop   <= skid_valid ? skid_eop : merge_eop;
-        out_empty <= skid_valid ? skid_empty : merge_empty;
-        out_disp  <= skid_valid ? skid_disp : merge_disp;
+        out_data <= skid_valid ? skid_data : merge_data;
     end
 
     // The frame event is registered to keep out_ready off the counters, which therefore count a frame
