@@ -460,10 +460,15 @@ class Case:
 
     # traffic
 
-    def send(self, frame, gap=0, expect=None):
-        if gap > MAX_GAP:
+    def send(self, frame, gap=0, expect=None, later_gaps=()):
+        if max((gap,) + tuple(later_gaps)) > MAX_GAP:
             raise ModelError("gap over %d" % MAX_GAP)
-        self.beats.extend(frame_beats(frame, gap))
+        beats = frame_beats(frame, gap)
+        if len(later_gaps) >= len(beats):
+            raise ModelError("more gaps than beats after the first")
+        for beat, pause in zip(beats[1:], later_gaps):
+            beat.gap = pause
+        self.beats.extend(beats)
         self.expect.append(expect)
 
     def send_beat(self, data, sop=False, eop=False, empty=0, gap=0):
@@ -762,7 +767,8 @@ and just outside the window, for inner IPv4 and IPv6; truncated frames (ERROR), 
 dropped, some of it nonzero), GTP-U lengths shorter and longer than the data, wrong outer and inner
 length fields that the slice ignores, the shortest frames around step 10, inner IPv4 ports read from
 padding and from beyond the frame end, frames whose output has more and fewer beats than their input,
-and every last-beat empty count of the output from 0 to 63.
+every last-beat empty count of the output from 0 to 63, and frames whose beat 2 comes after a pause
+while inner IPv6 ports or the step 10 length lie past byte 127.
 """)
     rng = case.rng
     setup = Setup(case, lep_valid=0b01111111, encap_ttl=200, encap_port=8472)
@@ -850,6 +856,16 @@ and every last-beat empty count of the output from 0 to 63.
         header_length = 4 * rng.randrange(2, W // 4 + 1)
         case.send(setup.gpdu(rng.choice(tunnels), version=rng.choice((4, 6)), length=length,
                              header_length=header_length), gap=rng.choice((0, 0, 1, 3)), expect=(fw, 12))
+
+    # beat 2 late: inner IPv6 ports and the step 10 length sit past byte 127
+    for pause in (1, 2, 3, 4, 7, 12):
+        tunnel = rng.choice(tunnels)
+        case.send(setup.gpdu(tunnel, version=6, inner=inner_ipv6(rng, 150, 17), header_length=W),
+                  later_gaps=(0, pause), expect=(fw, 12))
+        frame = setup.gpdu(tunnel, version=6, length=40, header_length=W, protocol=6)
+        if 42 + W + 39 > 2 * BEAT_BYTES:
+            case.send(frame[:42 + W + 40], later_gaps=(pause % 3, pause), expect=(fw, 12))
+            case.send(frame[:42 + W + 39], later_gaps=(0, pause), expect=(pu, 10))
 
     read_counters(case)
     return case
@@ -1117,8 +1133,10 @@ address ignored), ID and WINDOW, writes to read-only registers ignored, unmapped
 staged row writes and reads of map and profile rows (reserved bits, word 3 alone reusing the staged
 words, staged words committed to a row of the other table, a read between staged writes). During
 traffic, map and profile rows are rewritten in the buckets that frames in flight use, changing only
-entries those frames don't use, and tunnels added that way are used only after a long gap. The four
-counters are read after traffic.
+entries those frames don't use, and tunnels added that way are used only after a long gap. Then
+profile rows are read and written back to back under a profile read every second cycle (rows in use
+rewritten unchanged, spare rows in every bank given new values). The four counters are read after
+traffic.
 """)
     rng = case.rng
 
@@ -1241,12 +1259,42 @@ counters are read after traffic.
     case.send(setup.gpdu(rng.choice(tunnels[2:]), length=60, gtpu={"message_type": 1}), expect=(PUNT, 7))
     case.send(setup.gpdu(rng.choice(tunnels[2:]), length=200, truncate=150), expect=(ERROR, 12))
 
+    # Profile accesses back to back against a profile read every second cycle. Rows that the
+    # traffic uses are read and rewritten unchanged, and spare rows in every bank get new values.
+    hitting = [busy] + tunnels[2:]
+    used_profiles = sorted({tunnel.profile for tunnel in hitting})
+    taken = set(setup.profiles) | {spare_profile, new_profile}
+    spare_rows = [rng.choice([i for i in range(256 * bank, 256 * (bank + 1)) if i not in taken])
+                  for bank in (0, 1, 2, 3, 0, 1, 2, 3)]
+    first_beat = len(case.beats)
+    accesses = []
+    for round_number in range(8):
+        used = used_profiles[round_number % len(used_profiles)]
+        rewritten = used_profiles[(round_number * 5 + 3) % len(used_profiles)]
+        spare = spare_rows[round_number % len(spare_rows)]
+        accesses.append((OP_READ, profile_address(used, round_number % 4), None))
+        for word in range(4):
+            accesses.append((OP_WRITE, profile_address(rewritten, word),
+                             (setup.profiles[rewritten].row() >> (32 * word)) & 0xFFFFFFFF))
+        new_row = rng.getrandbits(128)
+        for word in range(4):
+            accesses.append((OP_WRITE, profile_address(spare, word), (new_row >> (32 * word)) & 0xFFFFFFFF))
+        accesses.append((OP_READ, profile_address(spare, 3 - round_number % 4), None))
+        accesses.append((OP_READ, profile_address(used, (round_number + 1) % 4), None))
+    for _ in range(2000):
+        case.send(setup.gpdu(rng.choice(hitting), version=4, length=64, header_length=8,
+                             protocol=rng.choice((6, 17))), expect=(FORWARD, 12))
+    for op, address, data in accesses:
+        case.mid.append((first_beat, op, address, data, len(case.beats)))
+
     read_counters(case)
     for word in range(4):
         case.post_read(map_address(0, busy.bucket, word))
         case.post_read(profile_address(new_profile, word))
     case.post_read(REG_ENCAP)
     case.post_read(REG_ID)
+    for spare in spare_rows:
+        case.post_read(profile_address(spare, 1))
     return case
 
 

@@ -862,6 +862,8 @@ module tb_arboga_iwf;
         end
     endtask
 
+    int mid_end_beat = -1;
+
     task automatic run_mid();
         for (int i = 0; i < mid_count; i++) begin
             while (offered_beat < int'(mid_words[i][67:52])) begin
@@ -869,6 +871,7 @@ module tb_arboga_iwf;
             end
             register_op(mid_words[i][51:0], $sformatf("%s mid.hex op %0d", case_name, i));
         end
+        mid_end_beat = offered_beat;
     endtask
 
     // ingress driver: beats [first, last) with their gaps, each held until
@@ -1494,6 +1497,8 @@ module tb_arboga_iwf;
             "regs": begin
                 play_case("regs", 1'b0);
                 require(mid_count > 0, "the regs case has no mid.hex accesses");
+                $display("mid.hex accesses done at input beat %0d of %0d", mid_end_beat, in_count);
+                require(mid_end_beat < in_count - 64, "the mid.hex accesses outlasted the traffic");
             end
             "workload": begin
                 check_latency = 1'b1;
