@@ -1,0 +1,85 @@
+# Netlist checks of the project's own: scan shift, reset from X, Vt share and counts
+
+POPPY ?= poppy
+CHECKS_THREADS ?= 2
+CHECKS_SEED ?= 1
+CHECKS_DIR ?= $(BUILD)/checks
+
+# The database under test; a later stage is given as CHECKS_DB=$(LAYOUT_DIR)/6_final.odb
+CHECKS_DB ?= $(LAYOUT_DIR)/3_repair.odb
+CHECKS_DEF ?= $(CHECKS_DB:.odb=.def)
+CHECKS_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECKS_DB:.odb=.v))
+CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad check-netlist check-netlist-bad
+
+$(CHECKS_DIR)/%.v: $(LAYOUT_DIR)/%.odb
+	@mkdir -p $(CHECKS_DIR)
+	@printf 'read_db %s\nwrite_verilog %s\nexit\n' $< $@.new | $(PNR) -no_init -threads $(CHECKS_THREADS) > $(CHECKS_DIR)/$*_v.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/$*_v.log; rm -f $@.new; exit 1; }
+	@test -s $@.new && mv $@.new $@
+
+# Cell models
+# The kit ships Verilog for its RVT cells only. The LVT and SLVT cells are the
+# same logic, so their models are the RVT text with the names changed, made
+# at run time in the build folder.
+CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
+CELL_MODELS_RVT := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+
+$(CHECKS_DIR)/cells_%.v: $(CELL_MODELS_RVT)
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(word 5,$(CELL_MODELS_RVT))" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+CELL_MODELS := $(CELL_MODELS_RVT) $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
+
+SIMULATE = $(POPPY) sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed $(CHECKS_SEED)
+
+# $(call expect_check_failure,COMMAND,LOG,MESSAGE)
+define expect_check_failure
+	@status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	 if [ $$status -eq 0 ]; then echo "passed a bad input: $(2)"; exit 1; fi; \
+	 if ! grep -q "$(3)" $(2); then echo "failed without '$(3)': $(2)"; tail -5 $(2); exit 1; fi; \
+	 grep -m3 "$(3)" $(2); echo "failed as it should: $(2)"
+endef
+
+# Scan shift
+$(CHECKS_DIR)/chains.f: $(CHECKS_NETLIST) $(CHAIN_REPORT) tests/scan/chains.py
+	$(PYTHON) tests/scan/chains.py describe $(CHECKS_NETLIST) --report $(CHAIN_REPORT) --plusargs $@
+
+SCAN_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/scan_shift_tb.sv -f $(CHECKS_DIR)/chains.f --top scan_shift_tb
+
+scan-shift: $(CHECKS_DIR)/chains.f $(CELL_MODELS)
+	$(SCAN_RUN) $(CHECKS_NETLIST) > $(CHECKS_DIR)/scan_shift.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_shift.log; exit 1; }
+	@grep "^scan shift:" $(CHECKS_DIR)/scan_shift.log
+
+$(CHECKS_DIR)/scan_broken.v: $(CHECKS_NETLIST) tests/scan/chains.py
+	$(PYTHON) tests/scan/chains.py break $< --chain 5 --output $@
+
+# The chains are described by the intact netlist; the broken copy must fail against them.
+scan-shift-bad: $(CHECKS_DIR)/chains.f $(CHECKS_DIR)/scan_broken.v $(CELL_MODELS)
+	$(call expect_check_failure,$(SCAN_RUN) $(CHECKS_DIR)/scan_broken.v,$(CHECKS_DIR)/scan_shift_bad.log,chain 5 failed)
+
+# Reset from X
+RESET_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv --top reset_x_tb
+
+reset-x: $(CHECKS_NETLIST) $(CELL_MODELS)
+	$(RESET_RUN) $(CHECKS_NETLIST) > $(CHECKS_DIR)/reset_x.log 2>&1 || { tail -20 $(CHECKS_DIR)/reset_x.log; exit 1; }
+	@grep "^reset from X:" $(CHECKS_DIR)/reset_x.log
+
+$(CHECKS_DIR)/reset_cut.v: $(CHECKS_NETLIST) tests/reset_x/cut_reset.py
+	$(PYTHON) tests/reset_x/cut_reset.py $< --output $@
+
+reset-x-bad: $(CHECKS_DIR)/reset_cut.v $(CELL_MODELS)
+	$(call expect_check_failure,$(RESET_RUN) $(CHECKS_DIR)/reset_cut.v,$(CHECKS_DIR)/reset_x_bad.log,in_ready unknown after reset)
+
+# Vt share, utilization and counts
+CHECK_NETLIST_RUN = $(PYTHON) scripts/check_netlist.py --platform $(PLATFORM)
+
+check-netlist: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	$(CHECK_NETLIST_RUN) $(CHECKS_NETLIST) --def $(CHECKS_DEF) --synthesized $(SYNTH_DIR)/synth.v | tee $(CHECKS_DIR)/check_netlist.log
+
+check-netlist-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_check_failure,$(CHECK_NETLIST_RUN) tests/cases/slvt_heavy.def,$(CHECKS_DIR)/check_netlist_bad.log,SLVT share)
