@@ -1,0 +1,97 @@
+# Arboga-IWF, from RTL to the placed database and its checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+DESIGN := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+
+BUILD := build/$(DESIGN)
+SYNTH_DIR ?= $(BUILD)/synth
+LAYOUT_DIR ?= $(BUILD)/layout
+EQ_DIR ?= $(BUILD)/eq
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
+SDC_INCLUDES := constraints/common.sdc constraints/interface.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) $(SDC_INCLUDES)
+
+# Empty keeps the RTL's default. Trials pass another value here, never in the RTL.
+PARSE_WINDOW_BYTES ?=
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDES)
+
+# Stages rerun on content, not on time: each keeps a stamp of its inputs'
+# hashes and settings, rewritten only when that text changes.
+# $(call update_stamp,STAMP,FILES,SETTINGS)
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: cases all synth floorplan place eqcheck early ci signoff signoff-ci check-files check-cases clean FORCE
+FORCE:
+
+all: place
+
+include tools/flow.mk
+include flow/layout.mk
+-include tools/checks.mk
+
+synth: $(SYNTH_DIR)/synth.v
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+place: $(LAYOUT_DIR)/3_repair.odb $(LAYOUT_DIR)/3_repair.def
+
+eqcheck: $(EQ_DIR)/eqcheck.pass
+
+SIGNOFF_CORES ?= 4
+
+early: $(LAYOUT_DIR)/3_repair.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).early
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
+
+# What CI runs on every landing
+ci: check-tools check-cases signoff-ci place eqcheck early check-floorplan check-floorplan-bad check-flow-guards
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# design.json lists every RTL source but the macro models, which only simulation reads.
+check-files:
+	@listed="$$(printf '%s\n' $(RTL_FILES) | sort)"; \
+	 present="$$(find rtl -name '*.sv' -not -path 'rtl/macros/*' | sort)"; \
+	 if [ "$$listed" != "$$present" ]; then \
+	   echo "design.json files differ from rtl/:"; \
+	   diff <(echo "$$listed") <(echo "$$present") | grep '^[<>]'; exit 1; fi
+
+# The committed test cases must be what the model's generator writes now.
+RTL_WINDOW := $(shell sed -n 's/.*parameter int PARSE_WINDOW_BYTES = \([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
+CASES_WINDOW = $(or $(PARSE_WINDOW_BYTES),$(RTL_WINDOW))
+
+cases:
+	$(PYTHON) model/gen_cases.py --window $(CASES_WINDOW) --out tests/cases
+
+
+check-cases:
+	@scratch=$$(mktemp -d); trap 'rm -rf $$scratch' EXIT; \
+	 $(PYTHON) model/gen_cases.py --window $(CASES_WINDOW) --out $$scratch > /dev/null || exit 1; \
+	 stale=0; \
+	 for file in $$(cd $$scratch && find . -type f | sort); do \
+	   cmp -s $$scratch/$$file tests/cases/$$file || { echo "tests/cases/$${file#./} differs from the generator's output"; stale=1; }; \
+	 done; \
+	 [ $$stale -eq 0 ] && echo "tests/cases matches model/gen_cases.py"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIGNOFF_OUT) $(SIGNOFF_OUT).early $(SIGNOFF_OUT).ci

@@ -1,0 +1,38 @@
+# Layout constraints: the functional clocks with scan_en left free
+
+# Clocks
+create_clock -name clk -period 833 [get_ports clk]
+create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
+
+source constraints/common.sdc
+source constraints/interface.sdc
+
+# Scan inputs
+# They reach only scan inputs of flops, which are live here but not in the
+# functional mode, so only this file gives them a delay.
+set core_scan_in {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+}
+set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$mgmt -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[15]}]
+
+# Scan enable
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$mgmt -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$mgmt -min 0 -add_delay [get_ports scan_en]
+
+# Shift paths at the core clock
+# scan_en and the core chains' ports change only at the 10 ns shift rate, so
+# their setup gets twelve core periods (9,996 ps) and hold stays at the launch
+# edge. Internal scan paths keep a single cycle, which is where hold repair acts.
+set_multicycle_path -setup 12 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk]
+# Hold back at the launch edge for the shift inputs above
+set_multicycle_path -hold 11 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk]
+# Core chain outputs at the shift rate
+set_multicycle_path -setup 12 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+# Hold back at the launch edge for the chain outputs
+set_multicycle_path -hold 11 -from [get_clocks clk] -to [get_ports {scan_out[*]}]

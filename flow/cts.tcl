@@ -1,0 +1,181 @@
+# Clock trees, then setup and hold repair at the slow and fast corners
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_stage $layout_dir/3_repair.odb
+read_constraints $flow_sdc
+set_wire_values
+set_dont_use $dont_use_cells
+check_constraints
+check_macros
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock net
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers, so they are hung on the register tree afterwards.
+set sram_clock_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            dict set sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+}
+
+# One tree per clock from its pin on the south edge
+set clock_buffer BUFx12_ASAP7_75t_[lindex $vt_flavours 1]
+set clock_max_skew 25
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -max_skew $clock_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Leaf nets of a clock: reached from its root net through tree buffers alone,
+# and driving register clock pins
+proc clock_leaf_nets {root_name} {
+    set leaves [list]
+    set pending [list [$::block findNet $root_name]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set drives_registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set drives_registers 1
+            }
+        }
+        if {$drives_registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Register clock pins of the leaf nets, as {net x y}
+proc leaf_sinks {root_name} {
+    set sinks [list]
+    foreach net [clock_leaf_nets $root_name] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $net $x $y]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
+# net one level above the leaf with the register nearest to them. A macro's
+# clock pins load a leaf far more than its registers do, and the map macros'
+# pins sit at the north core edge, about 90 um from the nearest ungated
+# register, so a macro on a leaf would make that leaf's registers late.
+set dbu_per_um [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set macro_pins [dict create]
+dict for {name net_name} $sram_clock_pins {
+    dict lappend macro_pins [file dirname $name] $name
+}
+set sram_buffer_count 0
+dict for {macro pins} $macro_pins {
+    set root [dict get $sram_clock_pins [lindex $pins 0]]
+    set sinks [leaf_sinks $root]
+    if {[llength $sinks] == 0} {
+        fail "clock $root has no leaf net for the SRAMs"
+    }
+    set pin_x 0
+    set pin_y 0
+    foreach name $pins {
+        lassign [[$block findITerm $name] getAvgXY] found x y
+        incr pin_x $x
+        incr pin_y $y
+    }
+    set pin_x [expr {$pin_x / [llength $pins]}]
+    set pin_y [expr {$pin_y / [llength $pins]}]
+    set best ""
+    foreach sink $sinks {
+        lassign $sink net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    lassign $best distance leaf
+    set feed $leaf
+    set driver [net_driver $leaf]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"
+        && [[[$driver getInst] findITerm A] getNet] ne "NULL"} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    incr sram_buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$sram_buffer_count]
+    set output [odb::dbNet_create $block sram_clknet_$sram_buffer_count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach name $pins {
+        [$block findITerm $name] connect $output
+    }
+    $buffer setLocation $pin_x [expr {$pin_y - 2 * [$buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s clock buffer fed from %s, %.1f um from the nearest register of %s" \
+        $macro [$feed getName] [expr {double($distance) / $dbu_per_um}] [$leaf getName]]
+}
+detailed_placement
+
+# Wire values go to the scenes that exist, so they are set again.
+read_scenes
+set_wire_values
+estimate_parasitics -placement
+report_clock_skew
+report_scene_timing tree
+
+# Setup, then hold, in both modes at both corners
+# The SRAM inputs need about 50 ps of hold, which the hold buffers take from
+# the slack that setup repair leaves them.
+set cts_setup_margin 10
+set cts_hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
+
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $layout_dir/check_placement_cts.rpt} message]} {
+    fail "placement after the tree is not legal: $message"
+}
+check_macros
+
+estimate_parasitics -placement
+report_clock_skew
+report_scene_timing repaired
+report_scene_paths
+report_design_area
+
+write_stage 4_cts

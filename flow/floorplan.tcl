@@ -1,0 +1,400 @@
+# Floorplan, pins, taps and power grid
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lefs
+read_libraries
+read_verilog $synth_netlist
+link_design $design
+read_constraints $flow_sdc
+check_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# Cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline from the starting utilization, 3:2, snapped to sites and rows
+set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set sites [expr {round(sqrt($core_area * $width_over_height) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set rows [expr {round($core_width / $width_over_height / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# Routing tracks
+source $platform/openRoad/make_tracks.tcl
+
+# Every third M7 track from the west die edge belongs to the parent's buses.
+# The grid is rebuilt with only the other two, so nothing can be routed there.
+set m7 [[ord::get_db_tech] findLayer $reserved_layer]
+set m7_grid [$block findTrackGrid $m7]
+set m7_first_x [lindex [$m7_grid getGridX] 0]
+set m7_pitch [$m7 getPitch]
+odb::dbTrackGrid_destroy $m7_grid
+set m7_grid [odb::dbTrackGrid_create $block $m7]
+set die_width_dbu [dbu $die_ux]
+set step [expr {$reserved_every * $m7_pitch}]
+for {set kept 1} {$kept < $reserved_every} {incr kept} {
+    set origin [expr {$m7_first_x + $kept * $m7_pitch}]
+    $m7_grid addGridPatternX $origin [expr {($die_width_dbu - $origin) / $step + 1}] $step
+}
+$m7_grid addGridPatternY $m7_first_x [expr {([dbu $die_uy] - $m7_first_x) / $m7_pitch + 1}] $m7_pitch
+
+# Macros by master and hierarchy; the key joins the indices found in the name
+proc find_macros {master_name pattern} {
+    set found [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set indices [lrange [regexp -inline $pattern [$inst getName]] 1 end]
+        if {[llength $indices] > 0} {
+            dict set found [join $indices _] $inst
+        }
+    }
+    return $found
+}
+
+# Lowest y at or below the one asked for that puts the macro's M4 pins on M4 tracks
+proc pin_aligned_y {inst y orient} {
+    set master [$inst getMaster]
+    set offset ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+                    break
+                }
+            }
+            break
+        }
+        break
+    }
+    if {$orient in {MX R180}} {
+        set offset [expr {[$master getHeight] - $offset}]
+    }
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set track_origin [lindex [$grid getGridY] 0]
+    set step [expr {[lindex [$grid getGridY] 1] - $track_origin}]
+    set base [expr {$track_origin - $offset}]
+    set snapped [expr {$base + int(floor(([dbu $y] - $base) / double($step))) * $step}]
+    return [um $snapped]
+}
+
+proc place_at {inst x y orient} {
+    set y [pin_aligned_y $inst $y $orient]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+set map_macros [find_macros fakeram_256x128 {u_lookup.*u_way([0-9]+)_bank([0-9]+)}]
+set profile_macros [find_macros fakeram_256x128 {u_profile.*u_bank([0-9]+)}]
+set fifo_macros [find_macros fakeregfile_64x64 {u_fifo.*u_slice([0-9]+)}]
+if {[dict size $map_macros] != 8 || [dict size $profile_macros] != 4 || [dict size $fifo_macros] != 8} {
+    fail "expected 8 map, 4 profile and 8 FIFO macros, found [dict size $map_macros], [dict size $profile_macros], [dict size $fifo_macros]"
+}
+set ram [[ord::get_db] findMaster fakeram_256x128]
+set ram_width [um [$ram getWidth]]
+set ram_height [um [$ram getHeight]]
+set regfile [[ord::get_db] findMaster fakeregfile_64x64]
+set regfile_width [um [$regfile getWidth]]
+set regfile_height [um [$regfile getHeight]]
+
+# North band: map ways from the west edge, each bank pair around its channel
+set north_y [expr {$core_uy - $ram_height}]
+set way_width [expr {2 * $ram_width + $map_channel}]
+for {set way 0} {$way < 4} {incr way} {
+    set x [expr {$core_lx + $way * $way_width}]
+    place_at [dict get $map_macros ${way}_0] $x $north_y MY
+    place_at [dict get $map_macros ${way}_1] [expr {$x + $ram_width + $map_channel}] $north_y R0
+}
+set map_east [expr {$core_lx + 4 * $way_width}]
+
+# Profile pairs at the east end, flipped so that clock and address face south
+set pair_width [expr {2 * $ram_width + $profile_channel}]
+set profile_west [expr {$core_ux - 2 * $pair_width}]
+for {set pair 0} {$pair < 2} {incr pair} {
+    set x [expr {$profile_west + $pair * $pair_width}]
+    place_at [dict get $profile_macros [expr {2 * $pair}]] $x $north_y R180
+    place_at [dict get $profile_macros [expr {2 * $pair + 1}]] [expr {$x + $ram_width + $profile_channel}] $north_y MX
+}
+set spare_gap [expr {$profile_west - $map_east}]
+if {$spare_gap < 0} {
+    fail "the core is [format %.2f [expr {-$spare_gap}]] um too narrow for the macro row; move the profile pairs into the south band"
+}
+
+# South band: FIFO block where a VDD bump and a VSS bump both fall inside it
+set fifo_width [expr {4 * $regfile_width + 2 * $fifo_channel}]
+set fifo_height [expr {2 * $regfile_height + $fifo_row_gap}]
+set band_top [expr {$north_y - $fifo_clearance}]
+set target_x [expr {$core_lx + $fifo_position * $core_width}]
+set target_y [expr {($core_ly + $band_top) / 2}]
+set best ""
+for {set i 0} {$i * $bump_pitch < $die_ux} {incr i} {
+    for {set j 0} {$j * $bump_pitch < $die_uy} {incr j} {
+        foreach dx {-1 1} {
+            foreach dy {-1 1} {
+                set cx [expr {$i * $bump_pitch + $dx * $vss_bump_offset / 2}]
+                set cy [expr {$j * $bump_pitch + $dy * $vss_bump_offset / 2}]
+                set lx [expr {$cx - $fifo_width / 2}]
+                set ly [expr {$cy - $fifo_height / 2}]
+                if {$lx < $core_lx + $min_row_channel || $ly < $core_ly + $fifo_clearance
+                    || $ly + $fifo_height > $band_top} {
+                    continue
+                }
+                set cost [expr {abs($cx - $target_x) + abs($cy - $target_y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $lx $ly]
+                }
+            }
+        }
+    }
+}
+if {$best eq ""} {
+    fail "no place in the south band holds the FIFO block over a bump of each rail"
+}
+lassign $best cost fifo_lx fifo_ly
+set fifo_lx [expr {$core_lx + round(($fifo_lx - $core_lx) / $site_width) * $site_width}]
+set fifo_ly [expr {$core_ly + round(($fifo_ly - $core_ly) / $row_height) * $row_height}]
+set fifo_x [list $fifo_lx \
+    [expr {$fifo_lx + $regfile_width + $fifo_channel}] \
+    [expr {$fifo_lx + 2 * $regfile_width + $fifo_channel}] \
+    [expr {$fifo_lx + 3 * $regfile_width + 2 * $fifo_channel}]]
+for {set slice 0} {$slice < 8} {incr slice} {
+    set column [expr {$slice % 4}]
+    set y [expr {$fifo_ly + ($slice / 4) * ($regfile_height + $fifo_row_gap)}]
+    set orient [expr {$column % 2 ? "R0" : "MY"}]
+    place_at [dict get $fifo_macros $slice] [lindex $fifo_x $column] $y $orient
+}
+puts [format "FIFO block at %.2f %.2f, %.2f x %.2f um" $fifo_lx $fifo_ly $fifo_width $fifo_height]
+
+check_macros
+
+# Gaps between macros narrower than a tapped row are kept for routing only
+set routing_only [list]
+if {$spare_gap > 0 && $spare_gap < $min_row_channel} {
+    lappend routing_only [list $map_east $north_y $profile_west $core_uy]
+}
+for {set pair 0} {$pair < 2} {incr pair} {
+    set x [expr {$profile_west + $pair * $pair_width + $ram_width}]
+    lappend routing_only [list $x $north_y [expr {$x + $profile_channel}] $core_uy]
+}
+foreach box $routing_only {
+    create_blockage -region $box
+}
+
+# Pins
+proc port_bits {pattern} {
+    set bits [list]
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name]} {
+            lappend bits $name
+        }
+    }
+    return [lsort -command compare_bits $bits]
+}
+
+# Bus bits from the most significant down, so that byte 0 comes first
+proc compare_bits {a b} {
+    regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $a -> base_a index_a
+    regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $b -> base_b index_b
+    if {$base_a ne $base_b} {
+        return [string compare $base_a $base_b]
+    }
+    if {$index_a eq "" || $index_b eq ""} {
+        return 0
+    }
+    return [expr {$index_b - $index_a}]
+}
+
+proc on_track {layer_name axis position} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$::block findTrackGrid $layer]
+    set best ""
+    foreach track [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}] {
+        set distance [expr {abs($track - [dbu $position])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $track]
+        }
+    }
+    return [um [lindex $best 1]]
+}
+
+# West and east: groups in byte order from the north end of the south band,
+# each byte on the other layer from its neighbours.
+proc place_stream_pins {groups x_edge} {
+    set count 0
+    foreach group $groups {
+        incr count [llength $group]
+    }
+    set top [expr {$::north_y - 2 * $::macro_halo}]
+    set bottom [expr {$::core_ly + 2.0}]
+    set pitch [expr {($top - $bottom) / $count}]
+    set index 0
+    set group_index 0
+    foreach group $groups {
+        set layer [lindex $::west_east_pin_layers [expr {$group_index % 2}]]
+        foreach pin $group {
+            set y [on_track $layer y [expr {$top - ($index + 0.5) * $pitch}]]
+            place_pin -pin_name $pin -layer $layer -location [list $x_edge $y] -force_to_die_boundary
+            incr index
+        }
+        incr group_index
+    }
+}
+
+proc byte_groups {data sideband} {
+    set groups [list]
+    set bits [port_bits $data]
+    for {set i 0} {$i < [llength $bits]} {incr i 8} {
+        lappend groups [lrange $bits $i [expr {$i + 7}]]
+    }
+    set extra [list]
+    foreach pattern $sideband {
+        lappend extra {*}[port_bits $pattern]
+    }
+    lappend groups $extra
+    return $groups
+}
+
+place_stream_pins [byte_groups {in_data*} {in_valid in_sop in_eop in_empty* in_ready}] 0
+place_stream_pins [byte_groups {out_data*} {out_valid out_sop out_eop out_empty* out_disp* out_ready}] $die_ux
+
+# South: register port, clocks and resets at the middle, scan on either side
+set south_pins [list]
+foreach pattern {scan_in* scan_en reg_req reg_write reg_addr* reg_wdata* clk rst_n mgmt_clk mgmt_rst_n reg_ack reg_rdata* scan_out*} {
+    lappend south_pins {*}[port_bits $pattern]
+}
+set south_x [expr {($core_lx + $core_ux) / 2 - [llength $south_pins] * $south_pin_pitch / 2}]
+foreach pin $south_pins {
+    place_pin -pin_name $pin -layer $south_pin_layer \
+        -location [list [on_track $south_pin_layer x $south_x] 0] -force_to_die_boundary
+    set south_x [expr {$south_x + $south_pin_pitch}]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        fail "port [$bterm getName] has no place on the edge"
+    }
+}
+
+# Taps
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_[lindex $vt_flavours 0] \
+    -endcap_master TAPCELL_ASAP7_75t_[lindex $vt_flavours 0] \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+foreach box $routing_only {
+    lassign [lmap value $box {dbu $value}] lx ly ux uy
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= $lx - [dbu $macro_halo] && [$row_box xMax] <= $ux + [dbu $macro_halo]
+            && [$row_box yMin] >= $ly - [dbu $macro_halo] && [$row_box yMax] <= $uy + [dbu $macro_halo]} {
+            odb::dbRow_destroy $row
+        }
+    }
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP CORE}
+            && ![$inst isBlock] && [$inst getPlacementStatus] ne "NONE"
+            && [$inst_box xMin] >= $lx - [dbu $macro_halo] && [$inst_box xMax] <= $ux + [dbu $macro_halo]
+            && [$inst_box yMin] >= $ly - [dbu $macro_halo] && [$inst_box yMax] <= $uy + [dbu $macro_halo]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# Power grid: followpin rails fed from the M9 straps by single-column stacks that
+# land on the M7 tracks that remain. The M8 straps are a grid of their own, since
+# a grid whose first strap layer above the rails runs along them cannot be built.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+define_pdn_grid -name rails -pins {M9}
+add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid rails -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
+add_pdn_connect -grid rails -layers {M1 M2}
+add_pdn_connect -grid rails -layers {M2 M9} -max_columns 1 -ongrid {M7}
+
+define_pdn_grid -name straps -pins {M9}
+add_pdn_stripe -grid straps -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset -starts_with POWER
+add_pdn_stripe -grid straps -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
+add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins run along M4 and are fed from the M9 straps above
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo 0.5
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -ongrid {M7}
+
+pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
+
+# The rails' stacks are laid before the M8 straps, which are drawn over rails of
+# their own net only. A stack that meets an M8 strap of the other rail is a short.
+proc strap_boxes {net_name layer_name} {
+    set boxes [list]
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name && [$sbox getWireShapeType] eq "STRIPE"} {
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+foreach {net_name other_name} {VDD VSS VSS VDD} {
+    set blocking [strap_boxes $other_name M8]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+            if {[[$via getTopLayer] getName] ne "M8"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach box $blocking {
+                lassign $box lx ly ux uy
+                if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+                    fail "$net_name stack at [um $x] [um $y] meets an M8 strap of $other_name"
+                }
+            }
+        }
+    }
+}
+
+check_supplies floorplan
+
+write_stage 2_floorplan

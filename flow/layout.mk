@@ -1,0 +1,114 @@
+# Layout reports and checks, included by the top-level Makefile after the stage rules
+
+OPENROAD ?= openroad
+TIMING_MODES ?= func shift
+
+.PHONY: placed-timing layout-image check-floorplan check-floorplan-bad check-flow-guards
+
+# Setup at placement in every mode, slow corner
+placed-timing: $(LAYOUT_DIR)/3_repair.odb
+	@for mode in $(TIMING_MODES); do \
+	  $(LAYOUT_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc IN_DB=$< $(PNR) -exit -threads $(PNR_THREADS) \
+	    flow/report_timing.tcl > $(LAYOUT_DIR)/logs/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/timing_$$mode.log; exit 1; }; \
+	  grep "^mode $$mode:" $(LAYOUT_DIR)/logs/timing_$$mode.log || exit 1; \
+	done
+
+layout-image: $(LAYOUT_DIR)/3_repair.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(LAYOUT_DIR)/layout.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/logs/layout_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/layout_image.log; exit 1; }
+
+check-floorplan: $(LAYOUT_DIR)/3_repair.def
+	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def
+
+# The check must reject the deliberately bad layout, for the reasons it holds.
+check-floorplan-bad:
+	@status=0; output=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def \
+	  --floorplan tests/cases/floorplan_bad.def) || status=$$?; \
+	 if [ $$status -eq 0 ]; then echo "check_floorplan.py passed a bad layout"; exit 1; fi; \
+	 for reason in "reserved M7 tracks are defined" "supply shapes on M7 lie on reserved tracks" \
+	   "signal wires or vias on reserved M7 tracks" "in_data\[511\] is on the south edge"; do \
+	   echo "$$output" | grep -q "$$reason" || { echo "check_floorplan.py missed: $$reason"; exit 1; }; \
+	 done; \
+	 echo "check_floorplan.py rejects tests/cases/floorplan_bad.def as it should"
+
+# Each fatal guard of the layout stages must stop on its deliberately bad input.
+# $(call expect_failure,COMMAND,MESSAGE)
+define expect_failure
+	@status=0; output=$$($(1) 2>&1) || status=$$?; \
+	 if [ $$status -eq 0 ] || ! echo "$$output" | grep -q "$(2)"; then \
+	   echo "$(2): not caught"; echo "$$output" | tail -5; exit 1; fi; \
+	 echo "caught: $(2)"
+endef
+
+GUARD_DIR = $(LAYOUT_DIR)/guards
+GUARD_ENV = SYNTH_NETLIST=$(SYNTH_DIR)/synth.v LAYOUT_DIR=$(GUARD_DIR) PNR_THREADS=$(PNR_THREADS)
+
+check-flow-guards: $(LAYOUT_DIR)/2_floorplan.odb
+	@mkdir -p $(GUARD_DIR)
+	$(call expect_failure,$(GUARD_ENV) FLOW_SDC=tests/cases/unmatched.sdc $(PNR) -exit flow/floorplan.tcl,name objects that do not exist)
+	$(call expect_failure,$(GUARD_ENV) FLOW_SDC=tests/cases/unconstrained.sdc $(PNR) -exit flow/floorplan.tcl,check_setup is not clean)
+	$(call expect_failure,$(GUARD_ENV) IN_DB=$< GUARD_CASE=macro $(PNR) -exit tests/cases/bad_macro_and_supply.tcl,overlap)
+	$(call expect_failure,$(GUARD_ENV) IN_DB=$< GUARD_CASE=supply $(PNR) -exit tests/cases/bad_macro_and_supply.tcl,is not connected)
+
+# Clock trees, routing and the final views
+.PHONY: cts route final gds routed-image clock-report clock-report-bad power-sources
+
+$(eval $(call layout_stage,cts,4_cts,$(LAYOUT_DIR)/3_repair.odb))
+$(eval $(call layout_stage,route,5_route,$(LAYOUT_DIR)/4_cts.odb))
+$(eval $(call layout_stage,finish,6_final,$(LAYOUT_DIR)/5_route.odb))
+
+# Both timing stages load the slow and fast corners from one file.
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb: flow/corners.tcl
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+final: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+	@test -s $@ || { echo "finish wrote no $@"; exit 1; }
+
+# GDS from the final DEF, with the kit's cell layouts. The SRAMs have none
+# and stay as abstracts.
+PYTHON_EXE ?= python3
+GDS_FLAVOURS := R L SL
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --black-box fakeram_ --black-box fakeregfile_ > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -2 $(LAYOUT_DIR)/logs/6_final_gds.log
+
+# Picture of the routed layout, before the fillers
+routed-image: $(LAYOUT_DIR)/5_route.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/5_route.def LAYOUT_IMAGE=$(LAYOUT_DIR)/routed.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/logs/routed_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/routed_image.log; exit 1; }
+	@echo "picture: $(LAYOUT_DIR)/routed.png"
+
+# Clock insertion, skew and the port registers' spread, at the slow corner
+clock-report: $(LAYOUT_DIR)/6_final.odb
+	@$(LAYOUT_ENV) $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/clock_report.log; exit 1; }
+	@cat $(LAYOUT_DIR)/clock_report.txt
+
+# Feed points of the chip's bumps for the sign-off's IR-drop analysis
+power-sources: $(LAYOUT_DIR)/power_sources.toml
+
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/6_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< --out $@
+
+# The clock report must fail on a limit that no layout meets.
+clock-report-bad: $(LAYOUT_DIR)/6_final.odb
+	$(call expect_failure,$(LAYOUT_ENV) PORT_SPREAD_LIMIT=0.1 CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_bad.txt \
+	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_report.tcl,from the mean arrival)

@@ -1,0 +1,289 @@
+# Layout settings for arboga_iwf, by stage
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and files
+set design arboga_iwf
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set layout_dir [setting LAYOUT_DIR build/$design/layout]
+set synth_netlist [setting SYNTH_NETLIST build/$design/synth/synth.v]
+set flow_sdc [setting FLOW_SDC constraints/func.sdc]
+file mkdir $layout_dir
+
+# The first flavour gives the taps and the scan-out gates.
+set vt_flavours [setting PNR_VT_FLAVOURS {R L SL}]
+set thread_count [setting PNR_THREADS 8]
+set_thread_count $thread_count
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+set macro_libs [setting MACRO_LIBS [list \
+    $platform/lib/NLDM/fakeram_256x128.lib \
+    $platform/lib/NLDM/fakeregfile_64x64.lib]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Floorplan
+set start_utilization 0.48
+set width_over_height 1.5
+set site_width 0.054
+set row_height 0.270
+set core_margin 1.08
+set map_channel 14.0
+set profile_channel 6.0
+set fifo_channel 14.0
+set fifo_row_gap 2.0
+set fifo_clearance 6.0
+# FIFO block centre as a share of the core width, after ingress and parser
+set fifo_position 0.4
+set macro_halo 1.08
+set min_row_channel 14.0
+
+# Chip bumps, one array a rail, each a 16 um pad. VDD bumps stand at multiples
+# of the pitch from the die origin, VSS bumps at the offset in x and y from them.
+set bump_pitch 50.0
+set vss_bump_offset 25.0
+
+# Pins
+set west_east_pin_layers {M4 M6}
+set south_pin_layer M5
+set south_pin_pitch 0.48
+
+# Routing layers and reserved tracks
+set signal_layers M1-M7
+set route_layers M2-M7
+set clock_route_layers M4-M7
+set power_layers {M8 M9}
+set reserved_layer M7
+set reserved_every 3
+
+# Power grid. Each 8.36 um FIFO macro must lie under a whole M9 strap of
+# each rail, so the M9 pitch plus one strap stays under its width.
+set m9_strap_width 1.2
+set m9_strap_pitch 6.48
+set m9_strap_offset 2.0
+
+# M8 runs along the rails. A strap is centred on a rail of its own net and is
+# narrower than two rail pitches, so it never covers a rail of the other net.
+# VDD rails lie at 0.27 + 0.54 k um above the core edge, VSS rails at 0.54 k,
+# so half the pitch is an odd number of rows. The offset places a centre.
+set m8_strap_width 0.4
+set m8_strap_pitch 2.7
+set m8_strap_offset [expr {0.27 + 2 * 0.54}]
+
+# Placement
+set place_density 0.50
+set realign_density_cap 0.35
+set realign_share 0.30
+set place_seed 1
+set setup_margin 0
+set max_utilization 70
+
+# Constraints
+set async_inputs {rst_n mgmt_rst_n}
+
+# Scan
+set clk_chains 15
+set mgmt_chain 15
+
+proc read_libraries {} {
+    global platform vt_flavours macro_libs
+    foreach flavour $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set pattern $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*
+            foreach lib [glob $pattern] {
+                read_liberty $lib
+            }
+        }
+    }
+    foreach lib $macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_lefs {} {
+    global platform vt_flavours tech_lef macro_masters
+    read_lef $tech_lef
+    foreach flavour $vt_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+}
+
+# Wire values for placement-stage estimates, and the routing layers that the
+# placer's congestion view and the router use. M8 and M9 need values of their own.
+proc set_wire_values {} {
+    global platform
+    source $platform/setRC.tcl
+    set_routing_layers -signal $::route_layers -clock $::clock_route_layers
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+    set_wire_rc -clock -layer M5
+}
+
+# The make flow names each stage's input and output; run alone, a stage takes
+# the layout folder's usual names.
+proc open_stage {odb} {
+    read_libraries
+    read_db [setting IN_DB $odb]
+}
+
+proc fail {message} {
+    puts stderr "FATAL: $message"
+    flush stderr
+    exit 1
+}
+
+# A constraint that matches nothing stops the flow.
+proc read_constraints {sdc} {
+    if {![file exists $sdc]} {
+        fail "constraints $sdc not found"
+    }
+    tee -variable ::sdc_log [list read_sdc $sdc]
+    set unmatched [list]
+    foreach line [split $::sdc_log \n] {
+        if {[regexp {not found|does nothing|matches nothing|is empty} $line]} {
+            lappend unmatched $line
+        }
+    }
+    if {[llength $unmatched] > 0} {
+        fail "constraints $sdc name objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+# check_setup must be clean, but for the asynchronous resets: they have no input
+# delay by design, since set_max_delay alone bounds them, and so the first
+# flops of their synchronizers count as unconstrained here. Between the scan
+# swap and the stitch the scan inputs are open, so they may be passed over then.
+proc check_constraints {{stage stitched}} {
+    set report [file join $::layout_dir check_setup.rpt]
+    check_setup -verbose > $report
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set faults [list]
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^Warning: There (are|is) [0-9]+ (.*)\.$} $line -> verb what]} {
+            set kind $what
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {[string match "input port*missing set_input_delay" $kind] && $name in $::async_inputs} {
+            continue
+        }
+        if {[string match "unconstrained endpoint*" $kind] && [fed_by_async_input $name]} {
+            continue
+        }
+        if {$stage eq "unstitched" && [string match "unconstrained endpoint*" $kind] && [open_scan_input $name]} {
+            continue
+        }
+        lappend faults "$kind: $name"
+    }
+    if {[llength $faults] > 0} {
+        puts [join $faults \n]
+        fail "check_setup is not clean (see $report)"
+    }
+}
+
+proc open_scan_input {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    return [expr {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getNet] eq "NULL"}]
+}
+
+proc fed_by_async_input {pin_name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::async_inputs} {
+                return 1
+            }
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                set next [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+# Every macro placed and fixed, inside the core, on the manufacturing grid, and
+# clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros [list]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            fail "macro $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $inst} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                fail "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+}
+
+# Every supply pin on its net, and each net's grid in one piece
+proc check_supplies {stage} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        set options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+        if {[catch {check_power_grid -net $net {*}$options -error_file $::layout_dir/grid_$net.rpt} message]} {
+            fail "supply $net is not connected: $message"
+        }
+    }
+}
+
+proc write_stage {name} {
+    set odb [setting OUT_DB $::layout_dir/$name.odb]
+    write_db $odb
+    write_def [file rootname $odb].def
+}

@@ -1,0 +1,670 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, rule, condition, message):
+        if not condition:
+            self.items.append(f"{rule}: {message}")
+        return condition
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S.*?)\s*$", line)
+            if match and not match.group(2).startswith("["):
+                value = match.group(2).strip("{}")
+                try:
+                    settings[match.group(1)] = float(value)
+                except ValueError:
+                    settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    """Macro sizes, classes and pin directions; vias with their shapes."""
+    cells, vias = {}, {}
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        cell = pin = via = layer = None
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                cell = cells.setdefault(words[1], {"size": (0.0, 0.0), "class": "", "pins": {}})
+            elif words[0] == "VIA" and len(words) > 1:
+                via = vias.setdefault(words[1], {})
+            elif via is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif via is not None and words[0] == "RECT" and layer:
+                via.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+            elif via is not None and words[0] == "END":
+                via = layer = None
+            elif cell is not None:
+                if words[0] == "SIZE":
+                    cell["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and not pin:
+                    cell["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    cell["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    cell["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    cell["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] in cells:
+                        cell = None
+    return cells, vias
+
+
+def statements(lines, section):
+    """Statements of one DEF section, each as a list of words."""
+    inside, current = False, []
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            if words[0] == section:
+                inside = True
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            break
+        current.extend(words)
+        if words[-1] == ";":
+            yield current
+            current = []
+
+
+def read_def(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    design = {"units": 1000.0, "die": None, "tracks": defaultdict(list), "components": {}, "pins": {},
+              "nets": {}, "net_layers": set(), "wiring": [], "special": [], "vias": {}}
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["units"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
+            design["die"] = tuple(numbers[:4])
+        elif words[0] == "TRACKS":
+            design["tracks"][(words[-2], words[1])].append((int(words[2]), int(words[4]), int(words[6])))
+    for words in statements(lines, "VIAS"):
+        design["vias"][words[1]] = words
+    for words in statements(lines, "COMPONENTS"):
+        entry = {"master": words[2], "status": None, "location": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                entry["status"] = word
+                entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+        design["components"][words[1]] = entry
+    for words in statements(lines, "PINS"):
+        entry = {"net": None, "layers": [], "rects": [], "location": None, "direction": None}
+        for index, word in enumerate(words):
+            if word == "NET":
+                entry["net"] = words[index + 1]
+            elif word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+            elif word == "LAYER":
+                entry["layers"].append(words[index + 1])
+                entry["rects"].append(tuple(int(words[index + offset]) for offset in (3, 4, 7, 8)))
+            elif word in ("PLACED", "FIXED"):
+                entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+        design["pins"][words[1]] = entry
+    for words in statements(lines, "NETS"):
+        connections = []
+        index = 2
+        while index < len(words):
+            if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+            elif words[index] == "+":
+                break
+            else:
+                index += 1
+        design["nets"][words[1]] = connections
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                design["net_layers"].add(words[index + 1])
+                design["wiring"].append((words[1], words[index + 1], net_points(words, index + 2)))
+    for words in statements(lines, "SPECIALNETS"):
+        design["special"].append(words)
+    return design
+
+
+def net_points(words, index):
+    """Points and the via of one routed segment of a regular net."""
+    points, via = [], None
+    while index < len(words) and words[index] not in ("NEW", ";", "+"):
+        if words[index] == "(":
+            x, y = words[index + 1], words[index + 2]
+            previous = points[-1] if points else (0, 0)
+            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+            index += 4 if words[index + 3] == ")" else 5
+            continue
+        if points and not words[index].startswith("MASK") and not re.match(r"^-?\d+$", words[index]):
+            via = words[index]
+        index += 1
+    return points, via
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def via_rects(name, design, lef_vias, units):
+    """Metal rectangles of a via by layer, in database units around its origin."""
+    if name in lef_vias:
+        return {layer: [tuple(round(value * units) for value in rect) for rect in rects]
+                for layer, rects in lef_vias[name].items()}
+    words = design["vias"].get(name)
+    if not words:
+        return None
+    fields = {}
+    index = 2
+    while index < len(words):
+        if words[index] == "+":
+            key = words[index + 1]
+            values = []
+            index += 2
+            while index < len(words) and words[index] not in ("+", ";"):
+                values.append(words[index])
+                index += 1
+            fields[key] = values
+        else:
+            index += 1
+    if "LAYERS" not in fields:
+        return None
+    bottom, _, top = fields["LAYERS"]
+    cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+    space_x, space_y = (int(value) for value in fields.get("CUTSPACING", ["0", "0"]))
+    rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+    bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"])
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    return {
+        bottom: [(-width / 2 - bottom_x, -height / 2 - bottom_y, width / 2 + bottom_x, height / 2 + bottom_y)],
+        top: [(-width / 2 - top_x, -height / 2 - top_y, width / 2 + top_x, height / 2 + top_y)],
+    }
+
+
+def special_shapes(design, lef_vias, layer_name):
+    """Rectangles of the supply nets on one layer: (net, x0, x1, y0, y1)."""
+    shapes = []
+    units = design["units"]
+    for words in design["special"]:
+        net = words[1]
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[index + 1]
+                width = int(words[index + 2])
+                points, via = [], None
+                cursor = index + 3
+                while cursor < len(words) and words[cursor] not in ("NEW", ";"):
+                    if words[cursor] == "(":
+                        x = words[cursor + 1]
+                        y = words[cursor + 2]
+                        previous = points[-1] if points else (0, 0)
+                        points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+                        cursor += 4
+                        continue
+                    if points and words[cursor] not in ("+", "SHAPE", "STRIPE", "FOLLOWPIN", "DRCFILL", "RING",
+                                                         "COREWIRE", "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING"):
+                        via = words[cursor]
+                    cursor += 1
+                if via:
+                    rects = via_rects(via, design, lef_vias, units)
+                    x, y = points[-1]
+                    if rects is None:
+                        shapes.append((net, "unknown via " + via, 0, 0, 0))
+                    else:
+                        for rect in rects.get(layer_name, []):
+                            shapes.append((net, x + rect[0], x + rect[2], y + rect[1], y + rect[3]))
+                elif layer == layer_name and points:
+                    half = width / 2
+                    for start, end in zip(points, points[1:] or points):
+                        shapes.append((net, min(start[0], end[0]) - (half if start[0] == end[0] else 0),
+                                       max(start[0], end[0]) + (half if start[0] == end[0] else 0),
+                                       min(start[1], end[1]) - (half if start[1] == end[1] else 0),
+                                       max(start[1], end[1]) + (half if start[1] == end[1] else 0)))
+                index = cursor
+            else:
+                index += 1
+    return shapes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", help="placed DEF")
+    parser.add_argument("--floorplan", help="floorplan DEF (default: 2_floorplan.def beside the placed DEF)")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    arguments = parser.parse_args()
+    floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.placed), "2_floorplan.def")
+
+    for path in (arguments.placed, floorplan_path, arguments.settings, arguments.platform):
+        if not os.path.exists(path):
+            print(f"FAIL: {path} not found")
+            return 1
+
+    settings = read_settings(arguments.settings)
+    lef_dir = os.path.join(arguments.platform, "lef")
+    lef_paths = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+    lef_paths += [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+    lef_paths += [os.path.join(lef_dir, f"{name}.lef") for name in ("fakeram_256x128", "fakeregfile_64x64")]
+    cells, lef_vias = read_lef(lef_paths)
+    placed = read_def(arguments.placed)
+    floorplan = read_def(floorplan_path)
+    failures = Failures()
+    units = placed["units"]
+
+    def size(master):
+        if master not in cells:
+            failures.check("library", False, f"no LEF for {master}")
+            return (0.0, 0.0)
+        return cells[master]["size"]
+
+    # Outline
+    margin = settings["core_margin"]
+    die = placed["die"]
+    die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    core = (margin, margin, die_width - margin, die_height - margin)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    failures.check("outline", floorplan["die"] == die, "the placed die differs from the floorplan's")
+    ratio = core_width / core_height
+    failures.check("aspect", abs(ratio - settings["width_over_height"]) < 0.01,
+                   f"core {core_width:.2f} x {core_height:.2f} um is {ratio:.3f}:1, not 3:2")
+
+    # Utilization at the floorplan: every cell but taps, and the macros, over the core
+    area = 0.0
+    for entry in floorplan["components"].values():
+        if cells.get(entry["master"], {}).get("class", "").startswith("CORE WELLTAP"):
+            continue
+        width, height = size(entry["master"])
+        area += width * height
+    utilization = area / (core_width * core_height)
+    failures.check("utilization", abs(utilization - settings["start_utilization"]) < 0.005,
+                   f"starting utilization {100 * utilization:.1f}%, not {100 * settings['start_utilization']:.0f}%")
+
+    # Macros
+    def box(name):
+        entry = placed["components"][name]
+        width, height = size(entry["master"])
+        if entry["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        x, y = (value / units for value in entry["location"])
+        return (x, y, x + width, y + height)
+
+    macros = {name: entry for name, entry in placed["components"].items()
+              if cells.get(entry["master"], {}).get("class", "").startswith("BLOCK")}
+    for name, entry in macros.items():
+        failures.check("macros", entry["status"] in ("FIXED", "COVER") or entry["status"] == "PLACED",
+                       f"{name} is not placed")
+    rams = {unescape(name): name for name, entry in macros.items() if entry["master"] == "fakeram_256x128"}
+    regfiles = {unescape(name): name for name, entry in macros.items() if entry["master"] == "fakeregfile_64x64"}
+    failures.check("macros", len(rams) == 12 and len(regfiles) == 8,
+                   f"{len(rams)} fakeram_256x128 and {len(regfiles)} fakeregfile_64x64, not 12 and 8")
+
+    ways, profiles, slices = {}, {}, {}
+    for clean, name in rams.items():
+        match = re.search(r"u_lookup.*u_way(\d+)_bank(\d+)", clean)
+        if match:
+            ways[(int(match.group(1)), int(match.group(2)))] = name
+        match = re.search(r"u_profile.*u_bank(\d+)", clean)
+        if match:
+            profiles[int(match.group(1))] = name
+    for clean, name in regfiles.items():
+        match = re.search(r"u_fifo.*u_slice(\d+)", clean)
+        if match:
+            slices[int(match.group(1))] = name
+    failures.check("macros", len(ways) == 8 and len(profiles) == 4 and len(slices) == 8,
+                   "map, profile and FIFO macros not found by name")
+
+    north_bottom = core[3]
+    if len(rams) == 12:
+        tops = [box(name)[3] for name in rams.values()]
+        failures.check("macros", all(abs(top - core[3]) < 0.1 for top in tops),
+                       "the fakeram_256x128 row is not flush with the north core edge")
+        north_bottom = min(box(name)[1] for name in rams.values())
+    if len(ways) == 8 and len(profiles) == 4:
+        for way in range(4):
+            west, east = ways[(way, 0)], ways[(way, 1)]
+            orients = (ORIENT_NAMES[placed["components"][west]["orient"]], ORIENT_NAMES[placed["components"][east]["orient"]])
+            failures.check("macros", orients == ("MY", "R0"), f"map way {way} banks are {orients}, not MY and R0")
+            channel = box(east)[0] - box(west)[2]
+            failures.check("keep-outs", abs(channel - settings["map_channel"]) < 0.05,
+                           f"map way {way} channel is {channel:.2f} um, not {settings['map_channel']}")
+        for pair in range(2):
+            west, east = profiles[2 * pair], profiles[2 * pair + 1]
+            orients = (ORIENT_NAMES[placed["components"][west]["orient"]], ORIENT_NAMES[placed["components"][east]["orient"]])
+            failures.check("macros", orients == ("R180", "MX"), f"profile pair {pair} is {orients}, not R180 and MX")
+            channel = box(east)[0] - box(west)[2]
+            failures.check("keep-outs", 6.0 - 0.01 <= channel <= 8.0 + 0.01,
+                           f"profile pair {pair} channel is {channel:.2f} um, not 6 to 8")
+        failures.check("macros", min(box(name)[0] for name in profiles.values()) > max(box(name)[2] for name in ways.values()) - 0.01,
+                       "the profile pairs are not east of the map ways")
+    if len(slices) == 8:
+        boxes = [box(slices[index]) for index in range(8)]
+        block = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        failures.check("macros", block[3] <= north_bottom, "the FIFO block is not in the south band")
+        for row in range(2):
+            members = [slices[4 * row + column] for column in range(4)]
+            failures.check("macros", len({box(name)[1] for name in members}) == 1, f"FIFO row {row} is not in one row")
+            orients = [ORIENT_NAMES[placed["components"][name]["orient"]] for name in members]
+            failures.check("macros", orients == ["MY", "R0", "MY", "R0"], f"FIFO row {row} is {orients}, not two facing pairs")
+        pitch, offset = settings["bump_pitch"], settings["vss_bump_offset"]
+
+        def holds_bump(shift):
+            for i in range(int(block[0] // pitch) - 1, int(block[2] // pitch) + 2):
+                for j in range(int(block[1] // pitch) - 1, int(block[3] // pitch) + 2):
+                    x, y = i * pitch + shift, j * pitch + shift
+                    if block[0] + 8 <= x <= block[2] - 8 and block[1] + 8 <= y <= block[3] - 8:
+                        return True
+            return False
+        failures.check("macros", holds_bump(0.0) and holds_bump(offset), "the FIFO block does not hold a whole bump of each rail")
+
+    # Keep-outs: no cell inside a macro's halo or a routing-only channel
+    halo = settings["macro_halo"] - 0.01
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (box(name) for name in macros)]
+    if len(profiles) == 4:
+        for pair in range(2):
+            west, east = box(profiles[2 * pair]), box(profiles[2 * pair + 1])
+            keepouts.append((west[2], west[1], east[0], west[3]))
+    crowded = []
+    for name, entry in placed["components"].items():
+        if name in macros or entry["location"] is None:
+            continue
+        width, height = size(entry["master"])
+        x, y = (value / units for value in entry["location"])
+        for keepout in keepouts:
+            if x < keepout[2] and x + width > keepout[0] and y < keepout[3] and y + height > keepout[1]:
+                crowded.append(unescape(name))
+                break
+    failures.check("keep-outs", not crowded, f"{len(crowded)} cells in keep-outs, first {crowded[:3]}")
+
+    # Pins
+    def bits(prefix):
+        found = []
+        for name, entry in placed["pins"].items():
+            match = re.match(rf"^{prefix}(?:\[(\d+)\])?$", unescape(name))
+            if match:
+                found.append((unescape(name), int(match.group(1) or 0), entry))
+        return found
+
+    def on_edge(entry):
+        if entry["location"] is None or not entry["rects"]:
+            return "none"
+        x, y = entry["location"]
+        x0, y0, x1, y1 = entry["rects"][0]
+        if x + x0 <= die[0]:
+            return "west"
+        if x + x1 >= die[2]:
+            return "east"
+        if y + y0 <= die[1]:
+            return "south"
+        if y + y1 >= die[3]:
+            return "north"
+        return "inside"
+
+    for side, data, sideband in (("west", "in_data", ("in_valid", "in_sop", "in_eop", "in_empty", "in_ready")),
+                                 ("east", "out_data", ("out_valid", "out_sop", "out_eop", "out_empty", "out_disp", "out_ready"))):
+        data_bits = sorted(bits(data), key=lambda item: -item[2]["location"][1] if item[2]["location"] else 0)
+        failures.check("pins", len(data_bits) == 512, f"{len(data_bits)} {data} pins, not 512")
+        order = [index for _, index, _ in data_bits]
+        failures.check("pins", order == sorted(order, reverse=True), f"{data} is not in byte order from the north")
+        for name, index, entry in data_bits:
+            byte = (511 - index) // 8
+            layer = settings["west_east_pin_layers"].split()[byte % 2]
+            failures.check("pins", on_edge(entry) == side and entry["layers"] == [layer],
+                           f"{name} is on the {on_edge(entry)} edge on {entry['layers']}, not {side} on {layer}")
+            failures.check("pins", entry["location"] is None or entry["location"][1] / units < north_bottom,
+                           f"{name} is beside the north band")
+        for prefix in sideband:
+            found = bits(prefix)
+            failures.check("pins", found, f"no {prefix} pin")
+            for name, _, entry in found:
+                failures.check("pins", on_edge(entry) == side and entry["layers"][0] in settings["west_east_pin_layers"].split(),
+                               f"{name} is on the {on_edge(entry)} edge on {entry['layers']}")
+    for prefix in ("reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "clk", "mgmt_clk",
+                   "rst_n", "mgmt_rst_n", "scan_en", "scan_in", "scan_out"):
+        found = bits(prefix)
+        failures.check("pins", found, f"no {prefix} pin")
+        for name, _, entry in found:
+            failures.check("pins", on_edge(entry) == "south" and entry["layers"] == [settings["south_pin_layer"]],
+                           f"{name} is on the {on_edge(entry)} edge on {entry['layers']}, not south on {settings['south_pin_layer']}")
+
+    # Routing layers: signal pins and wires up to M7, M8 and M9 for the supplies alone
+    low, high = (int(value[1:]) for value in settings["signal_layers"].split("-"))
+    for name, entry in placed["pins"].items():
+        if entry["net"] in ("VDD", "VSS"):
+            continue
+        for layer in entry["layers"]:
+            failures.check("layers", low <= int(layer[1:]) <= high, f"pin {unescape(name)} on {layer}")
+    for layer in sorted(placed["net_layers"]):
+        failures.check("layers", layer.startswith("M") and low <= int(layer[1:]) <= high, f"signal wiring on {layer}")
+    route_low, route_high = (int(value[1:]) for value in settings["route_layers"].split("-"))
+    failures.check("layers", low <= route_low and route_high <= high,
+                   f"the flow routes on {settings['route_layers']}, outside {settings['signal_layers']}")
+    failures.check("layers", all(int(layer[1:]) > high for layer in settings["power_layers"].split()),
+                   f"supply layers {settings['power_layers']} are not above {settings['signal_layers']}")
+    supply_layers = set()
+    for words in placed["special"]:
+        failures.check("layers", words[1] in ("VDD", "VSS"), f"special net {words[1]} is not a supply")
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW") and index + 1 < len(words):
+                supply_layers.add(words[index + 1])
+    for layer in settings["power_layers"].split():
+        failures.check("layers", layer in supply_layers, f"no supply straps on {layer}")
+
+    # Reserved M7 tracks: every third from the first at the west die edge
+    make_tracks = os.path.join(arguments.platform, "openRoad", "make_tracks.tcl")
+    with open(make_tracks) as handle:
+        match = re.search(r"make_tracks\s+M7\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)", handle.read())
+    if failures.check("tracks", match, "the kit's M7 track pitch was not found"):
+        first, pitch = round(float(match.group(1)) * units), round(float(match.group(2)) * units)
+        every = int(settings["reserved_every"])
+        defined = set()
+        for start, count, step in placed["tracks"].get(("M7", "X"), []):
+            defined.update(start + step * index for index in range(count))
+        all_tracks = range(first, int(die[2]) + 1, pitch)
+        reserved = [x for k, x in enumerate(all_tracks) if k % every == 0]
+        kept = [x for k, x in enumerate(all_tracks) if k % every != 0]
+        used = [x for x in reserved if x in defined]
+        failures.check("tracks", not used, f"{len(used)} reserved M7 tracks are defined, first at {used[:1]}")
+        missing = [x for x in kept if x not in defined]
+        failures.check("tracks", not missing, f"{len(missing)} free M7 tracks are missing, first at {missing[:1]}")
+        off_grid = [x for x in defined if (x - first) % pitch]
+        failures.check("tracks", not off_grid, f"{len(off_grid)} M7 tracks are off the kit's grid")
+        half_width = 16
+        shapes = special_shapes(placed, lef_vias, "M7")
+        unknown = [shape for shape in shapes if isinstance(shape[1], str)]
+        failures.check("tracks", not unknown, f"{len(unknown)} supply vias could not be read, first {unknown[:1]}")
+        blocked = 0
+        for net, x0, x1, y0, y1 in (shape for shape in shapes if not isinstance(shape[1], str)):
+            k = math.ceil((x0 - half_width - first) / (pitch * every))
+            track = first + k * pitch * every
+            if track < x1 + half_width:
+                blocked += 1
+        failures.check("tracks", not blocked, f"{blocked} supply shapes on M7 lie on reserved tracks")
+
+        # Signal wires and via landings on M7, once the design is routed
+        landings = []
+        for net, layer, (points, via) in placed["wiring"]:
+            if via:
+                rects = via_rects(via, placed, lef_vias, units)
+                x, y = points[-1]
+                for rect in (rects or {}).get("M7", []):
+                    landings.append((net, x + rect[0], x + rect[2]))
+            if layer == "M7":
+                for start, end in zip(points, points[1:] or points):
+                    landings.append((net, min(start[0], end[0]) - half_width, max(start[0], end[0]) + half_width))
+        crossing = []
+        for net, x0, x1 in landings:
+            k = math.ceil((x0 - half_width - first) / (pitch * every))
+            if first + k * pitch * every < x1 + half_width:
+                crossing.append(unescape(net))
+        failures.check("tracks", not crossing, f"{len(crossing)} signal wires or vias on reserved M7 tracks, first on {crossing[:1]}")
+
+    # Scan chains
+    components = placed["components"]
+    net_of = {}
+    loads = defaultdict(list)
+    for net, connections in placed["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+            loads[net].append((instance, pin))
+
+    def pin_direction(instance, pin):
+        if instance == "PIN":
+            return "OUTPUT" if placed["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+        master = components.get(instance, {}).get("master")
+        return cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction", "")
+
+    def driver(net):
+        for instance, pin in loads.get(net, []):
+            if pin_direction(instance, pin) == "OUTPUT":
+                return instance, pin
+        return None, None
+
+    def master_of(instance):
+        return components.get(instance, {}).get("master", "")
+
+    def clock_port(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source, pin = driver(net)
+            if source == "PIN":
+                return unescape(pin)
+            master = master_of(source)
+            if master.startswith("ICG"):
+                net = net_of.get((source, "CLK"))
+            elif re.match(r"^(BUF|INV|HB)", master):
+                net = net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+    flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
+    plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
+    failures.check("scan", not plain, f"{len(plain)} flops without scan, first {[unescape(name) for name in plain[:3]]}")
+    domain = {name: clock_port(name) for name in flops}
+
+    def starts(net, through_logic):
+        found, seen, queue = [], set(), [net]
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            source, pin = driver(net)
+            if source == "PIN":
+                found.append(("port", unescape(pin)))
+            elif source is not None:
+                master = master_of(source)
+                if master.startswith("SDF"):
+                    found.append(("flop", source))
+                elif through_logic or re.match(r"^(BUF|INV|HB)", master):
+                    for other_pin, entry in cells.get(master, {}).get("pins", {}).items():
+                        if entry["direction"] == "INPUT" and entry["use"] == "SIGNAL":
+                            queue.append(net_of.get((source, other_pin)))
+        return found
+
+    # A synchronizer's first stage takes D from a port or from the other domain;
+    # flops outside synchronizer wrappers count when only buffers lie between.
+    first_stages = set()
+    for name in flops:
+        for kind, source in starts(net_of.get((name, "D")), "sync" in name.lower()):
+            if (kind == "port" and source not in ("clk", "mgmt_clk")) or (kind == "flop" and domain.get(source) != domain[name]):
+                first_stages.add(name)
+                break
+
+    def next_on_chain(net):
+        """The scan input or scan_out port that a net reaches through buffers."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in loads.get(net, []):
+                if instance == "PIN" and unescape(pin).startswith("scan_out"):
+                    found.append(("port", unescape(pin)))
+                elif pin == "SI":
+                    found.append(("flop", instance))
+                elif instance != "PIN" and pin == "A" and re.match(r"^(BUF|HB|INV|AND2)", master_of(instance)):
+                    output = net_of.get((instance, "Y"))
+                    if output:
+                        queue.append(output)
+        return found
+
+    on_chain = set()
+    chains = int(settings["clk_chains"]) + 1
+    for chain in range(chains):
+        scan_in = next((name for name in placed["pins"] if unescape(name) == f"scan_in[{chain}]"), None)
+        if not failures.check("scan", scan_in, f"no port scan_in[{chain}]"):
+            continue
+        net = placed["pins"][scan_in]["net"]
+        members, end = [], None
+        for _ in range(len(flops) + 1):
+            found = next_on_chain(net)
+            ports = [item for item in found if item[0] == "port"]
+            nexts = [item for item in found if item[0] == "flop"]
+            if ports:
+                end = ports[0][1]
+                break
+            if len(nexts) != 1:
+                break
+            members.append(nexts[0][1])
+            net = net_of.get((nexts[0][1], "QN"))
+            if net is None:
+                break
+        if not failures.check("scan", end == f"scan_out[{chain}]", f"chain {chain} from scan_in[{chain}] ends at {end}"):
+            continue
+        expected = "mgmt_clk" if chain == int(settings["mgmt_chain"]) else "clk"
+        domains = {domain.get(name) for name in members}
+        failures.check("scan", domains == {expected}, f"chain {chain} runs in {sorted(map(str, domains))}, not {expected}")
+        failures.check("scan", members and members[-1] not in first_stages,
+                       f"chain {chain} ends on synchronizer first stage {unescape(members[-1]) if members else None}")
+        on_chain.update(members)
+    missing = [name for name in flops if name not in on_chain]
+    failures.check("scan", not missing, f"{len(missing)} scan flops on no chain, first {[unescape(name) for name in missing[:3]]}")
+
+    print(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {100 * utilization:.1f}%, "
+          f"{len(macros)} macros, {len(flops)} scan flops on {chains} chains, {len(first_stages)} flops that must not end a chain")
+    for item in failures.items[:40]:
+        print(f"FAIL {item}")
+    if failures.items:
+        print(f"{len(failures.items)} failed")
+        return 1
+    print("floorplan and scan checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
