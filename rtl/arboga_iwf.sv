@@ -1,6 +1,6 @@
 // Arboga-IWF slice top: GTP-U termination and VXLAN encapsulation
 module arboga_iwf #(
-    parameter int PARSE_WINDOW_BYTES = 48
+    parameter int PARSE_WINDOW_BYTES = 64
 ) (
     input  logic         clk,
     input  logic         rst_n,
