@@ -42,7 +42,7 @@ all: place
 
 include tools/flow.mk
 include flow/layout.mk
--include tools/checks.mk
+include tools/checks.mk
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -57,7 +57,7 @@ SIGNOFF_CORES ?= 4
 early: $(LAYOUT_DIR)/3_repair.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).early
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
