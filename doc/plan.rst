@@ -581,6 +581,61 @@ Every register bank of 32 bits or more with a hold condition is gated.
 
 The design is flat, so no flat timing across levels is needed.
 
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, sized for a starting utilization of 48%
+(standard cells and macros over the core). With the synthesized 5,828.9 um2
+of cells and 18,726.4 um2 of macros (12 x 1,404.5 and 8 x 234.1) the core
+must hold 51,157 um2, so it is 277.02 x 184.68 um (684 rows of 0.27 um), and
+the die adds a 1.08 um margin on each side: 279.18 x 186.84 um. These figures
+come from the netlist at a window of 64 and become fixed at RTL freeze.
+
+The north band holds the 12 ``fakeram_256x128`` macros (16.72 x 84 um) in
+one row flush with the north core edge, in facing pairs whose pins share a
+channel. The map ways take the west and middle: each way's bank 0 (MY) and
+bank 1 (R0) stand around a 14 um channel that holds the way's address
+drivers, bank select and compare, so the map read and its compare stay
+short. The two profile pairs take the east end over 6 um routing-only
+channels, flipped (west R180, east MX) so that their clock and address pins
+face the band below, where buffers can reach them. The row is 12 x 16.72 +
+4 x 14 + 2 x 6 = 268.64 um, and the 8.4 um left over at a 277 um core is a
+routing-only gap between the last map way and the profile pairs.
+
+The south band, about 100 um tall, carries the 512-bit datapath from west
+to east: ingress registers and parser, the FIFO block, the descriptor queue
+and header builder, then the realigner, merge and egress registers against
+the east edge. The FIFO block is two rows of two facing
+``fakeregfile_64x64`` pairs, about 61 x 58 um, placed so that a VDD bump and
+a VSS bump both fall inside it (the block draws 12 mW). The register port and
+its synchronizers sit at the middle of the south edge, beside their pins.
+
+Pins
+~~~~
+
+Ingress pins are on the west edge and egress pins on the east edge, in the
+south band, in byte order from the north, on M4 and M6 alternately by byte.
+The register port, clocks, resets and scan ports are on the south edge on M5,
+centred.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. Every third M7 track, counted from the first M7
+track at the die's west edge, is reserved for the traffic manager's buses
+across the slice, so M7 tracks are defined only on the other two, and no wire,
+via landing or power shape may use a reserved one. Power uses M1 and M2
+followpin rails, M8 horizontal straps (0.4 um at 2.7 um, each over a rail of
+its own net) and M9 vertical straps (1.2 um at 6.48 um, so every 8.36 um FIFO
+macro lies under a whole strap of each rail). The SRAMs' M4 power pins are
+reached by stacks from M9.
+
+The chip feeds the grid from bumps: one per rail every 50 um in x and y, the
+VSS array offset by 25 um, each bump a 16 um pad. Sign-off models each bump as
+source points on every M9 strap under its pad, because one point a bump would
+overstate the drop at the FIFO block. IR analysis counts 3 mW per
+``fakeram_256x128`` and 1.5 mW per ``fakeregfile_64x64``.
+
 Size
 ----
 

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row a run that decided something. Slacks are setup WNS and TNS at the
+slow corner in ps, hold WNS at the fast corner; area is the standard-cell
+area in um2. The record of each run gives its cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`001-trial-synthesis`
+     - b34a821
+     - synthesis, windows 24 to 64
+     - -4 (48), estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,291 (48), 5,829 (64)
+   * - :doc:`002-first-placement`
+     - b34a821
+     - placement repair, window 48
+     - -1,368 (func, scan_in), +123.5 functional
+     - -19,340
+     - not judged
+     - 0.091 (global placement)
+     - n/a
+     - 5,294.5 at synthesis
+   * - :doc:`003-placement-window-64`
+     - 09ff56c
+     - placement repair, window 64
+     - +123.6 (func), +648.8 (shift)
+     - 0
+     - not judged
+     - not recorded
+     - n/a
+     - 6,940.9 movable after repair
