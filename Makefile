@@ -42,6 +42,7 @@ all: place
 
 include tools/flow.mk
 include flow/layout.mk
+include flow/views.mk
 include tools/checks.mk
 
 synth: $(SYNTH_DIR)/synth.v

@@ -1,0 +1,66 @@
+# Hand-off views from the final layout, included by the top-level Makefile after flow/layout.mk
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEW_CORNERS := SS TT FF
+VIEWS_SETTINGS = corners=$(VIEW_CORNERS) threads=$(VIEWS_THREADS) tools=$(TOOL_VERSIONS)
+VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(LAYOUT_DIR)/6_final.odb PNR_THREADS=$(VIEWS_THREADS)
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef func.sdc shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+# Layout and netlist copies
+$(VIEWS_DIR)/copies.inputs: FORCE $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v
+	$(call update_stamp,$@,$(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v,)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/copies.inputs
+	cp $(LAYOUT_DIR)/6_final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/copies.inputs
+	cp $(LAYOUT_DIR)/6_final.v $@
+
+# Views written from the final database
+$(VIEWS_DIR)/database.inputs: FORCE $(LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$@,$(LAYOUT_DIR)/6_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
+
+# Abstract and the integrators' constraints
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs
+	@echo "views: abstract and constraints"
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(VIEWS_ENV) VIEW_LEF=$@ $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
+
+$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
+
+# Timing model and parasitics, one session a corner. With several corners
+# loaded, a model takes the slow corner's clock-to-output.
+# $(call view_corner,CORNER)
+define view_corner
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs
+	@echo "views: $(1) corner"
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(VIEWS_ENV) VIEW_CORNER=$(1) $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "views.tcl wrote no $$@"; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_$(1).spef: $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+	@test -s $$@ || { echo "views.tcl wrote no $$@"; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# Completeness of every view
+# In the functional mode scan_en is held low, which also holds every scan_out
+# low, and reg_addr[1:0] are unread byte offsets. These ports have no arcs.
+VIEWS_UNTIMED := scan_en scan_out[*] reg_addr[0] reg_addr[1]
+
+check-views: views
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	  --untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)')
+
