@@ -16,9 +16,9 @@ proc corner_libraries {process} {
 }
 
 # The stage has read the slow corner and timed the flow's own constraints.
-# These give way to one mode a constraint file, each timed at both corners.
-# Constraints are read with the tree built, so that port budgets count from
-# the registers' mean clock arrival.
+# Those give way here to sign-off's modes, one constraint file each, and
+# every mode is timed at both corners. The files are read with the tree
+# built, so that port budgets count from the registers' mean clock arrival.
 proc read_scenes {} {
     global mode_sdcs corner_processes
     foreach lib [corner_libraries FF] {
@@ -34,6 +34,19 @@ proc read_scenes {} {
         foreach {corner process} $corner_processes {
             define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $process]
         }
+    }
+}
+
+# Port budgets take the register nearest the mean clock arrival as they are
+# read, so they are read again whenever the parasitics change. Read before
+# any wire is priced, they would count from a register that routing has made
+# early or late, and the port paths' hold would then be judged wrongly.
+proc reread_constraints {} {
+    global mode_sdcs
+    foreach {mode sdc} $mode_sdcs {
+        set_mode $mode
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
     }
 }
 

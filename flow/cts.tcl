@@ -11,6 +11,76 @@ check_macros
 
 set block [ord::get_db_block]
 
+# Port buffers
+# Sign-off wants a buffer or an inverter between every switching port and the
+# logic. A port that reaches other logic gets a buffer at its pin here, ahead
+# of the repairs. Left to hold repair, most ports get one anyway, but not the
+# stream handshakes that feed in_ready, the resets or the scan-out gates.
+proc is_buffer {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex $vt_flavours 0]]
+set clock_ports [list]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set moved [list]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set direct 0
+        foreach iterm [$net getITerms] {
+            lappend moved $iterm
+            if {![is_buffer [[$iterm getInst] getMaster]]} {
+                set direct 1
+            }
+        }
+        if {!$direct} {
+            continue
+        }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![is_buffer [[$iterm getInst] getMaster]]} {
+                lappend moved $iterm
+            }
+        }
+        if {[llength $moved] == 0} {
+            continue
+        }
+    } else {
+        continue
+    }
+    incr port_buffer_count
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_buffer_count]
+    set inner [odb::dbNet_create $block port_net_$port_buffer_count]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+puts "Port buffers: $port_buffer_count"
+detailed_placement
+
+# Setup repair takes out buffers that serve no timing, the resets' among them.
+set_dont_touch [get_cells port_buffer_*]
+
 # SRAM clock pins off the clock net
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers, so they are hung on the register tree afterwards.
@@ -154,12 +224,13 @@ detailed_placement
 read_scenes
 set_wire_values
 estimate_parasitics -placement
+reread_constraints
 report_clock_skew
 report_scene_timing tree
 
 # Setup, then hold, in both modes at both corners
-# The SRAM inputs need about 50 ps of hold, which the hold buffers take from
-# the slack that setup repair leaves them.
+# Setup goes first, because the SRAM inputs need about 50 ps of hold and
+# their hold buffers have to fit into the setup slack that is left.
 set cts_setup_margin 10
 set cts_hold_margin 10
 repair_design
@@ -173,6 +244,7 @@ if {[catch {check_placement -verbose -report_file_name $layout_dir/check_placeme
 check_macros
 
 estimate_parasitics -placement
+reread_constraints
 report_clock_skew
 report_scene_timing repaired
 report_scene_paths

@@ -59,8 +59,8 @@ $(eval $(call layout_stage,cts,4_cts,$(LAYOUT_DIR)/3_repair.odb))
 $(eval $(call layout_stage,route,5_route,$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_stage,finish,6_final,$(LAYOUT_DIR)/5_route.odb))
 
-# Both timing stages load the slow and fast corners from one file.
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb: flow/corners.tcl
+# Both timing stages also read the scenes' file and the sign-off modes' constraints.
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb: flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 
@@ -72,7 +72,9 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 	@test -s $@ || { echo "finish wrote no $@"; exit 1; }
 
 # GDS from the final DEF, with the kit's cell layouts. The SRAMs have none
-# and stay as abstracts.
+# and stay as abstracts. The platform's layer map puts pin shapes on datatype
+# 251 and metal on 0, and the pins are copied to metal so that the wires of
+# the level above can end on them.
 PYTHON_EXE ?= python3
 GDS_FLAVOURS := R L SL
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -85,7 +87,8 @@ gds: $(LAYOUT_DIR)/6_final.gds
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --black-box fakeram_ --black-box fakeregfile_ > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
+	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
+	  > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
 	@tail -2 $(LAYOUT_DIR)/logs/6_final_gds.log
 

@@ -1,5 +1,4 @@
-# Insertion delay and skew of each clock, and the port registers' spread from
-# the mean arrival, at the slow corner on the extracted routed layout
+# Clock insertion, skew and the port registers' spread, slow corner, extracted
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set mode_sdc [setting MODE_SDC constraints/func.sdc]
@@ -18,13 +17,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-# Clock pin arrivals of the rising-edge registers, midway between early and
-# late. Macros and clock gates are not registers of the tree.
-proc register_arrivals {clock} {
+# Early and late clock pin arrivals at the rising edge, of the registers or
+# of the SRAMs. Clock gates are neither.
+proc clock_pin_arrivals {clock {macros 0}} {
     set arrivals [dict create]
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        if {[$master isBlock] != $macros || [string match ICG* [$master getName]]} {
             continue
         }
         set early [get_property $pin arrival_min_rise]
@@ -65,10 +64,11 @@ proc line {text} {
 }
 
 set failed 0
+set register_means [dict create]
 line [format "%-10s %9s %9s %9s %9s %9s %7s %12s %12s" clock registers min_ps mean_ps max_ps skew_ps ports spread_ps limit_ps]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set arrivals [register_arrivals $clock]
+    set arrivals [clock_pin_arrivals $clock]
     if {[dict size $arrivals] == 0} {
         line "$name: no register clock pin has an arrival"
         set failed 1
@@ -114,6 +114,25 @@ foreach clock [all_clocks] {
         line "$name: port register $worst lies [format %.1f $spread] ps from the mean arrival"
         set failed 1
     }
+    dict set register_means $name $mean
+}
+
+# SRAM clock pins against the registers' mean arrival
+line ""
+line [format "%-10s %9s %14s %14s" clock srams earliest_ps latest_ps]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals [clock_pin_arrivals $clock 1]
+    if {[dict size $arrivals] == 0 || ![dict exists $register_means $name]} {
+        continue
+    }
+    set offsets [list]
+    dict for {pin times} $arrivals {
+        lassign $times early late
+        lappend offsets [expr {($early + $late) / 2.0 - [dict get $register_means $name]}]
+    }
+    set offsets [lsort -real $offsets]
+    line [format "%-10s %9d %+14.1f %+14.1f" $name [dict size $arrivals] [lindex $offsets 0] [lindex $offsets end]]
 }
 close $handle
 

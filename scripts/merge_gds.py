@@ -16,8 +16,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="cell layouts")
     parser.add_argument("--black-box", action="append", default=[],
                         help="name prefix of cells that have no layout and stay as their LEF abstract")
-    parser.add_argument("--pin-datatype", type=int, default=16)
-    parser.add_argument("--drawing-datatype", type=int, default=20)
+    parser.add_argument("--pin-datatype", type=int, required=True)
+    parser.add_argument("--drawing-datatype", type=int, required=True)
     args = parser.parse_args()
 
     # The technology's LEF paths count from the DEF's folder, so they are
@@ -56,18 +56,18 @@ def main():
     if empty:
         sys.exit("no layout for cells: " + " ".join(empty[:20]))
 
-    # Pin shapes copied to the drawing datatype, so that the metal of a pin
-    # is seen by the decks as well as its label
+    # The block's pin shapes copied to the drawing datatype, so that the decks
+    # see their metal as well as their label. The cells' own layouts stay as
+    # the kit has them.
     copied = 0
     for index in list(layout.layer_indexes()):
         info = layout.get_info(index)
         if info.datatype != args.pin_datatype:
             continue
         target = layout.layer(info.layer, args.drawing_datatype)
-        for cell in layout.each_cell():
-            shapes = cell.shapes(index)
-            copied += shapes.size()
-            cell.shapes(target).insert(shapes)
+        shapes = top.shapes(index)
+        copied += shapes.size()
+        top.shapes(target).insert(shapes)
     print(f"pin shapes copied from datatype {args.pin_datatype} to {args.drawing_datatype}: {copied}")
 
     layout.write(args.out)
