@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
 SDC_INCLUDES := constraints/common.sdc constraints/interface.sdc
-FLOW_SDC_FILES := $(FLOW_SDC) $(SDC_INCLUDES)
+FLOW_SDC_FILES := $(FLOW_SDC) $(SDC_INCLUDES) constraints/func.sdc constraints/shift.sdc flow/corners.tcl
 
 # Empty keeps the RTL's default. Trials pass another value here, never in the RTL.
 PARSE_WINDOW_BYTES ?=

@@ -106,10 +106,9 @@ clock-report: $(LAYOUT_DIR)/6_final.odb
 	@cat $(LAYOUT_DIR)/clock_report.txt
 
 # Feed points of the chip's bumps for the sign-off's IR-drop analysis
-power-sources: $(LAYOUT_DIR)/power_sources.toml
-
-$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/6_final.def scripts/power_sources.py
-	$(PYTHON) scripts/power_sources.py $< --out $@
+# The fragment is committed; sign-off reads it through the configuration's include.
+power-sources: $(LAYOUT_DIR)/6_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< --out signoff/$(DESIGN).power.toml
 
 # The clock report must fail on a limit that no layout meets.
 clock-report-bad: $(LAYOUT_DIR)/6_final.odb

@@ -156,9 +156,15 @@ def read_def(path):
 
 
 def net_points(words, index):
-    """Points and the via of one routed segment of a regular net."""
-    points, via = [], None
+    """Points, the via and the x spans of patches of one routed segment of a regular net."""
+    points, via, patches = [], None, []
     while index < len(words) and words[index] not in ("NEW", ";", "+"):
+        # a router patch: RECT ( dx0 dy0 dx1 dy1 ) around the last point
+        if words[index] == "RECT" and points:
+            x = points[-1][0]
+            patches.append((x + int(words[index + 2]), x + int(words[index + 4])))
+            index += 7
+            continue
         if words[index] == "(":
             x, y = words[index + 1], words[index + 2]
             previous = points[-1] if points else (0, 0)
@@ -168,7 +174,7 @@ def net_points(words, index):
         if points and not words[index].startswith("MASK") and not re.match(r"^-?\d+$", words[index]):
             via = words[index]
         index += 1
-    return points, via
+    return points, via, patches
 
 
 def unescape(name):
@@ -513,7 +519,7 @@ def main():
 
         # Signal wires and via landings on M7, once the design is routed
         landings = []
-        for net, layer, (points, via) in placed["wiring"]:
+        for net, layer, (points, via, patches) in placed["wiring"]:
             if via:
                 rects = via_rects(via, placed, lef_vias, units)
                 x, y = points[-1]
@@ -522,6 +528,8 @@ def main():
             if layer == "M7":
                 for start, end in zip(points, points[1:] or points):
                     landings.append((net, min(start[0], end[0]) - half_width, max(start[0], end[0]) + half_width))
+                for x0, x1 in patches:
+                    landings.append((net, x0, x1))
         crossing = []
         for net, x0, x1 in landings:
             k = math.ceil((x0 - half_width - first) / (pitch * every))

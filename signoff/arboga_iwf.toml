@@ -1,4 +1,4 @@
-include = "signoff/arboga_iwf.limits.toml"
+include = ["signoff/arboga_iwf.limits.toml", "signoff/arboga_iwf.power.toml"]
 design = "design.json"
 
 [files]
