@@ -35,7 +35,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place eqcheck early ci signoff signoff-ci check-files check-cases clean FORCE
+.PHONY: cases all synth floorplan place eqcheck early ci signoff own-checks signoff-ci check-files check-cases clean FORCE
 FORCE:
 
 all: place
@@ -66,8 +66,20 @@ signoff-ci:
 # What CI runs on every landing
 ci: check-tools check-cases signoff-ci place eqcheck early check-floorplan check-floorplan-bad check-flow-guards
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off: every stage to GDS, the sign-off command, then the
+# checks of our own on the final database. SIGNOFF OPEN (every miss listed in
+# signoff/pending) passes; RECORD=1 renews runs/signoff.csv.
+FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+
+signoff: gds power-sources views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	$(MAKE) own-checks
+
+own-checks: $(FINAL_DB)
+	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)
+	$(MAKE) clock-report check-views
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/6_final.def --floorplan $(LAYOUT_DIR)/2_floorplan.def
+	@git diff --quiet -- signoff/$(DESIGN).power.toml || { echo "signoff/$(DESIGN).power.toml is stale: commit the regenerated feed points"; exit 1; }
 
 # design.json lists every RTL source but the macro models, which only simulation reads.
 check-files:

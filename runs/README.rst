@@ -44,3 +44,21 @@ area in um2. The record of each run gives its cause and what followed.
      - not recorded
      - n/a
      - 6,940.9 movable after repair
+   * - :doc:`004-clock-tree-and-routing`
+     - 1eb771a
+     - routed, filled, GDS
+     - +33.5 (func SS, extracted)
+     - 0
+     - +7.4 (shift FF)
+     - 0
+     - not run
+     - 7,612.9 (sign-off)
+   * - :doc:`005-first-full-signoff`
+     - 1eb771a
+     - full sign-off: FAIL (ir, drc, record)
+     - +46.4
+     - 0
+     - +7.0
+     - 0
+     - 9,013 (grid)
+     - 7,612.9
