@@ -589,7 +589,7 @@ The outline is a rectangle of 3:2, sized for a starting utilization of 48%
 of cells and 18,726.4 um2 of macros (12 x 1,404.5 and 8 x 234.1) the core
 must hold 51,157 um2, so it is 277.02 x 184.68 um (684 rows of 0.27 um), and
 the die adds a 1.08 um margin on each side: 279.18 x 186.84 um. These figures
-come from the netlist at a window of 64 and become fixed at RTL freeze.
+come from the frozen netlist (see RTL freeze below).
 
 The north band holds the 12 ``fakeram_256x128`` macros (16.72 x 84 um) in
 one row flush with the north core edge, in facing pairs whose pins share a
@@ -643,4 +643,35 @@ Size
 the realigner together. The realigner needs (W - 8)/4 + 1 shift amounts plus
 the unshifted path for unmodified frames, so (W - 8)/4 + 2 inputs for each
 output byte. W is planned at 48 and accepted from 24 to 64 in steps of 4, and
-is set to the value whose synthesized cell count comes nearest 50,000.
+is set to the value whose synthesized cell count comes nearest 50,000. Trial
+synthesis gave 27,853 logic cells at 24 and 36,635 at 64 (buffers and ties
+aside, as sign-off's size check counts them), so W is 64.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9916d56. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+frozen netlist fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells at synthesis
+     - 5,828.9 um2
+     - 36,635 logic cells at W = 64
+   * - Macros
+     - 18,726.4 um2
+     - 12 x 1,404.48 + 8 x 234.08
+   * - Core area
+     - 51,160 um2
+     - (5,828.9 + 18,726.4) / 0.48 = 51,157, rounded up to whole rows and sites
+   * - Core
+     - 277.02 x 184.68 um
+     - width = 1.5 x height; 684 rows of 0.27 um, width on the 0.054 um site
+   * - Die
+     - 279.18 x 186.84 um, 52,162 um2
+     - core plus a 1.08 um margin on each side

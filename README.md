@@ -10,28 +10,39 @@ at the SS corner, with 20 SRAM macros.
 ![Placed layout: twelve map and profile macros in the north row, the FIFO block in the south band, ingress pins west and egress pins east](doc/images/placed.png)
 
 The picture is the placed design of commit 09ff56c (`make layout-image`).
+The routed layout is `make routed-image`.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are done. Clock
-trees, routing, the GDS and a whole sign-off run are not, so nothing is
-signed off yet. RTL is not frozen.
+The RTL is frozen at commit 9916d56, with the outline it gives: core
+277.02 x 184.68 um, die 279.18 x 186.84 um (52,162 um2), from 48% starting
+utilization at 3:2 (derived in the [specification](doc/plan.rst), RTL
+freeze). The design is routed and has been through one whole sign-off run
+([runs/005](runs/005-first-full-signoff.rst)): 26 checks pass, and ir and drc
+fail on the power grid, so the design is **not signed off**. The open items
+stand in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 09ff56c |
-| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 09ff56c |
-| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, commit 09ff56c |
-| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, commit 09ff56c |
+| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 005 |
+| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 005 |
+| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, run 005 |
+| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, run 005 |
 | Synthesized cells | about 50,000 (sign-off allows 150,000) | 36,635 at a 64-byte window | [runs/001](runs/001-trial-synthesis.rst) |
-| Setup at placement, SS, ideal clocks | WNS no worse than -42 ps | func +123.6 ps, shift +648.8 ps | [runs/003](runs/003-placement-window-64.rst) |
-| SLVT share | at most 28% of cells | 16.1% after placement repair | `make check-netlist`, commit 09ff56c |
-| Starting utilization | 48% | 48.0% (core 277.02 x 184.68 um) | floorplan log, commit 09ff56c |
-| Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, commit 09ff56c |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants`, commit 09ff56c |
-| Setup and hold after routing, both corners | met | not run yet | |
-| Static IR drop | at most 2% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +46.4 ps (func, SS) | run 005 |
+| Hold, every mode and corner | met | +7.0 ps (shift, FF) | run 005 |
+| Port registers from the mean clock arrival | 30 ps | 14 ps | run 005 |
+| SLVT share | at most 28% of cells | 7.6% | run 004, `make check-netlist` |
+| Starting utilization | 48% | 48.0% | floorplan, run 005 |
+| Line and branch coverage | at least 90% | 100% and 100% | run 005 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | run 005 |
+| Static IR drop | at most 2% per rail | 23.4% VDD, 39.6% VSS: **open** | run 005 |
+| DRC | no class beyond a stock block's | 7 rule classes on the grid: **open** | run 005 |
+| LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 005 |
+| Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 004 |
+
+Run 005 is `signoff run` on the routed database of commit 1eb771a. The late
+change (an ECO) and the hand-off after sign-off are not done yet.
 
 ## Building
 
@@ -46,9 +57,12 @@ product and can be a link to a larger disk.
 | `bash .ci/run` | The test command: what CI runs on every landing |
 | `make synth` | Synthesis to `build/arboga_iwf/synth/synth.v` |
 | `make place` | Floorplan, scan swap, global placement, chain stitching, placement repair |
+| `make gds` | Clock trees, routing, fill and the GDS |
 | `make eqcheck` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
+| `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off and our own checks |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes, and each saves its
@@ -58,7 +72,7 @@ database under `build/arboga_iwf/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst) |
+| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst) |
 | `rtl/` | SystemVerilog, one module per file, and models of the two SRAM macros |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The Python reference model and the case generator |
