@@ -625,10 +625,16 @@ Signals route on M1 to M7. Every third M7 track, counted from the first M7
 track at the die's west edge, is reserved for the traffic manager's buses
 across the slice, so M7 tracks are defined only on the other two, and no wire,
 via landing or power shape may use a reserved one. Power uses M1 and M2
-followpin rails, M8 horizontal straps (0.4 um at 2.7 um, each over a rail of
-its own net) and M9 vertical straps (1.2 um at 6.48 um, so every 8.36 um FIFO
-macro lies under a whole strap of each rail). The SRAMs' M4 power pins are
-reached by stacks from M9.
+followpin rails, M5 straps that tap the rails every 2.7 um, M6 straps
+(0.288 um) under every second M8 strap of their own net, M8 horizontal and M9
+vertical straps (0.48 um wide, 0.08 um apart, alternating VDD and VSS at a
+1.12 um pitch), and one-track M7 straps on the free tracks between reserved
+ones, which join M6 to M8 by stacked cuts. Narrow straps are used on M8 and M9
+because straps under 0.5 um need only 0.04 um of spacing, so they cover more
+of the layer. Over each SRAM a macro grid of M5 straps (0.12 um at 1.2 um)
+crosses every M4 power pin and meets the core grid's M6 straps. The cut arrays
+from M6 up are spaced as the rule deck wants (0.078 um for V6 and V7,
+0.114 um for V8).
 
 The chip feeds the grid from bumps: one per rail every 50 um in x and y, the
 VSS array offset by 25 um, each bump a 16 um pad. Sign-off models each bump as

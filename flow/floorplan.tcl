@@ -333,67 +333,65 @@ foreach box $routing_only {
     }
 }
 
-# Power grid: followpin rails fed from the M9 straps by single-column stacks that
-# land on the M7 tracks that remain. The M8 straps are a grid of their own, since
-# a grid whose first strap layer above the rails runs along them cannot be built.
+# Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-define_pdn_grid -name rails -pins {M9}
-add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid rails -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
-add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -max_columns 1 -ongrid {M7}
+# M6 and M8 both run along x. Each M6 strap lies under an M8 strap of its own
+# net, so the M7 straps join the two by stacked cuts and carry no current along
+# their length (a 0.032 um M7 strap has 12.5 ohm/um). Offsets count from the
+# core's lower left corner.
+set m8_pair_pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}]
+set m6_strap_offset [expr {$m8_strap_offset + ($m8_strap_width - $m6_strap_width) / 2}]
+set m6_strap_spacing [expr {$m8_strap_width + $m8_strap_spacing - $m6_strap_width}]
+set m6_strap_pitch [expr {$m6_strap_every * $m8_pair_pitch}]
 
-define_pdn_grid -name straps -pins {M9}
-add_pdn_stripe -grid straps -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset -starts_with POWER
-add_pdn_stripe -grid straps -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
-add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114
+# M7 straps are one track wide, VDD and VSS on the two free tracks between a
+# pair of reserved ones. The next width that the kit allows on M7 (0.16 um)
+# would reach over a reserved track.
+set m7_width [um [$m7 getWidth]]
+set m7_vdd_x [expr {$m7_first_x + $m7_pitch}]
+set m7_step [expr {$reserved_every * $m7_pitch}]
+while {$m7_vdd_x < [dbu $core_lx] + [$m7 getWidth] / 2} {
+    incr m7_vdd_x $m7_step
+}
+set m7_strap_offset [expr {[um $m7_vdd_x] - $m7_width / 2 - $core_lx}]
+set m7_strap_pitch [expr {$m7_strap_every * [um $m7_step]}]
 
-# SRAM supply pins run along M4 and are fed from the M9 straps above
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo 0.5
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -ongrid {M7}
+define_pdn_grid -name core -voltage_domains Core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [um $m7_pitch] -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_pair_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch [expr {2 * ($m9_strap_width + $m9_strap_spacing)}] -offset $m9_strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default cut arrays from M6 up break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# The macros' supply pins run along x on M4. Dense M5 straps cross every pin
+# and meet the core grid's M6 straps, which replace the core M5 straps there.
+set sram_masters [list]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
-
-# The rails' stacks are laid before the M8 straps, which are drawn over rails of
-# their own net only. A stack that meets an M8 strap of the other rail is a short.
-proc strap_boxes {net_name layer_name} {
-    set boxes [list]
-    foreach swire [[$::block findNet $net_name] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name && [$sbox getWireShapeType] eq "STRIPE"} {
-                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-            }
-        }
-    }
-    return $boxes
-}
-
-foreach {net_name other_name} {VDD VSS VSS VDD} {
-    set blocking [strap_boxes $other_name M8]
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} {
-                continue
-            }
-            set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
-            if {[[$via getTopLayer] getName] ne "M8"} {
-                continue
-            }
-            lassign [$sbox getViaXY] x y
-            foreach box $blocking {
-                lassign $box lx ly ux uy
-                if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
-                    fail "$net_name stack at [um $x] [um $y] meets an M8 strap of $other_name"
-                }
-            }
-        }
-    }
-}
 
 check_supplies floorplan
 

@@ -61,19 +61,33 @@ set power_layers {M8 M9}
 set reserved_layer M7
 set reserved_every 3
 
-# Power grid. Each 8.36 um FIFO macro must lie under a whole M9 strap of
-# each rail, so the M9 pitch plus one strap stays under its width.
-set m9_strap_width 1.2
-set m9_strap_pitch 6.48
-set m9_strap_offset 2.0
+# Power grid
+# M8 and M9 carry only the supplies. Straps narrower than 0.5 um need 0.04 um
+# of spacing, against 0.5 to 1 um for wider ones, so narrow straps cover more of
+# the layer (43% a rail here, 31% with 1.6 um straps).
+set m9_strap_width 0.48
+set m9_strap_spacing 0.08
+set m9_strap_offset 0.3
+set m8_strap_width 0.48
+set m8_strap_spacing 0.08
+set m8_strap_offset 0.3
 
-# M8 runs along the rails. A strap is centred on a rail of its own net and is
-# narrower than two rail pitches, so it never covers a rail of the other net.
-# VDD rails lie at 0.27 + 0.54 k um above the core edge, VSS rails at 0.54 k,
-# so half the pitch is an odd number of rows. The offset places a centre.
-set m8_strap_width 0.4
-set m8_strap_pitch 2.7
-set m8_strap_offset [expr {0.27 + 2 * 0.54}]
+# M6 under every second M8 strap, M7 in every third gap between reserved tracks
+set m6_strap_width 0.288
+set m6_strap_every 2
+set m7_strap_every 3
+
+# Rail taps on M5, at half the kit's pitch for the cells in the FIFO channels
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
+
+# SRAM grid
+set sram_m5_width 0.12
+set sram_m5_spacing 0.48
+set sram_m5_pitch 1.2
+set sram_m5_offset 0.3
 
 # Placement
 set place_density 0.50

@@ -62,3 +62,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - 9,013 (grid)
      - 7,612.9
+   * - :doc:`006-power-grid`
+     - power grid commit
+     - sign-off grid, power, ir, routing, drc: PASS
+     - met at route
+     - 0
+     - +7.6 (route stage)
+     - 0
+     - pass
+     - not recorded

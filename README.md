@@ -18,9 +18,11 @@ The RTL is frozen at commit 9916d56, with the outline it gives: core
 277.02 x 184.68 um, die 279.18 x 186.84 um (52,162 um2), from 48% starting
 utilization at 3:2 (derived in the [specification](doc/plan.rst), RTL
 freeze). The design is routed and has been through one whole sign-off run
-([runs/005](runs/005-first-full-signoff.rst)): 26 checks pass, and ir and drc
-fail on the power grid, so the design is **not signed off**. The open items
-stand in [signoff/pending](signoff/pending).
+([runs/005](runs/005-first-full-signoff.rst)): 26 checks passed, and ir and
+drc failed on the power grid of that run. The redesigned grid
+([runs/006](runs/006-power-grid.rst)) passes grid, power, ir, routing and drc,
+but the whole run on it, with `--record`, has not been made yet, so the design
+is **not signed off**. The open items stand in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,13 +38,14 @@ stand in [signoff/pending](signoff/pending).
 | Starting utilization | 48% | 48.0% | floorplan, run 005 |
 | Line and branch coverage | at least 90% | 100% and 100% | run 005 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | run 005 |
-| Static IR drop | at most 2% per rail | 23.4% VDD, 39.6% VSS: **open** | run 005 |
-| DRC | no class beyond a stock block's | 7 rule classes on the grid: **open** | run 005 |
+| Static IR drop | at most 2% per rail | 1.46% VDD, 1.35% VSS | run 006 (`--only` grid, power, ir) |
+| DRC | no class beyond a stock block's | pass | run 006 (`--only` drc, routing) |
 | LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 005 |
 | Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 004 |
 
-Run 005 is `signoff run` on the routed database of commit 1eb771a. The late
-change (an ECO) and the hand-off after sign-off are not done yet.
+Run 005 is `signoff run` on the routed database of commit 1eb771a; the other
+rows of run 005 have not been repeated on the new grid. The late change (an
+ECO) and the hand-off after sign-off are not done yet.
 
 ## Building
 
