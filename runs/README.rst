@@ -63,7 +63,7 @@ area in um2. The record of each run gives its cause and what followed.
      - 9,013 (grid)
      - 7,612.9
    * - :doc:`006-power-grid`
-     - power grid commit
+     - 97a5f0f
      - sign-off grid, power, ir, routing, drc: PASS
      - met at route
      - 0
