@@ -189,6 +189,16 @@ def via_rects(name, design, lef_vias, units):
     words = design["vias"].get(name)
     if not words:
         return None
+
+    # Fixed vias list their shapes
+    if "RECT" in words:
+        shapes = defaultdict(list)
+        for index, word in enumerate(words):
+            if word == "RECT":
+                numbers = [int(value) for value in words[index + 2:index + 10] if value not in ("(", ")")]
+                shapes[words[index + 1]].append(tuple(numbers[:4]))
+        return dict(shapes)
+
     fields = {}
     index = 2
     while index < len(words):
