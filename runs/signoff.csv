@@ -1,0 +1,18 @@
+name,figure,value
+arboga_iwf,bench_egress_beats_per_cycle,1
+arboga_iwf,bench_ingress_beats_per_cycle,1
+arboga_iwf,bench_packets_per_cycle,0.5
+arboga_iwf,bench_sop_latency_cycles,11
+arboga_iwf,cell_area_um2,7647.41
+arboga_iwf,core_area_um2,51160.1
+arboga_iwf,die_area_um2,52162
+arboga_iwf,excepted_endpoints,748
+arboga_iwf,exceptions,9
+arboga_iwf,hold_slack_ns,0.007019
+arboga_iwf,max_delays_ns,0.833
+arboga_iwf,period_ns,0.833
+arboga_iwf,power_mw,162.761
+arboga_iwf,setup_slack_ns,0.038095
+arboga_iwf,synth_cells,36653
+arboga_iwf,timed_endpoints,54811
+arboga_iwf,wire_length_um,654483
