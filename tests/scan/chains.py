@@ -58,6 +58,19 @@ def chain_successors(cells, loads, net, chain):
     return found
 
 
+def port_net(cells, loads, net):
+    """The net that a gate output reaches through a row of port buffers."""
+    seen = set()
+    while net and net not in seen and len(loads.get(net, [])) == 1:
+        seen.add(net)
+        name, pin = loads[net][0]
+        master, pins = cells[name]
+        if pin != "A" or not master.startswith("BUF"):
+            break
+        net = pins.get("Y")
+    return net
+
+
 def trace(cells, loads, chain):
     """Flops in shift order and the number of inversions, or an error text."""
     net = f"scan_in[{chain}]"
@@ -70,7 +83,7 @@ def trace(cells, loads, chain):
         inversions += path_inversions
         pins = cells[name][1]
         if kind == "gate":
-            if not pins.get("B") or pins.get("Y") != f"scan_out[{chain}]":
+            if not pins.get("B") or port_net(cells, loads, pins.get("Y")) != f"scan_out[{chain}]":
                 return flops, inversions, f"{name} does not drive scan_out[{chain}]"
             return flops, inversions, None
         flops.append(name)
