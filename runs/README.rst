@@ -71,3 +71,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - not recorded
+   * - :doc:`007-signoff`
+     - 5e71bc1
+     - full sign-off: PASS
+     - +38.1
+     - 0
+     - +7.0
+     - 0
+     - pass
+     - 7,647.4

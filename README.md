@@ -7,45 +7,49 @@ Ethernet, IPv4, UDP and VXLAN, at one 64-byte beat a cycle. Every other frame
 leaves unmodified with a disposition. The block is flat, in ASAP7, at 1.2 GHz
 at the SS corner, with 20 SRAM macros.
 
-![Placed layout: twelve map and profile macros in the north row, the FIFO block in the south band, ingress pins west and egress pins east](doc/images/placed.png)
+![Routed layout: twelve map and profile macros in the north row, ingress pins west and egress pins east; the eight FIFO macros in the south band lie under the signal routing](doc/images/routed.png)
 
-The picture is the placed design of commit 09ff56c (`make layout-image`).
-The routed layout is `make routed-image`.
+The picture is the routed design of commit 5e71bc1 (`make routed-image`,
+before the fillers).
 
 ## Status
 
 The RTL is frozen at commit 9916d56, with the outline it gives: core
 277.02 x 184.68 um, die 279.18 x 186.84 um (52,162 um2), from 48% starting
 utilization at 3:2 (derived in the [specification](doc/plan.rst), RTL
-freeze). The design is routed and has been through one whole sign-off run
-([runs/005](runs/005-first-full-signoff.rst)): 26 checks passed, and ir and
-drc failed on the power grid of that run. The redesigned grid
-([runs/006](runs/006-power-grid.rst)) passes grid, power, ir, routing and drc,
-but the whole run on it, with `--record`, has not been made yet, so the design
-is **not signed off**. The open items stand in [signoff/pending](signoff/pending).
+freeze).
+
+The frozen design is **signed off**: `make signoff` on commit 5e71bc1,
+rebuilt from synthesis in an empty build folder, gave SIGNOFF PASS (29
+checks passed, 5 not applicable) and our own checks passed
+([runs/007](runs/007-signoff.rst)). Nothing is pending. The figures below
+come from that run unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 005 |
-| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 005 |
-| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, run 005 |
-| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, run 005 |
-| Synthesized cells | about 50,000 (sign-off allows 150,000) | 36,635 at a 64-byte window | [runs/001](runs/001-trial-synthesis.rst) |
-| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +46.4 ps (func, SS) | run 005 |
-| Hold, every mode and corner | met | +7.0 ps (shift, FF) | run 005 |
-| Port registers from the mean clock arrival | 30 ps | 14 ps | run 005 |
-| SLVT share | at most 28% of cells | 7.6% | run 004, `make check-netlist` |
-| Starting utilization | 48% | 48.0% | floorplan, run 005 |
-| Line and branch coverage | at least 90% | 100% and 100% | run 005 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | run 005 |
-| Static IR drop | at most 2% per rail | 1.46% VDD, 1.35% VSS | run 006 (`--only` grid, power, ir) |
-| DRC | no class beyond a stock block's | pass | run 006 (`--only` drc, routing) |
-| LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 005 |
-| Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 004 |
+| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 007 |
+| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 007 |
+| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, run 007 |
+| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, run 007 |
+| Synthesized cells | about 50,000 (sign-off allows 150,000) | 36,635 at a 64-byte window | run 007; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
+| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +38.1 ps (func, SS) | run 007 |
+| Hold, every mode and corner | met | +7.0 ps (func and shift, FF) | run 007 |
+| Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 12.8 ps | run 007 |
+| SLVT share | at most 28% of cells | 6.6% | run 007, `make check-netlist` |
+| Starting utilization | 48% | 48.0% | floorplan, run 007 |
+| Line and branch coverage | at least 90% | 100% and 100% | run 007 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 007 |
+| Static IR drop | at most 2% per rail | 1.46% VDD, 1.35% VSS | run 007 |
+| DRC | no class beyond a stock block's | pass (107 of 532 windows) | run 007 |
+| LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 007 |
+| Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 007 |
+| Scan | every chain shifts | 16 of 16 chains | `make scan-shift`, run 007 |
 
-Run 005 is `signoff run` on the routed database of commit 1eb771a; the other
-rows of run 005 have not been repeated on the new grid. The late change (an
-ECO) and the hand-off after sign-off are not done yet.
+What these figures leave out: timing through the SRAMs rests on their
+typical-only views, SRAM power on their Liberty figure plus the
+specification's figure a macro, the rule deck runs on the windows that
+sign-off samples, and mutant 108 survives (a repeated map access that the
+ports cannot see). The late change (an ECO) is not done yet.
 
 ## Building
 
@@ -83,6 +87,6 @@ database under `build/arboga_iwf/`.
 | `constraints/` | Timing constraints by mode |
 | `flow/` | Floorplan, placement and scan stitching scripts |
 | `scripts/` | Floorplan, netlist and picture scripts |
-| `signoff/` | Sign-off configuration, the specification's limits, open items |
+| `signoff/` | Sign-off configuration, the specification's limits, power feed points |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
