@@ -76,8 +76,9 @@ low for at least four cycles of its clock.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on M8 and M9 straps. M9 runs
-vertically at a 6.48 um pitch and is where the chip connects. The static IR
+The block has one supply pair, VDD and VSS, on M8 and M9 straps. The M9
+straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
+pitch, and are where the chip connects. The static IR
 drop inside the block is held to 2% per rail with the chip's bump pattern
 assumed (a bump per rail every 50 um in x and y, VSS offset by 25 um, 16 um
 pads). The drop inside the block and the drop above it add, so the chip must
