@@ -1,10 +1,13 @@
 # Hand-off views from the final layout, included by the top-level Makefile after flow/layout.mk
 
+# The hand-off comes from the frozen design's final stage unless a later
+# database, such as the ECO's, is named.
 VIEWS_DIR ?= $(BUILD)/views
+VIEWS_SOURCE ?= $(LAYOUT_DIR)/6_final
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
 VIEWS_SETTINGS = corners=$(VIEW_CORNERS) threads=$(VIEWS_THREADS) tools=$(TOOL_VERSIONS)
-VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(LAYOUT_DIR)/6_final.odb PNR_THREADS=$(VIEWS_THREADS)
+VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(VIEWS_SOURCE).odb PNR_THREADS=$(VIEWS_THREADS)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef func.sdc shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
@@ -14,18 +17,18 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef 
 views: $(VIEW_FILES)
 
 # Layout and netlist copies
-$(VIEWS_DIR)/copies.inputs: FORCE $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v
-	$(call update_stamp,$@,$(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v,)
+$(VIEWS_DIR)/copies.inputs: FORCE $(VIEWS_SOURCE).gds $(VIEWS_SOURCE).v
+	$(call update_stamp,$@,$(VIEWS_SOURCE).gds $(VIEWS_SOURCE).v,)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/copies.inputs
-	cp $(LAYOUT_DIR)/6_final.gds $@
+	cp $(VIEWS_SOURCE).gds $@
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/copies.inputs
-	cp $(LAYOUT_DIR)/6_final.v $@
+	cp $(VIEWS_SOURCE).v $@
 
 # Views written from the final database
-$(VIEWS_DIR)/database.inputs: FORCE $(LAYOUT_DIR)/6_final.odb
-	$(call update_stamp,$@,$(LAYOUT_DIR)/6_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
+$(VIEWS_DIR)/database.inputs: FORCE $(VIEWS_SOURCE).odb
+	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
 
 # Abstract and the integrators' constraints
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs
