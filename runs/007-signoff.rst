@@ -51,7 +51,9 @@ final database.
      - 12.6 ps
 
 The excerpt is in ``reports/007-signoff.txt``. Left unchecked or estimated:
-the deck ran on 107 of the 532 windows that sign-off samples; paths through
+the deck ran on 107 of the 532 windows in the whole run, and two more draws
+of 107 (``--only drc --seed 2`` and ``--seed 3``, on the same database) passed
+too, so some windows were never checked; paths through
 the SRAMs are estimates, since their views are typical-only; SRAM power is the
 Liberty figure plus the specification's figure a macro, so the drop is on the
 safe side; mutant 108 (a repeated map access that is not observable at the

@@ -40,7 +40,7 @@ come from that run unless the row says otherwise.
 | Line and branch coverage | at least 90% | 100% and 100% | run 007 |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 007 |
 | Static IR drop | at most 2% per rail | 1.46% VDD, 1.35% VSS | run 007 |
-| DRC | no class beyond a stock block's | pass (107 of 532 windows) | run 007 |
+| DRC | no class beyond a stock block's | pass (three draws of 107 of 532 windows) | run 007 |
 | LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 007 |
 | Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 007 |
 | Scan | every chain shifts | 16 of 16 chains | `make scan-shift`, run 007 |
