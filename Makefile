@@ -44,6 +44,7 @@ include tools/flow.mk
 include flow/layout.mk
 include flow/views.mk
 include tools/checks.mk
+include eco/eco.mk
 
 synth: $(SYNTH_DIR)/synth.v
 

@@ -1,0 +1,86 @@
+# Spare-copy DSCP change, as an ECO on the frozen routed database
+
+ECO_DIR := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+
+# The frozen design's routed database and synthesis. Both default to this
+# checkout's own build, so that make rebuilds them first where they are missing.
+ECO_START ?= $(LAYOUT_DIR)/6_final.odb
+ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
+ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
+
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py tests/scan/* tests/reset_x/*))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CASES := $(ECO_SRC)/tests/cases/
+
+.PHONY: eco eco-source eco-synth eco-registers eco-registers-bad eco-floorplan eco-check eco-signoff eco-signoff-partial
+
+eco: $(ECO_LAYOUT_DIR)/7_eco.gds eco-check
+
+eco-source: $(ECO_SRC)/patched
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# Patched copy
+# The frozen RTL, bench, model and netlist tests are copied, both patches
+# applied, and the cases generated again from the patched model.
+$(ECO_SRC)/copy.inputs: FORCE
+	$(call update_stamp,$@,$(ECO_FROZEN_SOURCES) $(ECO_PATCHES),window=$(CASES_WINDOW))
+
+$(ECO_SRC)/patched: $(ECO_SRC)/copy.inputs
+	@echo "patched copy: $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $@
+	@cp --parents $(ECO_FROZEN_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $$patch) || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --window $(CASES_WINDOW) --out tests/cases > gen_cases.log 2>&1 \
+	  || { tail -20 gen_cases.log; exit 1; }
+	@touch $@
+
+# Tool commands: synthesis of the patched copy, the ECO stage and the simulations
+include tools/eco.mk
+
+$(ECO_LAYOUT_DIR)/7_eco.def $(ECO_LAYOUT_DIR)/7_eco.v $(ECO_LAYOUT_DIR)/scan_chains.rpt $(ECO_LAYOUT_DIR)/eco_registers.txt: $(ECO_LAYOUT_DIR)/7_eco.odb
+	@test -s $@ || { echo "eco wrote no $@"; exit 1; }
+
+$(ECO_LAYOUT_DIR)/7_eco.gds: $(ECO_LAYOUT_DIR)/7_eco.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
+	  > $(ECO_LAYOUT_DIR)/logs/7_eco_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/7_eco_gds.log; rm -f $@; exit 1; }
+	@tail -2 $(ECO_LAYOUT_DIR)/logs/7_eco_gds.log
+
+# Registers
+# Synthesis of the patched RTL keeps every frozen register as it was and adds
+# exactly those that the ECO stage placed, under the same names. The frozen
+# synthesis alone must not pass against the ECO's list.
+ECO_REGISTERS = $(PYTHON) eco/check_registers.py $(ECO_FROZEN_SYNTH)/registers.tsv
+
+eco-registers: $(ECO_FROZEN_SYNTH)/synth.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LAYOUT_DIR)/eco_registers.txt
+	$(ECO_REGISTERS) $(ECO_SYNTH_DIR)/registers.tsv $(ECO_LAYOUT_DIR)/eco_registers.txt
+
+eco-registers-bad: $(ECO_FROZEN_SYNTH)/synth.v $(ECO_LAYOUT_DIR)/eco_registers.txt
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(call expect_check_failure,$(ECO_REGISTERS) $(ECO_FROZEN_SYNTH)/registers.tsv $(ECO_LAYOUT_DIR)/eco_registers.txt,$(ECO_CHECKS_DIR)/registers_bad.log,which synthesis does not keep)
+
+# Outline, pins and reserved M7 tracks against the frozen floorplan
+eco-floorplan: $(ECO_LAYOUT_DIR)/7_eco.def
+	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(ECO_START_DIR)/2_floorplan.def
+
+eco-check: eco-registers eco-registers-bad eco-floorplan eco-eqcheck eco-eqcheck-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
+
+ECO_QUICK_CHECKS ?= lock,design,bench,size,equiv,frozen,goals
+
+eco-signoff-partial: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_QUICK_CHECKS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT).partial
+
+eco-signoff: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record)
