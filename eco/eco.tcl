@@ -441,6 +441,7 @@ dict for {name chain} $chain_of {
     }
 }
 set chain_added [dict create]
+set link_count 0
 foreach entry $added_registers {
     set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $entry 1]]]
     lassign [$inst getLocation] x y
@@ -461,8 +462,9 @@ foreach entry $added_registers {
     [$inst findITerm SI] connect $shift_net
     touch $shift_net
 
-    set link [add_net "[lindex $entry 1]_scan"]
-    add_cell "[lindex $entry 1]_scan_buffer" BUFx2_ASAP7_75t_R [list A [pin_net $inst QN] Y $link]
+    set link [add_net eco_scan_link_$link_count]
+    add_cell eco_scan_buffer_$link_count BUFx2_ASAP7_75t_R [list A [pin_net $inst QN] Y $link]
+    incr link_count
     $next_pin connect $link
     dict set chain_next [$inst getName] $next_pin
     dict set chain_next [$nearest getName] [$inst findITerm SI]
