@@ -47,36 +47,3 @@
          case_name = name;
          for (int i = 0; i < 5; i++) begin
              count_words[i] = '1;
---- a/tests/scan/chains.py
-+++ b/tests/scan/chains.py
-@@ -58,6 +58,21 @@
-     return found
- 
- 
-+def reaches_port(cells, loads, net, port):
-+    """Whether a net is the port's, or drives it through buffers, such as the port buffer after the gate."""
-+    seen = set()
-+    while net and net not in seen:
-+        if net == port:
-+            return True
-+        seen.add(net)
-+        onward = [cells[name][1].get("Y") for name, pin in loads.get(net, [])
-+                  if pin == "A" and re.match(r"(BUF|HB)", cells[name][0])]
-+        if len(onward) != 1:
-+            return False
-+        net = onward[0]
-+    return False
-+
-+
- def trace(cells, loads, chain):
-     """Flops in shift order and the number of inversions, or an error text."""
-     net = f"scan_in[{chain}]"
-@@ -70,7 +85,7 @@
-         inversions += path_inversions
-         pins = cells[name][1]
-         if kind == "gate":
--            if not pins.get("B") or pins.get("Y") != f"scan_out[{chain}]":
-+            if not pins.get("B") or not reaches_port(cells, loads, pins.get("Y"), f"scan_out[{chain}]"):
-                 return flops, inversions, f"{name} does not drive scan_out[{chain}]"
-             return flops, inversions, None
-         flops.append(name)
