@@ -15,7 +15,7 @@ ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
 ECO_FROZEN_SYNTH ?= $(SYNTH_DIR)
 
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
-ECO_FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py tests/scan/* tests/reset_x/*))
+ECO_FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py tests/scan/*.py tests/scan/*.sv tests/reset_x/*.py tests/reset_x/*.sv))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_CASES := $(ECO_SRC)/tests/cases/
 
