@@ -181,11 +181,11 @@ A clean clone of the branch rebuilt with ``make eco`` alone, from synthesis
 through the frozen stages to the ECO and its checks, in 6.5 minutes. Its
 ``6_final.def`` and ``7_eco.def`` are byte for byte those of the runs above.
 
-The whole sign-off run, ``signoff run signoff/arboga_iwf_eco.toml -j 4
---record``, took 34 minutes. Verdict: SIGNOFF OPEN, 28 checks passed, equiv
-open, and antenna, rebuilt, levels, faults and record not applicable (record
-wrote the ECO's 18 figures to ``runs/signoff.csv``). The excerpt is in
-``reports/eco.txt``.
+The whole sign-off ran twice on the same database, first with ``--record``,
+which wrote the ECO's 18 figures to ``runs/signoff.csv`` and compared none,
+then with the command of ``make eco-signoff``, in 34 minutes each. Verdict of the
+second run: SIGNOFF OPEN, 29 checks passed, equiv open, and antenna, rebuilt,
+levels and faults not applicable. The excerpt is in ``reports/eco.txt``.
 
 .. code-block:: text
 
@@ -196,7 +196,8 @@ wrote the ECO's 18 figures to ``runs/signoff.csv``). The excerpt is in
    OPEN  equiv        5 of 6 items passed
            error registers: 14 of 9806 registers' next states are undecided: u_parser.parse_flow_hash[0], ...
    PASS  goals        5 of 5 items passed    (added_cell_area_pct=0.17578, at most 0.5)
-   SIGNOFF OPEN arboga_iwf_eco (not signed off): 28 passed; open: equiv
+   PASS  record       20 of 20 items passed
+   SIGNOFF OPEN arboga_iwf_eco (not signed off): 29 passed; open: equiv
 
 The frozen check counts 80 cells added, none moved, removed or resized, and
 180 nets rerouted, 20 more than the ECO touched, since the router also moved
@@ -215,8 +216,6 @@ Open and unchecked
   the ECO netlist with the patched RTL directly, passes (30 of 32,795 compare
   points, all SRAM address pins of map way 3, rest on random cycles, as in
   the frozen run).
-- The run that records the figures compares none of them. The next whole run
-  compares them with ``runs/signoff.csv``.
 - Chain 5 now holds 649 flops against 636 or 637 in the others, so a full
   shift takes 12 cycles longer.
 - The interface and the specification still say that the spare copy flag is
