@@ -35,7 +35,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place eqcheck early ci signoff own-checks signoff-ci check-files check-cases clean FORCE
+.PHONY: cases all synth floorplan place eqcheck early ci signoff own-checks handoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
 all: place
@@ -68,13 +68,21 @@ signoff-ci:
 ci: check-tools check-cases signoff-ci place eqcheck early check-floorplan check-floorplan-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
-# checks of our own on the final database. SIGNOFF OPEN (every miss listed in
-# signoff/pending) passes; RECORD=1 renews runs/signoff.csv.
+# checks of our own on the final database, and the same for the ECO on top
+# of it. SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
+# renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
 signoff: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff handoff
+
+# Hand-off views from the ECO's database, the last one signed off
+HANDOFF_DIR := $(BUILD)_eco/views
+
+handoff: eco
+	$(MAKE) check-views VIEWS_SOURCE=$(ECO_LAYOUT_DIR)/7_eco VIEWS_DIR=$(HANDOFF_DIR)
 
 own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)

@@ -9,7 +9,9 @@ are in :doc:`interface`, and the layout is derived in :doc:`plan`.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
+``make handoff`` builds the hand-off views from the ECO's routed database,
+the one that carries the late change, into ``build/arboga_iwf_eco/views/``.
+``make views`` writes the same set from the frozen design into
 ``build/arboga_iwf/views/``.
 
 .. list-table::
@@ -40,7 +42,7 @@ Views
      - The block's own modes with the shared files inlined, and the port
        budgets as assumed here
 
-``make check-views`` checks that every view is complete against the netlist.
+Both targets check that every view is complete against the netlist.
 
 The timing models are written from the functional constraints without the
 input driving cell, because the model would otherwise add that cell's delay

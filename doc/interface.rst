@@ -342,7 +342,8 @@ A profile row is laid out as follows.
    * - 116
      - TTL select: 0 takes ``ENCAP`` TTL, 1 copies the inner TTL or hop limit
    * - 117
-     - Spare copy, stored and read back, not acted on
+     - Spare copy: when set, the outer DSCP is the inner packet's DSCP
+       (the late change; the frozen RTL stores the bit and does not act on it)
    * - 127:118
      - Reserved
 

@@ -229,7 +229,8 @@ built.
      - 0x45
    * - 15
      - TOS
-     - ``{profile DSCP, 2'b00}``
+     - ``{profile DSCP, 2'b00}``, or with the profile's spare copy flag set
+       (after the late change), ``{inner DSCP, 2'b00}``
    * - 16-17
      - Total length
      - 50 + L
@@ -284,8 +285,14 @@ built.
 The last output beat carries ``out_empty = (64 - L mod 64) mod 64`` (for
 ERROR, with the inner bytes actually sent in place of L). Its bytes after the
 last inner byte are zero, so that padding and bytes of a closing beat never
-leave the slice. The profile's spare
-copy flag is stored and read back, and the frozen design does not act on it.
+leave the slice.
+
+The inner DSCP is the top six bits of the inner TOS or traffic class, so
+bits 7:2 of byte s+1 for IPv4, and bits 3:0 of byte s with bits 7:6 of byte
+s+1 for IPv6. ECN is never copied. The frozen RTL stores the profile's spare
+copy flag and reads it back but does not act on it. The late change below
+makes the flag select the inner DSCP, and the outer checksum covers the TOS
+byte that goes out.
 
 Unmodified frames
 ~~~~~~~~~~~~~~~~~
@@ -681,3 +688,26 @@ frozen netlist fixes the outline:
    * - Die
      - 279.18 x 186.84 um, 52,162 um2
      - core plus a 1.08 um margin on each side
+
+Late change
+~~~~~~~~~~~
+
+After sign-off, a profile's spare copy flag was given its function: with it
+set, the outer DSCP comes from the inner packet and the outer checksum
+follows. The change is an ECO on the signed-off routed database, so the
+frozen RTL and flow stay as they are and ``make`` still rebuilds the frozen
+database. ``eco/rtl.patch`` and ``eco/tests.patch`` are applied to a copy of
+the sources, and ``eco/eco.tcl`` edits the routed database. The outline and
+pins are kept, and the added cell area must stay under 0.5% of the frozen
+standard-cell area.
+
+The frozen netlist drops bit 117 right after the profile read, because
+nothing used it, so the flag has to be carried again: the profile result
+register, the 16 descriptor-queue entries and B1 each gain a bit. B2 registers
+the DSCP source already decoded and one-hot (inner IPv6, inner IPv4, profile),
+because a decode in stage M put three gates ahead of the checksum adder and
+missed setup by 75 ps. Stage M then forms each DSCP bit with one AND-OR gate,
+which takes the place of the profile DSCP register at its functional loads,
+so the checksum sees the same byte as the header. The 21 new registers are
+scan flops linked into the nearest ``clk`` chains.
+

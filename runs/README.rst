@@ -80,3 +80,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,647.4
+   * - :doc:`008-eco`
+     - 82fbd62 (ECO files)
+     - ECO sign-off: OPEN (equiv, tool)
+     - +38.1
+     - 0
+     - +7.0
+     - 0
+     - pass
+     - 7,660.8 (+13.43)

@@ -185,7 +185,7 @@ The whole sign-off ran twice on the same database, first with ``--record``,
 which wrote the ECO's 18 figures to ``runs/signoff.csv`` and compared none,
 then with the command of ``make eco-signoff``, in 34 minutes each. Verdict of the
 second run: SIGNOFF OPEN, 29 checks passed, equiv open, and antenna, rebuilt,
-levels and faults not applicable. The excerpt is in ``reports/eco.txt``.
+levels and faults not applicable. The excerpt is in ``reports/008-eco.txt``.
 
 .. code-block:: text
 
@@ -210,14 +210,17 @@ Open and unchecked
   resynthesis of the patched RTL maps the parser's flow-hash XOR trees
   differently from the frozen netlist, and ABC leaves the 14
   ``parse_flow_hash`` registers undecided at its conflict limit. A patience of
-  4 changed nothing. The project's own proof of the same two netlists, and of
-  the patched RTL against the patched synthesis, ends EQUIVALENT register by
-  register (``make eco-eqcheck``), and sign-off's rtl check, which compares
+  4 changed nothing. The project's own proof of the same two netlists ends
+  EQUIVALENT register by register (``make eco-eqcheck``, layout step). Its
+  other step, the patched RTL against the patched synthesis, ends EQUIVALENT
+  in a weaker mode, with registers not paired one to one and the reference
+  side free to start in any state, which is less than a register-by-register
+  proof. Sign-off's rtl check, which compares
   the ECO netlist with the patched RTL directly, passes (30 of 32,795 compare
   points, all SRAM address pins of map way 3, rest on random cycles, as in
   the frozen run).
 - Chain 5 now holds 649 flops against 636 or 637 in the others, so a full
   shift takes 12 cycles longer.
-- The interface and the specification still say that the spare copy flag is
-  not acted on.
-- ``make signoff`` does not run the ECO. ``make eco-signoff`` does.
+- The broken-chain input bypasses an existing flop of chain 5, not one of
+  the new flops, and ``eco/design.json`` is a copy of ``design.json`` with the
+  patched copy's paths that no check holds in step with it.

@@ -22,7 +22,7 @@ freeze).
 The frozen design is **signed off**: `make signoff` on commit 5e71bc1,
 rebuilt from synthesis in an empty build folder, gave SIGNOFF PASS (29
 checks passed, 5 not applicable) and our own checks passed
-([runs/007](runs/007-signoff.rst)). Nothing is pending. The figures below
+([runs/007](runs/007-signoff.rst)). None of its checks is pending. The figures below
 come from that run unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
@@ -49,7 +49,30 @@ What these figures leave out: timing through the SRAMs rests on their
 typical-only views, SRAM power on their Liberty figure plus the
 specification's figure a macro, the rule deck runs on the windows that
 sign-off samples, and mutant 108 survives (a repeated map access that the
-ports cannot see). The late change (an ECO) is not done yet.
+ports cannot see).
+
+The late change, the outer DSCP from the inner packet when a profile's spare
+copy flag is set, is an ECO on that signed-off database
+([runs/008](runs/008-eco.rst)). It adds 21 scan flops and 59 other cells,
+13.43 um2 or 0.176% of the frozen standard-cell area (the limit is 0.5%),
+keeps the outline, pins and every other cell's placement, and leaves the
+timing where it was (setup +38.1 ps, hold +7.0 ps). Its sign-off run gave
+**SIGNOFF OPEN**, so the ECO database is **not signed off**: 29 checks pass,
+and equiv is open with a `tool:` row in [signoff/pending](signoff/pending).
+The sign-off command cannot decide the next state of 14 flow-hash registers,
+because the patched RTL's synthesis builds their XOR trees differently from
+the frozen netlist. In its place our own equivalence proof (`make
+eco-eqcheck`, patched RTL to patched synthesis to ECO netlist) ends
+equivalent register by register, and sign-off's rtl check, which compares
+the ECO netlist with the patched RTL, passes. The hand-off views (`make
+handoff`) are written from the ECO database.
+
+| ECO target | Limit | Measured | Source |
+|---|---|---|---|
+| Added cell area | under 0.5% of the block | 0.176% (13.43 um2) | run 008, sign-off goal |
+| Outline, pins, placement of frozen cells | kept | kept (80 cells added, none moved) | run 008, sign-off frozen check |
+| Sign-off at both corners | SIGNOFF PASS | OPEN: equiv undecided, every other check passes | run 008 |
+| Reserved M7 tracks | clear | clear | run 008, `make eco-floorplan` |
 
 ## Building
 
@@ -68,8 +91,11 @@ product and can be a link to a larger disk.
 | `make eqcheck` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
-| `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off and our own checks |
-| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints |
+| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO, and the hand-off |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
+| `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
+| `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
+| `make handoff` | The hand-off views from the ECO database, checked |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes, and each saves its
@@ -87,6 +113,7 @@ database under `build/arboga_iwf/`.
 | `constraints/` | Timing constraints by mode |
 | `flow/` | Floorplan, placement and scan stitching scripts |
 | `scripts/` | Floorplan, netlist and picture scripts |
-| `signoff/` | Sign-off configuration, the specification's limits, power feed points |
+| `eco/` | The late change: RTL and test patches, the script on the routed database, make targets |
+| `signoff/` | Sign-off configurations of the frozen design and the ECO, the specification's limits, power feed points, open items |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
