@@ -98,9 +98,9 @@ ECO_EQ_DIR := $(ECO_DIR)/eq
 ECO_EQ_REAL = $(abspath $(shell mkdir -p $(ECO_EQ_DIR) && realpath $(ECO_EQ_DIR)))
 ECO_EQ_LIBS = $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
 
-.PHONY: eco-eqcheck eco-eqcheck-bad
+.PHONY: eco-equivalence eco-equivalence-bad
 
-eco-eqcheck: $(ECO_EQ_DIR)/eqcheck.pass
+eco-equivalence: $(ECO_EQ_DIR)/eqcheck.pass
 
 $(ECO_EQ_DIR)/eqcheck.pass: $(ECO_SYNTH_DIR)/synth.v $(ECO_NETLIST) tools/eqcheck.py
 	@rm -rf $(ECO_EQ_REAL)/in $@
@@ -121,7 +121,7 @@ $(ECO_EQ_DIR)/eqcheck.pass: $(ECO_SYNTH_DIR)/synth.v $(ECO_NETLIST) tools/eqchec
 
 ECO_EQ_BAD_REAL = $(abspath $(shell mkdir -p $(ECO_EQ_DIR)_bad && realpath $(ECO_EQ_DIR)_bad))
 
-eco-eqcheck-bad: $(ECO_SYNTH_DIR)/synth.v $(ECO_START_DIR)/6_final.v tools/eqcheck.py
+eco-equivalence-bad: $(ECO_SYNTH_DIR)/synth.v $(ECO_START_DIR)/6_final.v tools/eqcheck.py
 	@rm -rf $(ECO_EQ_BAD_REAL)/in
 	@mkdir -p $(ECO_EQ_BAD_REAL)/in
 	@touch $(ECO_EQ_BAD_REAL)/in/ref.findings
