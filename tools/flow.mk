@@ -95,7 +95,9 @@ $(EQ_DIR)/layout.v: $(LAYOUT_DIR)/3_repair.odb
 $(EQ_DIR)/eqcheck.inputs: FORCE $(EQ_NETLIST) $(SYNTH_DIR)/synth.v
 	$(call update_stamp,$@,$(EQ_NETLIST) $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.inputs tools/eqcheck.py,$(SYNTH_SETTINGS))
 
-$(EQ_DIR)/eqcheck.pass: $(EQ_DIR)/eqcheck.inputs
+EQ_PASS = $(EQ_DIR)/eqcheck.pass
+
+$(EQ_PASS): $(EQ_DIR)/eqcheck.inputs
 	@rm -rf $(EQ_REAL)/in $@
 	@mkdir -p $(EQ_REAL)/in
 	@$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
