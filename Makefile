@@ -35,7 +35,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place eqcheck early ci signoff own-checks handoff signoff-ci check-files check-cases clean FORCE
+.PHONY: cases all synth floorplan place equivalence early ci signoff own-checks handoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
 all: place
@@ -52,7 +52,7 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 
 place: $(LAYOUT_DIR)/3_repair.odb $(LAYOUT_DIR)/3_repair.def
 
-eqcheck: $(EQ_DIR)/eqcheck.pass
+equivalence: $(EQ_PASS)
 
 SIGNOFF_CORES ?= 4
 
@@ -65,7 +65,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci place eqcheck early check-floorplan check-floorplan-bad check-flow-guards
+ci: check-tools check-cases signoff-ci place equivalence early check-floorplan check-floorplan-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top

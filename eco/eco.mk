@@ -75,7 +75,7 @@ eco-registers-bad: $(ECO_FROZEN_SYNTH)/synth.v $(ECO_LAYOUT_DIR)/eco_registers.t
 eco-floorplan: $(ECO_LAYOUT_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(ECO_START_DIR)/2_floorplan.def
 
-eco-check: eco-registers eco-registers-bad eco-floorplan eco-eqcheck eco-eqcheck-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
+eco-check: eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
 
 ECO_QUICK_CHECKS ?= lock,design,bench,size,equiv,frozen,goals
 

@@ -211,7 +211,7 @@ Open and unchecked
   differently from the frozen netlist, and ABC leaves the 14
   ``parse_flow_hash`` registers undecided at its conflict limit. A patience of
   4 changed nothing. The project's own proof of the same two netlists ends
-  EQUIVALENT register by register (``make eco-eqcheck``, layout step). Its
+  EQUIVALENT register by register (``make eco-equivalence``, layout step). Its
   other step, the patched RTL against the patched synthesis, ends EQUIVALENT
   in a weaker mode, with registers not paired one to one and the reference
   side free to start in any state, which is less than a register-by-register

@@ -62,9 +62,10 @@ and equiv is open with a `tool:` row in [signoff/pending](signoff/pending).
 The sign-off command cannot decide the next state of 14 flow-hash registers,
 because the patched RTL's synthesis builds their XOR trees differently from
 the frozen netlist. In its place our own equivalence proof (`make
-eco-eqcheck`, patched RTL to patched synthesis to ECO netlist) ends
-equivalent register by register, and sign-off's rtl check, which compares
-the ECO netlist with the patched RTL, passes. The hand-off views (`make
+eco-equivalence`) proves the ECO netlist equal to the patched synthesis
+register by register, and the patched synthesis equal to the patched RTL
+in a weaker mode that does not pair registers one to one. Sign-off's rtl
+check, which compares the ECO netlist with the patched RTL, passes. The hand-off views (`make
 handoff`) are written from the ECO database.
 
 | ECO target | Limit | Measured | Source |
@@ -88,7 +89,7 @@ product and can be a link to a larger disk.
 | `make synth` | Synthesis to `build/arboga_iwf/synth/synth.v` |
 | `make place` | Floorplan, scan swap, global placement, chain stitching, placement repair |
 | `make gds` | Clock trees, routing, fill and the GDS |
-| `make eqcheck` | Proves the placed netlist equal to the RTL |
+| `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
 | `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO, and the hand-off |
