@@ -140,8 +140,15 @@ def command_break(arguments):
     flops, _, error = trace(cells, loads_by_net(cells), arguments.chain)
     if error or len(flops) < 3:
         sys.exit(f"chain {arguments.chain} cannot be traced in {arguments.netlist}: {error}")
-    middle = len(flops) // 2
-    skipped, following = flops[middle], flops[middle + 1]
+    position = len(flops) // 2
+    if arguments.among:
+        with open(arguments.among) as handle:
+            wanted = {word for line in handle if not line.startswith("#") for word in line.split()}
+        inner = [index for index, name in enumerate(flops[:-1]) if name.lstrip("\\") in wanted or name in wanted]
+        if not inner:
+            sys.exit(f"chain {arguments.chain} holds none of the flops in {arguments.among} ahead of its last")
+        position = inner[0]
+    skipped, following = flops[position], flops[position + 1]
     bypass = cells[skipped][1]["SI"]
     wired = cells[following][1]["SI"]
     pattern = re.compile(r"(" + re.escape(following) + r"\s*\([^;]*?\.SI\()\s*" + re.escape(wired) + r"\s*\)", re.S)
@@ -163,6 +170,7 @@ def main():
     broken = commands.add_parser("break", help="copy the netlist with one flop bypassed")
     broken.add_argument("netlist")
     broken.add_argument("--chain", type=int, default=5)
+    broken.add_argument("--among", help="bypass the chain's first flop named in this file instead of its middle one")
     broken.add_argument("--output", required=True)
     arguments = parser.parse_args()
     {"describe": command_describe, "break": command_break}[arguments.command](arguments)
