@@ -68,11 +68,12 @@ $(ECO_CHECKS_DIR)/chains.f: $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/scan_chains.rpt $(E
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON) $(ECO_SRC)/tests/scan/chains.py describe $(ECO_NETLIST) --report $(ECO_LAYOUT_DIR)/scan_chains.rpt --plusargs $@
 
-# The broken copy skips a flop of the chain that holds the most new flops.
+# The broken copy skips one of the new flops, in the chain that holds the most.
 ECO_BROKEN_CHAIN = $(shell sed -n 's/^ECO scan links: .* most in chain \([0-9]*\).*/\1/p' $(ECO_LAYOUT_DIR)/logs/7_eco.log)
 
-$(ECO_CHECKS_DIR)/scan_broken.v: $(ECO_NETLIST) $(ECO_SRC)/patched
-	$(PYTHON) $(ECO_SRC)/tests/scan/chains.py break $< --chain $(ECO_BROKEN_CHAIN) --output $@
+$(ECO_CHECKS_DIR)/scan_broken.v: $(ECO_NETLIST) $(ECO_SRC)/patched $(ECO_LAYOUT_DIR)/eco_registers.txt
+	$(PYTHON) $(ECO_SRC)/tests/scan/chains.py break $< --chain $(ECO_BROKEN_CHAIN) \
+	  --among $(ECO_LAYOUT_DIR)/eco_registers.txt --output $@
 
 eco-scan-shift: $(ECO_CHECKS_DIR)/chains.f $(ECO_CELL_MODELS)
 	$(ECO_SCAN_RUN) $(ECO_NETLIST) > $(ECO_CHECKS_DIR)/scan_shift.log 2>&1 || { tail -20 $(ECO_CHECKS_DIR)/scan_shift.log; exit 1; }
