@@ -221,6 +221,9 @@ Open and unchecked
   the frozen run).
 - Chain 5 now holds 649 flops against 636 or 637 in the others, so a full
   shift takes 12 cycles longer.
-- The broken-chain input bypasses an existing flop of chain 5, not one of
-  the new flops, and ``eco/design.json`` is a copy of ``design.json`` with the
-  patched copy's paths that no check holds in step with it.
+- ``eco/design.json`` is a copy of ``design.json`` with the patched copy's
+  paths, and no check holds the two in step.
+
+After this run the broken-chain input was aimed at one of the new flops
+(``u_fifo.gen_entry[6].result_word[117]`` in chain 5, where it had bypassed
+a frozen flop), and the scan shift fails on it as it should.
