@@ -89,3 +89,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,660.8 (+13.43)
+   * - :doc:`009-release`
+     - f8e27b0
+     - make signoff, clean checkout: PASS (frozen), OPEN (ECO)
+     - +38.1
+     - 0
+     - +7.0
+     - 0
+     - pass
+     - 7,647.4 and 7,660.8

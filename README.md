@@ -22,8 +22,11 @@ freeze).
 The frozen design is **signed off**: `make signoff` on commit 5e71bc1,
 rebuilt from synthesis in an empty build folder, gave SIGNOFF PASS (29
 checks passed, 5 not applicable) and our own checks passed
-([runs/007](runs/007-signoff.rst)). None of its checks is pending. The figures below
-come from that run unless the row says otherwise.
+([runs/007](runs/007-signoff.rst)). None of its checks is pending. The whole
+`make signoff`, ECO and hand-off included, then ran in a clean clone of
+commit f8e27b0 and rebuilt both databases to the same figures
+([runs/009](runs/009-release.rst)). The figures below come from run 007
+unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
