@@ -68,8 +68,8 @@ the frozen netlist. In its place our own equivalence proof (`make
 eco-equivalence`) proves the ECO netlist equal to the patched synthesis
 register by register, and the patched synthesis equal to the patched RTL
 in a weaker mode that does not pair registers one to one. Sign-off's rtl
-check, which compares the ECO netlist with the patched RTL, passes. The hand-off views (`make
-handoff`) are written from the ECO database.
+check, which compares the ECO netlist with the patched RTL, passes. The
+hand-off views (`make handoff`) are written from the ECO database.
 
 | ECO target | Limit | Measured | Source |
 |---|---|---|---|
