@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 cells, with room for synthesis settings
-cells = 100000
+# planned size: about 37,000 cells after trial synthesis with the parse window
+# at its largest, with room for synthesis settings
+cells = 75000
 
 [limits]
 ir_drop_pct = 2.0
@@ -101,3 +102,8 @@ min = 0.5
 [[goal]]
 figure = "bench_sop_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 48% starting utilization at 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 52162
