@@ -19,6 +19,20 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_input_delay {*}$mgmt -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[15]}]
 
+# Scan outputs
+# The stitch stage drives each scan_out through an AND with scan_en, so the
+# ports are constant 0 in the functional mode and carry their chain's last flop
+# only in shift. Chains 0 to 14 run in the core domain and chain 15 in the
+# register port domain.
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$mgmt -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[15]}]
+
 # Scan enable
 set_input_delay {*}$core -max 2000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -13,6 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/interface.sdc
 
+# Scan outputs
+# Each scan_out is gated by scan_en and so is constant 0 here. They get no
+# budget in this mode.
+
 # Scan inputs
 # scan_in reaches only the scan inputs of flops, which carry no data while
 # scan_en is low, and the specification gives it no functional budget. We bound

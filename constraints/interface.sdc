@@ -25,15 +25,3 @@ set_input_delay {*}$mgmt -max 2000 $register_in
 set_input_delay {*}$mgmt -min 0 $register_in
 set_output_delay {*}$mgmt -max 2000 $register_out
 set_output_delay {*}$mgmt -min 0 $register_out
-
-# Scan outputs
-# Chains 0 to 14 run in the core domain and chain 15 in the register port
-# domain. The last flop of each chain drives its scan_out in every mode.
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_out "scan_out\[$chain\]"
-}
-set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_output_delay {*}$mgmt -max 2000 [get_ports {scan_out[15]}]
-set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[15]}]
