@@ -71,11 +71,29 @@ eco-registers-bad: $(ECO_FROZEN_SYNTH)/synth.v $(ECO_LAYOUT_DIR)/eco_registers.t
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(call expect_check_failure,$(ECO_REGISTERS) $(ECO_FROZEN_SYNTH)/registers.tsv $(ECO_LAYOUT_DIR)/eco_registers.txt,$(ECO_CHECKS_DIR)/registers_bad.log,which synthesis does not keep)
 
+# The ECO's design file and configuration are copies of the frozen design's,
+# which may differ only in paths, name, [frozen] and goals. The bad copies
+# drop one bench run and one crossing.
+ECO_COPIES = $(PYTHON) eco/check_copies.py --source $(ECO_SRC) --build $(ECO_DIR)
+
+.PHONY: eco-copies eco-copies-bad
+
+eco-copies:
+	$(ECO_COPIES)
+
+eco-copies-bad:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON) -c 'import json, sys; d = json.load(open("eco/design.json")); d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[1], "w"), indent=2)' \
+	  $(ECO_CHECKS_DIR)/design_bad.json
+	$(call expect_check_failure,$(ECO_COPIES) --eco-design $(ECO_CHECKS_DIR)/design_bad.json,$(ECO_CHECKS_DIR)/copies_design_bad.log,entries)
+	sed '0,/^\[\[crossing\]\]/s//[[crossing_dropped]]/' $(ECO_SIGNOFF_CONFIG) | sed '/^\[\[crossing_dropped\]\]/,/^$$/d' > $(ECO_CHECKS_DIR)/config_bad.toml
+	$(call expect_check_failure,$(ECO_COPIES) --eco-config $(ECO_CHECKS_DIR)/config_bad.toml,$(ECO_CHECKS_DIR)/copies_config_bad.log,crossing)
+
 # Outline, pins and reserved M7 tracks against the frozen floorplan
 eco-floorplan: $(ECO_LAYOUT_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(ECO_START_DIR)/2_floorplan.def
 
-eco-check: eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
+eco-check: eco-copies eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
 
 ECO_QUICK_CHECKS ?= lock,design,bench,size,equiv,frozen,goals
 
