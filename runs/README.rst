@@ -98,3 +98,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,647.4 and 7,660.8
+   * - :doc:`010-eco-equivalence`
+     - a70ad8e
+     - ECO equivalence only: OPEN (same 14 registers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
