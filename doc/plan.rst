@@ -7,7 +7,7 @@ the outer Ethernet, IPv4, UDP and GTP-U headers, and sends the inner IPv4 or
 IPv6 packet on inside Ethernet, IPv4, UDP and VXLAN with a synthesized inner
 Ethernet header. Every other frame leaves unmodified, with a disposition that
 says why. The block is flat, in ASAP7, and runs at 1.2 GHz (833 ps) at the SS
-corner (0.63 V, 100 C). It has about 50,000 cells and 20 SRAM macros.
+corner (0.63 V, 100 C). It has about 37,000 logic cells and 20 SRAM macros.
 
 The ports, registers and table words are in :doc:`interface`. This page says
 what the slice does with a frame, how the units share the work, and how the
@@ -656,9 +656,12 @@ Size
 the realigner together. The realigner needs (W - 8)/4 + 1 shift amounts plus
 the unshifted path for unmodified frames, so (W - 8)/4 + 2 inputs for each
 output byte. W is planned at 48 and accepted from 24 to 64 in steps of 4, and
-is set to the value whose synthesized cell count comes nearest 50,000. Trial
-synthesis gave 27,853 logic cells at 24 and 36,635 at 64 (buffers and ties
-aside, as sign-off's size check counts them), so W is 64.
+is set to the value whose synthesized cell count comes nearest the planned
+size. The plan first named about 50,000 cells. Trial synthesis gave 27,853
+logic cells at 24 and 36,635 at 64 (buffers and ties aside, as sign-off's size
+check counts them), so W is 64, and the planned size became about 37,000
+cells. The limit on the planned size is twice that, 75,000 cells, and a
+synthesized netlist may hold 1.5 times the limit, 112,500.
 
 RTL freeze
 ~~~~~~~~~~
@@ -688,6 +691,9 @@ frozen netlist fixes the outline:
    * - Die
      - 279.18 x 186.84 um, 52,162 um2
      - core plus a 1.08 um margin on each side
+
+From RTL freeze on, the die area is a sign-off goal of at most 52,162 um2.
+The ECO keeps the outline, so both levels are held to it.
 
 Late change
 ~~~~~~~~~~~

@@ -34,7 +34,8 @@ unless the row says otherwise.
 | Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 007 |
 | Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, run 007 |
 | Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, run 007 |
-| Synthesized cells | about 50,000 (sign-off allows 150,000) | 36,635 at a 64-byte window | run 007; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
+| Synthesized cells | about 37,000 planned, limit 75,000 (sign-off allows 112,500) | 36,635 at a 64-byte window | run 007; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
+| Die area | at most 52,162 um2 | 52,162 um2 (279.18 x 186.84 um) | run 007 |
 | Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +38.1 ps (func, SS) | run 007 |
 | Hold, every mode and corner | met | +7.0 ps (func and shift, FF) | run 007 |
 | Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 12.8 ps | run 007 |
