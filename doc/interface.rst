@@ -180,9 +180,13 @@ once ``reg_req`` has been seen low.
 An access to a register or a table crosses into the core and is acknowledged
 a few ``mgmt_clk`` cycles later, after up to two core cycles of waiting for a
 free table cycle. Writes to words 0 to 2 of a table row stay in the register
-port and are acknowledged without crossing. During a core reset and the map
-clear that follows it, accesses that cross wait, for about 60 ``mgmt_clk``
-cycles at most.
+port and are acknowledged without crossing. The turnaround after an
+acknowledge is the same for every access that crosses, whether it reached a
+register or a table and whether it read or wrote. Once ``reg_req`` falls, the
+port is ready for the next access after a fixed number of ``clk`` and
+``mgmt_clk`` cycles, at any ratio of the two clocks. During a core reset and
+the map clear that follows it, accesses that cross wait, for about 60
+``mgmt_clk`` cycles at most.
 
 Address map
 ~~~~~~~~~~~
