@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=egress_wait",
-      "+test=stall"
+      "+test=stall",
+      "+test=turnaround"
     ]
   },
   "spec": "doc/plan.rst",

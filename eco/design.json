@@ -66,7 +66,8 @@
       "+test=core_reset +cases=build/arboga_iwf_eco/src/tests/cases/",
       "+test=mgmt_reset +cases=build/arboga_iwf_eco/src/tests/cases/",
       "+test=egress_wait +cases=build/arboga_iwf_eco/src/tests/cases/",
-      "+test=stall +cases=build/arboga_iwf_eco/src/tests/cases/"
+      "+test=stall +cases=build/arboga_iwf_eco/src/tests/cases/",
+      "+test=turnaround +cases=build/arboga_iwf_eco/src/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,7 +34,7 @@
      case.send(setup.gpdu(plain[1], inner=keepalive), expect=(fw, 12))
 --- a/tb/tb_arboga_iwf.sv
 +++ b/tb/tb_arboga_iwf.sv
-@@ -184,7 +184,11 @@
+@@ -209,7 +209,11 @@
      // simulation too.
      task automatic load_case(string name);
          string folder;

@@ -110,10 +110,31 @@ module tb_arboga_iwf;
     // samples the outputs on the falling edge, so nothing races.
     logic clk_drive = 1'b0;
     logic mgmt_drive = 1'b0;
+    real  mgmt_period_ns = 4.0;
+    real  mgmt_start_ns = 1.372;
+
+    // The turnaround test runs clk at exactly a third of mgmt_clk's rate, with
+    // mgmt_clk rising 0.4 ns after a clk edge, so that every access meets the
+    // core in the same phase. An eighth of either period is a whole number of
+    // picoseconds, so the phase never drifts. At these clocks the core drops
+    // its acknowledge 3.6 ns after the request falls, just ahead of the next
+    // mgmt_clk edge, and one core cycle more shows up as a cycle at the port.
+    // At the specified clocks a core cycle more or less is never seen there.
+    localparam real TURNAROUND_PERIOD_NS = 1.336;
+    localparam real TURNAROUND_MGMT_PERIOD_NS = 4.008;
+    localparam real TURNAROUND_MGMT_START_NS = 1.736;
+
+    function automatic bit fixed_ratio_clocks();
+        string name;
+        return $value$plusargs("test=%s", name) && name == "turnaround";
+    endfunction
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 0.833;
+        end
+        if (fixed_ratio_clocks()) begin
+            period_ns = TURNAROUND_PERIOD_NS;
         end
         /* verilator lint_off ZERODLY */
         forever begin
@@ -131,16 +152,20 @@ module tb_arboga_iwf;
 
     // management clock, 4 ns, phase unrelated to clk
     initial begin
-        #1.372ns;
+        if (fixed_ratio_clocks()) begin
+            mgmt_period_ns = TURNAROUND_MGMT_PERIOD_NS;
+            mgmt_start_ns = TURNAROUND_MGMT_START_NS;
+        end
+        #(mgmt_start_ns * 1ns);
         forever begin
             mgmt_clk = 1'b1;
-            #0.5ns;
+            #(mgmt_period_ns * 1ns / 8.0);
             mgmt_drive = 1'b1;
-            #1.5ns;
+            #(mgmt_period_ns * 1ns * 3.0 / 8.0);
             mgmt_clk = 1'b0;
-            #0.5ns;
+            #(mgmt_period_ns * 1ns / 8.0);
             mgmt_drive = 1'b0;
-            #1.5ns;
+            #(mgmt_period_ns * 1ns * 3.0 / 8.0);
         end
     end
 
@@ -806,6 +831,7 @@ module tb_arboga_iwf;
 
     // register port host
     int ack_limit = 200;
+    int access_waited = 0;
 
     task automatic register_access(bit write, logic [15:0] addr, logic [31:0] data, output logic [31:0] read_value);
         int waited;
@@ -820,6 +846,7 @@ module tb_arboga_iwf;
             waited++;
         end while (reg_ack_seen !== 1'b1 && waited < ack_limit);
         read_value = reg_rdata_seen;
+        access_waited = waited;
         if (reg_ack_seen !== 1'b1) begin
             fail($sformatf("no reg_ack within %0d cycles for the %s of %h", ack_limit, write ? "write" : "read", addr));
         end else if (write) begin
@@ -1458,6 +1485,211 @@ module tb_arboga_iwf;
         register_check(ADDR_ID, ID_VALUE, "review case 5: a later read");
     endtask
 
+    // Register-port turnaround. Accesses of every kind go back to back while
+    // traffic runs, each request raised one cycle after the last was dropped.
+    // An access that waits for no table (a register, or a staged word that
+    // stays in the register port) must then take the same number of cycles
+    // every time, given only whether the access before it crossed into the
+    // core, whatever register or table that access reached.
+    localparam int ACCESS_STAGED         = 0;
+    localparam int ACCESS_REGISTER_READ  = 1;
+    localparam int ACCESS_REGISTER_WRITE = 2;
+    localparam int ACCESS_MAP_READ       = 3;
+    localparam int ACCESS_MAP_WRITE      = 4;
+    localparam int ACCESS_PROFILE_READ   = 5;
+    localparam int ACCESS_PROFILE_WRITE  = 6;
+    localparam int ACCESS_KINDS          = 7;
+    localparam int TURNAROUND_MIN_AFTER  = 10;
+    localparam string TURNAROUND_CASES [2] = '{"random_s1", "random_s2"};
+
+    // timings by pair: [2 * (access crosses) + (previous crossed)][previous kind]
+    int previous_access = -1;
+    int pair_count [0:3][0:ACCESS_KINDS-1];
+    int pair_shortest [0:3][0:ACCESS_KINDS-1];
+    int pair_longest [0:3][0:ACCESS_KINDS-1];
+    int turnaround_profiles [$];
+
+    function automatic string access_name(int kind);
+        case (kind)
+            ACCESS_STAGED:         return "staged word write";
+            ACCESS_REGISTER_READ:  return "register read";
+            ACCESS_REGISTER_WRITE: return "register write";
+            ACCESS_MAP_READ:       return "map row read";
+            ACCESS_MAP_WRITE:      return "map row write";
+            ACCESS_PROFILE_READ:   return "profile row read";
+            default:               return "profile row write";
+        endcase
+    endfunction
+
+    task automatic timed_access(int kind, logic [15:0] addr, logic [31:0] data);
+        logic [31:0] value;
+        bit write;
+        int pair;
+
+        write = kind == ACCESS_STAGED || kind == ACCESS_REGISTER_WRITE || kind == ACCESS_MAP_WRITE
+             || kind == ACCESS_PROFILE_WRITE;
+        register_access(write, addr, data, value);
+        if (!write && value !== data) begin
+            fail($sformatf("turnaround: %s of %h returned %h, expected %h", access_name(kind), addr, value, data));
+        end
+
+        if (previous_access >= 0 && kind <= ACCESS_REGISTER_WRITE) begin
+            pair = 2 * int'(kind != ACCESS_STAGED) + int'(previous_access != ACCESS_STAGED);
+            if (pair_count[pair][previous_access] == 0 || access_waited < pair_shortest[pair][previous_access]) begin
+                pair_shortest[pair][previous_access] = access_waited;
+            end
+            if (pair_count[pair][previous_access] == 0 || access_waited > pair_longest[pair][previous_access]) begin
+                pair_longest[pair][previous_access] = access_waited;
+            end
+            pair_count[pair][previous_access]++;
+        end
+        previous_access = kind;
+    endtask
+
+    // One register access, or one table row read word or written whole, with
+    // the data that the table already holds so that the traffic is unchanged.
+    // Map accesses are drawn most often.
+    task automatic turnaround_step();
+        int row;
+        int word;
+        int entry;
+        logic [15:0] base;
+
+        word = int'(draw(4));
+        entry = int'(draw(8));
+        case (draw(8))
+            0: begin
+                case (draw(3))
+                    0: timed_access(ACCESS_REGISTER_READ, ADDR_ID, ID_VALUE);
+                    1: timed_access(ACCESS_REGISTER_READ, ADDR_ENCAP, shadow_encap);
+                    default: timed_access(ACCESS_REGISTER_READ, 16'h0100 + 16'(4 * entry), shadow_lep_addr[entry]);
+                endcase
+            end
+            1: begin
+                if (draw(2) == 0) begin
+                    timed_access(ACCESS_REGISTER_WRITE, ADDR_ENCAP, shadow_encap);
+                end else begin
+                    timed_access(ACCESS_REGISTER_WRITE, 16'h0100 + 16'(4 * entry), shadow_lep_addr[entry]);
+                end
+            end
+            2, 3: begin
+                row = int'(draw(2048));
+                timed_access(ACCESS_MAP_READ, 16'h8000 + 16'(16 * row + 4 * word), shadow_map[row][32 * word +: 32]);
+            end
+            4, 5: begin
+                row = int'(draw(2048));
+                base = 16'h8000 + 16'(16 * row);
+                for (int k = 0; k < 3; k++) begin
+                    timed_access(ACCESS_STAGED, base + 16'(4 * k), shadow_map[row][32 * k +: 32]);
+                end
+                timed_access(ACCESS_MAP_WRITE, base + 16'd12, shadow_map[row][127:96]);
+            end
+            6: begin
+                row = turnaround_profiles[draw(turnaround_profiles.size())];
+                timed_access(ACCESS_PROFILE_READ, 16'h4000 + 16'(16 * row + 4 * word), shadow_profile[row][32 * word +: 32]);
+            end
+            default: begin
+                row = turnaround_profiles[draw(turnaround_profiles.size())];
+                base = 16'h4000 + 16'(16 * row);
+                for (int k = 0; k < 3; k++) begin
+                    timed_access(ACCESS_STAGED, base + 16'(4 * k), shadow_profile[row][32 * k +: 32]);
+                end
+                timed_access(ACCESS_PROFILE_WRITE, base + 16'd12, shadow_profile[row][127:96]);
+            end
+        endcase
+    endtask
+
+    task automatic run_turnaround();
+        int steps;
+        int count;
+        int shortest;
+        int longest;
+        string pair_name;
+
+        if (period_ns != TURNAROUND_PERIOD_NS || mgmt_period_ns != TURNAROUND_MGMT_PERIOD_NS) begin
+            fail("turnaround: the clocks are not in the test's fixed ratio");
+            finish_run();
+        end
+        for (int pair = 0; pair < 4; pair++) begin
+            for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+                pair_count[pair][kind] = 0;
+            end
+        end
+
+        // two cases, the second after a core reset, for enough accesses
+        steps = 0;
+        ready_mode = READY_RANDOM;
+        foreach (TURNAROUND_CASES[index]) begin
+            if (index > 0) begin
+                pulse_core_reset(10);
+                wait_for_clear();
+            end
+            load_case(TURNAROUND_CASES[index]);
+            run_regs();
+            turnaround_profiles.delete();
+            for (int row = 0; row < 1024; row++) begin
+                if (shadow_profile_known[row]) begin
+                    turnaround_profiles.push_back(row);
+                end
+            end
+            if (turnaround_profiles.size() == 0) begin
+                fail("turnaround: the case writes no profile row");
+                finish_run();
+            end
+            arm_expectations();
+            previous_access = -1;
+            fork
+                drive_ingress(0, in_count, 1'b0);
+                while (offered_beat < in_count - 1) begin
+                    turnaround_step();
+                    steps++;
+                end
+            join
+            wait_for_outputs();
+            run_post();
+        end
+
+        // A staged word always follows a staged word or a crossing access,
+        // so a crossing access after a staged word is never timed.
+        $display("turnaround: clk %0.3f ns, mgmt_clk %0.3f ns, %0d steps during traffic", period_ns, mgmt_period_ns, steps);
+        for (int pair = 0; pair < 4; pair++) begin
+            if (pair == 2) begin
+                continue;
+            end
+            case (pair)
+                0: pair_name = "staged word write after a staged word write";
+                1: pair_name = "staged word write after a crossing access";
+                default: pair_name = "register access after a crossing access";
+            endcase
+            count = 0;
+            shortest = 0;
+            longest = 0;
+            for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+                if (pair_count[pair][kind] > 0) begin
+                    $display("turnaround: %s (%s): %0d times, %0d to %0d cycles from reg_req to reg_ack",
+                             pair_name, access_name(kind), pair_count[pair][kind], pair_shortest[pair][kind], pair_longest[pair][kind]);
+                    if (count == 0 || pair_shortest[pair][kind] < shortest) begin
+                        shortest = pair_shortest[pair][kind];
+                    end
+                    if (count == 0 || pair_longest[pair][kind] > longest) begin
+                        longest = pair_longest[pair][kind];
+                    end
+                    count += pair_count[pair][kind];
+                end
+            end
+            if (count == 0) begin
+                fail($sformatf("turnaround: no %s was timed", pair_name));
+            end else if (shortest != longest) begin
+                fail($sformatf("turnaround: a %s took %0d to %0d cycles from reg_req to reg_ack", pair_name, shortest, longest));
+            end
+        end
+        for (int kind = 1; kind < ACCESS_KINDS; kind++) begin
+            count = pair_count[1][kind] + pair_count[3][kind];
+            require(count >= TURNAROUND_MIN_AFTER,
+                    $sformatf("turnaround: %0d accesses timed after a %s, fewer than %0d", count, access_name(kind), TURNAROUND_MIN_AFTER));
+        end
+    endtask
+
     // main sequence
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1515,6 +1747,9 @@ module tb_arboga_iwf;
             "egress_wait": begin
                 ready_mode = READY_CROSSBAR;
                 play_case("random_s2", 1'b0);
+            end
+            "turnaround": begin
+                run_turnaround();
             end
             "stall": begin
                 ready_mode = READY_STALL;
