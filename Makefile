@@ -65,7 +65,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci place equivalence early check-floorplan check-floorplan-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early check-floorplan check-floorplan-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top

@@ -1,4 +1,5 @@
-# Netlist checks of the project's own: scan shift, reset from X, Vt share and counts
+# Checks of the project's own: scan shift, reset from X, Vt share and counts on
+# the netlist, and the register-port turnaround on the RTL
 
 POPPY ?= poppy
 CHECKS_THREADS ?= 2
@@ -11,7 +12,7 @@ CHECKS_DEF ?= $(CHECKS_DB:.odb=.def)
 CHECKS_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECKS_DB:.odb=.v))
 CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad check-netlist check-netlist-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad check-netlist check-netlist-bad turnaround turnaround-bad
 
 $(CHECKS_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -83,3 +84,29 @@ check-netlist: $(CHECKS_NETLIST) $(CHECKS_DEF)
 check-netlist-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_check_failure,$(CHECK_NETLIST_RUN) tests/cases/slvt_heavy.def,$(CHECKS_DIR)/check_netlist_bad.log,SLVT share)
+
+# Register-port turnaround
+TURNAROUND_RUN = $(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed $(CHECKS_SEED) \
+	--top tb_arboga_iwf +test=turnaround
+
+turnaround:
+	@mkdir -p $(CHECKS_DIR)
+	$(TURNAROUND_RUN) -f tools/bench.f > $(CHECKS_DIR)/turnaround.log 2>&1 || { tail -20 $(CHECKS_DIR)/turnaround.log; exit 1; }
+	@grep "^turnaround:" $(CHECKS_DIR)/turnaround.log
+
+# The bad copy keeps the map request up until the request from mgmt_clk
+# falls, so the lookup repeats the access and the acknowledge can fall a core
+# cycle late. Data at the ports is unchanged, only the turnaround moves.
+HELD_MAP_DIR = $(CHECKS_DIR)/held_map_request
+
+$(HELD_MAP_DIR)/iwf_regs.sv: rtl/iwf_regs.sv
+	@mkdir -p $(HELD_MAP_DIR)
+	sed 's/(map_access_req & ~map_access_done & request_seen)/(map_access_req \& request_seen)/' $< > $@
+	@! cmp -s $< $@ || { echo "the map request's hold term was not found in $<"; rm -f $@; exit 1; }
+
+$(HELD_MAP_DIR)/bench.f: tools/bench.f
+	@mkdir -p $(HELD_MAP_DIR)
+	sed 's|^rtl/iwf_regs.sv$$|$(HELD_MAP_DIR)/iwf_regs.sv|' $< > $@
+
+turnaround-bad: $(HELD_MAP_DIR)/iwf_regs.sv $(HELD_MAP_DIR)/bench.f
+	$(call expect_check_failure,$(TURNAROUND_RUN) -f $(HELD_MAP_DIR)/bench.f,$(HELD_MAP_DIR)/turnaround.log,after a crossing access took)
