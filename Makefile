@@ -45,6 +45,7 @@ include flow/layout.mk
 include flow/views.mk
 include tools/checks.mk
 include eco/eco.mk
+include flow/docs.mk
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -83,6 +84,7 @@ HANDOFF_DIR := $(BUILD)_eco/views
 
 handoff: eco
 	$(MAKE) check-views VIEWS_SOURCE=$(ECO_LAYOUT_DIR)/7_eco VIEWS_DIR=$(HANDOFF_DIR)
+	$(MAKE) check-pin-table
 
 own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)
