@@ -576,6 +576,120 @@ case analysis. In ``shift`` it is left free and timed as a port, because with
 the clock gates' test enable held at 1 the timer would pass no edge through
 them and leave the gated registers untimed.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree of ``BUFx12`` from its pin on the south edge, built
+with a 25 ps skew bound. A clock gate takes the place of a buffer in the tree
+and drives a subtree of its own. The SRAM clock pins are hung on the ``clk``
+tree after it is built, each on a buffer of its own at the foot of its macro,
+fed from a tree net one level above the leaves, because the tree builder
+would otherwise give the macros a tree of their own well ahead of the
+registers.
+
+The 67 ps of ``clk`` skew that the clock report gives (222 to 289 ps, 221 to
+287 ps with sign-off's parasitics) is the earliest early arrival at a register
+against the latest late one, at SS. About half of it is the gap between a
+sink's own early and late arrival, 12 to 15% of its insertion. Two thirds of
+that gap is the 5% on-chip-variation derate on each side, and the rest comes
+from the faster slews that the timer takes on the early side. On one side of
+the derate the registers spread over 31 ps. The table gives the late
+arrivals from sign-off's parasitics of the run 007 database (``make
+clock-skew``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Late arrival, SS (ps)
+     - Where and why
+   * - ``u_builder``, ``u_realign``
+     - 3,294
+     - 257 to 273, mean 266
+     - East of the south band, the earliest branches
+   * - ``u_fifo``
+     - 3,277
+     - 260 to 282, mean 270
+     - Middle of the south band
+   * - ``u_profile``
+     - 126
+     - 262 to 283, mean 270
+     - East, under the profile macros
+   * - ``u_regs``
+     - 1,077
+     - 257 to 287, mean 270
+     - Its entry address words, behind a gate and one more buffer, are the
+       latest registers
+   * - ``u_parser``, ``u_lookup``
+     - 1,773
+     - 261 to 286, mean 275
+     - West and under the map row; their gated registers average 278 and 283 ps
+   * - FIFO macros
+     - 8
+     - 282 to 298
+     - Own buffer and wire add 61 to 69 ps to a feed net at 221 to 229 ps
+   * - Profile macros
+     - 4
+     - 291 to 296
+     - Own buffer and a short wire, the pins facing south, add 54 to 55 ps
+   * - Map macros
+     - 8
+     - 292 to 307
+     - 200 to 310 um from the clock pin, own buffer and the wire up the macro add 73 to 78 ps
+
+Gating alone does not make a register late: the 7,608 gated registers
+average 269.2 ps and the 1,941 ungated ones 269.9 ps. The SRAM clock pins
+arrive 13 to 38 ps after the register mean (269.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path (func)
+     - Slack
+     - Launch
+     - Capture
+     - Skew
+     - Tree
+   * - Setup at SS, ``u_parser.held_select_v6[2]`` to ``parse_flow_hash[13]``
+     - +38.2
+     - 285.1
+     - 243.1
+     - -42.0
+     - -7.5
+   * - Setup at SS, map read of way 1 bank 1 to ``u_lookup.hit_profile[8]``
+     - +71.9
+     - 307.2
+     - 231.4
+     - -75.9
+     - -39.8
+   * - Hold at FF, ``u_builder.out_data[444]`` to a scan input in ``u_fifo``
+     - +7.0
+     - 133.9
+     - 157.5
+     - -23.5
+     - -2.0
+   * - Hold at FF, ``u_regs.access_staged[86]`` to ``wd_in[86]`` of profile bank 0
+     - +9.5
+     - 140.2
+     - 170.2
+     - -30.0
+     - -8.4
+
+Times are in ps. Skew is the capture latency minus the launch latency for
+setup and the reverse for hold, so a negative figure works against the path.
+Tree is the same with both latencies taken on one side of the derate. CRPR
+then gives part of the skew back, 7.2 ps on the worst setup path. Skew works
+against each of the 98 worst setup endpoints between clock pins, by 33 ps on
+average, but its tree part averages +1.7 ps. What the worst setup path loses
+is mostly the early and late gap on the 220 ps of clock path below
+``clkbuf_0_clk``, which its launch and capture do not share, and a perfectly
+balanced tree would give it only 7.5 ps. Hold is alike: the worst hold paths
+are scan links into ``SI`` pins, where skew costs 21 to 26 ps and the tree's
+part of it is at most 6 ps. The late SRAM clocks cost the map reads 40 ps,
+which their 72 ps of slack covers, and work against hold into the macros,
+which the hold buffers cover.
+
 Test
 ----
 
@@ -616,6 +730,25 @@ the east edge. The FIFO block is two rows of two facing
 ``fakeregfile_64x64`` pairs, about 61 x 58 um, placed so that a VDD bump and
 a VSS bump both fall inside it (the block draws 12 mW). The register port and
 its synchronizers sit at the middle of the south edge, beside their pins.
+
+The placement picture shows the result in the routed ECO database of run
+008. Registers and the other named cells take the colour of the unit in
+their instance name, and the synthesized logic, which kept no hierarchy,
+takes that of the unit most of its neighbours on the netlist belong to. The
+picture is generated by ``scripts/placement_image.py`` (``make placement-image``). The
+routed picture, from ``make routed-image`` on commit 5e71bc1 before the
+fillers, shows the signal routing, which covers the FIFO block.
+
+.. figure:: images/placement.png
+   :width: 100%
+
+   Placement in the routed ECO database of run 008: the 20 SRAMs, the
+   standard cells by unit, and the pins on the west, east and south edges
+
+.. figure:: images/routed.png
+   :width: 100%
+
+   Routed layout of commit 5e71bc1, before the fillers
 
 Pins
 ~~~~
