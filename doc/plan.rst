@@ -590,9 +590,9 @@ registers.
 The 67 ps of ``clk`` skew that the clock report gives (222 to 289 ps, 221 to
 287 ps with sign-off's parasitics) is the earliest early arrival at a register
 against the latest late one, at SS. About half of it is the gap between a
-sink's own early and late arrival, 12 to 15% of its insertion. Two thirds of
-that gap is the 5% on-chip-variation derate on each side, and the rest comes
-from the faster slews that the timer takes on the early side. On one side of
+register's own early and late arrival, 36.5 ps on average or 12 to 15% of its
+insertion. Without the 5% on-chip-variation derates the gap is 11.5 ps, which
+comes from the faster slews that the timer takes on the early side. On one side of
 the derate the registers spread over 31 ps. The table gives the late
 arrivals from sign-off's parasitics of the run 007 database (``make
 clock-skew``).
