@@ -44,6 +44,7 @@ include tools/flow.mk
 include flow/layout.mk
 include flow/views.mk
 include tools/checks.mk
+include flow/handoff.mk
 include eco/eco.mk
 
 synth: $(SYNTH_DIR)/synth.v
@@ -82,7 +83,7 @@ signoff: gds power-sources views
 HANDOFF_DIR := $(BUILD)_eco/views
 
 handoff: eco
-	$(MAKE) check-views VIEWS_SOURCE=$(ECO_LAYOUT_DIR)/7_eco VIEWS_DIR=$(HANDOFF_DIR)
+	$(MAKE) check-views handoff-acceptance VIEWS_SOURCE=$(ECO_LAYOUT_DIR)/7_eco VIEWS_DIR=$(HANDOFF_DIR)
 
 own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)

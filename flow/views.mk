@@ -28,24 +28,33 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/copies.inputs
 
 # Views written from the final database
 $(VIEWS_DIR)/database.inputs: FORCE $(VIEWS_SOURCE).odb
-	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
+	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/view_libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
 
-# Abstract and the integrators' constraints
+# Abstract
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs
-	@echo "views: abstract and constraints"
+	@echo "views: abstract"
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW_LEF=$@ $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
 	  > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
 
-$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/$(DESIGN).lef
+# The integrators' constraints, one session a mode, with the port budgets'
+# reference pins resolved on the routed database
+$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/database.inputs
+	@echo "views: $* constraints"
+	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $@
+	@$(VIEWS_ENV) VIEW_MODE=$* $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$*_sdc.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
+	@grep "^views: $* " $(VIEWS_DIR)/logs/$*_sdc.log
 
 # Timing model and parasitics, one session a corner. With several corners
-# loaded, a model takes the slow corner's clock-to-output.
+# loaded, a model takes the slow corner's clock-to-output. The model is timed
+# with the hand-off func.sdc.
 # $(call view_corner,CORNER)
 define view_corner
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs $(VIEWS_DIR)/func.sdc
 	@echo "views: $(1) corner"
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW_CORNER=$(1) $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \

@@ -285,8 +285,10 @@ def check_gds(path, design, size, faults):
 
 def check_sdc(path, clocks, faults):
     text = path.read_text()
-    if re.search(r"^\s*source\s+constraints/", text, re.MULTILINE):
-        faults.add(path.name, "sources a project file, so it does not stand alone")
+    if re.search(r"^\s*source\s", text, re.MULTILINE):
+        faults.add(path.name, "sources another file, so it does not stand alone")
+    if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", text):
+        faults.add(path.name, "calls the sign-off helper, which the chip's timing environment lacks")
     for clock in clocks:
         if not re.search(rf"create_clock\s.*\[get_ports\s+{re.escape(clock)}\]", text):
             faults.add(path.name, f"no create_clock on {clock}")

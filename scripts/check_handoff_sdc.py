@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Port path slacks under the hand-off constraints against the project's own."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+
+
+def read_slacks(path):
+    """Worst slack and basis of each path, keyed by check, port, start, end and clocks."""
+    if not path.is_file() or path.stat().st_size == 0:
+        raise SystemExit(f"{path}: missing or empty")
+    paths = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 8:
+            raise SystemExit(f"{path}:{number}: {len(fields)} fields, not 8")
+        try:
+            slack, basis = float(fields[6]), float(fields[7])
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: no slack in '{line}'")
+        key = tuple(fields[:6])
+        if key not in paths or slack < paths[key][0]:
+            paths[key] = (slack, basis)
+    return paths
+
+
+def read_arrivals(path):
+    """Register clock pin arrivals by clock and pin, and the helper's choice for each clock."""
+    if not path.is_file() or path.stat().st_size == 0:
+        raise SystemExit(f"{path}: missing or empty")
+    registers, references = {}, {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in ("register", "reference"):
+            raise SystemExit(f"{path}:{number}: not a register or reference line")
+        kind, clock, pin, early, late = fields
+        times = (float(early), float(late))
+        if kind == "register":
+            registers.setdefault(clock, {})[pin] = times
+        else:
+            references[clock] = pin
+    return registers, references
+
+
+def sdc_references(path):
+    pins = {}
+    for clock, pattern in REFERENCE.findall(path.read_text()):
+        pins.setdefault(clock, set()).add(pattern.replace("\\[", "[").replace("\\]", "]"))
+    for clock, names in pins.items():
+        if len(names) != 1:
+            raise SystemExit(f"{path}: {clock} has {len(names)} reference pins")
+    return {clock: names.pop() for clock, names in pins.items()}
+
+
+def gap(registers, clock, pin, other):
+    """Largest early or late arrival difference between two register clock pins."""
+    for name in (pin, other):
+        if name not in registers.get(clock, {}):
+            raise SystemExit(f"{name} is not a register clock pin of {clock}")
+    first, second = registers[clock][pin], registers[clock][other]
+    return max(abs(first[0] - second[0]), abs(first[1] - second[1]))
+
+
+def budget_clocks(key):
+    """Clocks whose budget a port path takes: the launch clock at an input, the capture clock at an output."""
+    check, port, start, end, launch, capture = key
+    clocks = set()
+    if port == start and launch != "-":
+        clocks.add(launch)
+    if port == end and capture != "-":
+        clocks.add(capture)
+    return clocks
+
+
+def compare(args):
+    failed = False
+    for case in args.cases:
+        corner, mode = case.split(":")
+        stem = args.dir / f"{corner}_{mode}"
+        project = read_slacks(Path(f"{stem}_project.tsv"))
+        handoff = read_slacks(Path(f"{stem}_{args.tag}.tsv"))
+        registers, chosen = read_arrivals(Path(f"{stem}_project_arrivals.tsv"))
+        named = sdc_references(args.sdc_dir / f"{mode}.sdc")
+        if set(named) != set(chosen):
+            print(f"{corner} {mode}: the hand-off names reference pins for {sorted(named)}, "
+                  f"the project's constraints for {sorted(chosen)}")
+            failed = True
+            continue
+
+        # Where the helper picks another register at this corner, the paths of
+        # that clock may move by the two registers' arrival difference.
+        allowance = {}
+        for clock, pin in named.items():
+            allowance[clock] = 0.0
+            if pin != chosen[clock]:
+                allowance[clock] = gap(registers, clock, pin, chosen[clock])
+                print(f"{corner} {mode}: {clock} reference {pin} against the helper's {chosen[clock]}, "
+                      f"{allowance[clock]:.2f} ps apart (limit {args.gap_limit} ps)")
+                if allowance[clock] > args.gap_limit:
+                    failed = True
+
+        missing = sorted(set(project) - set(handoff))
+        extra = sorted(set(handoff) - set(project))
+        for key in missing[:5]:
+            print(f"{corner} {mode}: {key[0]} path {key[2]} -> {key[3]} is not timed under the hand-off constraints")
+        for key in extra[:5]:
+            print(f"{corner} {mode}: {key[0]} path {key[2]} -> {key[3]} is timed only under the hand-off constraints")
+        if missing or extra:
+            print(f"{corner} {mode}: {len(missing)} paths missing, {len(extra)} extra")
+            failed = True
+
+        worst = (0.0, None)
+        over = []
+        for key in sorted(set(project) & set(handoff)):
+            difference = handoff[key][0] - project[key][0]
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, key)
+            limit = args.tolerance + sum(allowance.get(clock, 0.0) for clock in budget_clocks(key))
+            if abs(difference) > limit:
+                over.append((difference, limit, key))
+        common = len(set(project) & set(handoff))
+        if worst[1] is None:
+            print(f"{corner} {mode}: {common} port paths, all slacks equal")
+        else:
+            check, port, start, end = worst[1][:4]
+            print(f"{corner} {mode}: {common} port paths, worst difference {worst[0]:+.3f} ps "
+                  f"({'setup' if check == 'max' else 'hold'}, {start} -> {end})")
+        for difference, limit, key in sorted(over, key=lambda item: -abs(item[0]))[:5]:
+            print(f"{corner} {mode}: {'setup' if key[0] == 'max' else 'hold'} slack of {key[2]} -> {key[3]} "
+                  f"differs by {difference:+.3f} ps, more than {limit:.3f} ps")
+        if over:
+            print(f"{corner} {mode}: {len(over)} port paths differ by more than allowed")
+            failed = True
+    if failed:
+        print("hand-off constraints: port slacks differ from the project's")
+        return 1
+    print("hand-off constraints: port slacks match the project's")
+    return 0
+
+
+def misplace(args):
+    """Hand-off constraints with the clock's reference moved to the register farthest from the mean arrival."""
+    registers, _ = read_arrivals(args.arrivals)
+    pins = registers.get(args.clock)
+    if not pins:
+        raise SystemExit(f"{args.arrivals}: no register of {args.clock}")
+    middle = {pin: (early + late) / 2 for pin, (early, late) in pins.items()}
+    mean = sum(middle.values()) / len(middle)
+    far = max(sorted(middle), key=lambda pin: abs(middle[pin] - mean))
+    escaped = far.replace("[", "\\[").replace("]", "\\]")
+    text = args.sdc.read_text()
+    moved, count = REFERENCE.subn(
+        lambda match: f"-clock {match.group(1)} -reference_pin [get_pins {{{escaped}}}]"
+        if match.group(1) == args.clock else match.group(0), text)
+    if count == 0:
+        raise SystemExit(f"{args.sdc}: no reference pin of {args.clock}")
+    args.out.write_text(f"# Generated by scripts/check_handoff_sdc.py: {args.sdc.name} with {args.clock} "
+                        f"counted from {far}, {middle[far] - mean:+.1f} ps from the mean\n" + moved)
+    print(f"{args.out}: {args.clock} reference {far}, {middle[far] - mean:+.1f} ps from the mean arrival")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    check = commands.add_parser("compare", help="compare the slack files of each corner and mode")
+    check.add_argument("dir", type=Path, help="folder of CORNER_MODE_project.tsv, _TAG.tsv and _project_arrivals.tsv")
+    check.add_argument("--cases", nargs="+", required=True, help="CORNER:MODE")
+    check.add_argument("--sdc-dir", type=Path, required=True, help="folder of the hand-off MODE.sdc")
+    check.add_argument("--tag", default="handoff")
+    check.add_argument("--tolerance", type=float, default=0.5, help="ps")
+    check.add_argument("--gap-limit", type=float, default=2.0,
+                       help="largest arrival difference, in ps, between the hand-off pin and the helper's at any corner")
+
+    bad = commands.add_parser("misplace", help="write constraints with a far reference pin")
+    bad.add_argument("sdc", type=Path)
+    bad.add_argument("--arrivals", type=Path, required=True)
+    bad.add_argument("--clock", required=True)
+    bad.add_argument("--out", type=Path, required=True)
+
+    args = parser.parse_args()
+    return compare(args) if args.command == "compare" else misplace(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
