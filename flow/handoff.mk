@@ -7,7 +7,7 @@ ACCEPTANCE_MODES := func shift
 
 .PHONY: handoff-acceptance check-handoff-sdc check-handoff-sdc-bad
 
-handoff-acceptance: check-handoff-sdc check-handoff-sdc-bad
+handoff-acceptance: check-handoff-sdc check-handoff-sdc-bad check-model check-model-bad
 
 # Port path slacks of the routed database with the views' parasitics
 # $(call port_slacks,CORNER,SDC,OUTPUT STEM,ARRIVALS FILE)
@@ -44,3 +44,46 @@ check-handoff-sdc-bad: check-handoff-sdc
 	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func.sdc
 	@$(call port_slacks,SS,$(MISPLACED_DIR)/func.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than allowed)
+
+# Timing model against the routed block
+# The model is wrapped in a netlist that joins each of its pins to a port of
+# the same name, and the block is timed on its own ports, both with the
+# hand-off func.sdc. The model has no inner register to name, so both runs
+# count the budgets from the clock port's edge, which moves every slack of a
+# port by the same clock insertion in both. Each port's worst setup and hold
+# slack must then agree within 1% of the path's delay with the clock
+# insertion, or 2 ps. Ports bounded only by set_max_delay have no budget of
+# the specification and are left out with the untimed ones.
+MODEL_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/model
+MODEL_UNTIMED := $(VIEWS_UNTIMED) scan_in[*] rst_n mgmt_rst_n
+MODEL_CHECK = $(PYTHON) scripts/check_model.py compare
+MODEL_CHECK_UNTIMED = --untimed $(foreach port,$(MODEL_UNTIMED),'$(port)')
+
+# $(call model_slacks,CORNER,MODEL CORNER,OUTPUT STEM)
+define model_slacks
+CORNER=$(1) MODE_SDC=$(MODEL_CHECK_DIR)/model.sdc MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_$(2).lib \
+	  MODEL_LEF=$(VIEWS_DIR)/$(DESIGN).lef MODEL_WRAPPER=$(MODEL_CHECK_DIR)/wrapper.v PORT_SLACKS=$(3).tsv \
+	  PNR_THREADS=$(VIEWS_THREADS) $(PNR) -exit -threads $(VIEWS_THREADS) scripts/port_slacks.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+.PHONY: check-model check-model-bad
+
+$(MODEL_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/func.sdc scripts/check_model.py
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(PYTHON) scripts/check_model.py prepare $< --design $(DESIGN) --sdc $(VIEWS_DIR)/func.sdc \
+	  --wrapper $@ --out-sdc $(MODEL_CHECK_DIR)/model.sdc
+
+check-model: $(MODEL_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/$(DESIGN).lef \
+	  $(foreach corner,$(ACCEPTANCE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	@for corner in $(ACCEPTANCE_CORNERS); do \
+	  stem=$(MODEL_CHECK_DIR)/$$corner; \
+	  $(call port_slacks,$$corner,$(MODEL_CHECK_DIR)/model.sdc,$${stem}_block,); \
+	  $(call model_slacks,$$corner,$$corner,$${stem}_model); \
+	  $(MODEL_CHECK) $${stem}_block.tsv $${stem}_model.tsv --label "$$corner model" $(MODEL_CHECK_UNTIMED) || exit 1; \
+	done
+
+# The fast corner's model must fail against the block at the slow corner.
+check-model-bad: check-model
+	@$(call model_slacks,SS,FF,$(MODEL_CHECK_DIR)/SS_model_FF)
+	$(call expect_check_failure,$(MODEL_CHECK) $(MODEL_CHECK_DIR)/SS_block.tsv $(MODEL_CHECK_DIR)/SS_model_FF.tsv --label "FF model at SS" $(MODEL_CHECK_UNTIMED),$(MODEL_CHECK_DIR)/bad.log,disagree with the block)

@@ -11,18 +11,22 @@ set arrivals_file [setting CLOCK_ARRIVALS ""]
 read_view_libraries $corner
 
 # The model stands in a wrapper that joins each of its pins to a port of the
-# same name, so that both runs name the same ports.
+# same name, so that both runs name the same ports. The wrapper holds no
+# register, so the bounds between the clock domains match nothing there and
+# the constraints are read without the check for that.
+set ::clock_tree_built 1
 if {$model_lib ne ""} {
+    read_lef $tech_lef
+    read_lef [setting MODEL_LEF ""]
     read_liberty $model_lib
     read_verilog [setting MODEL_WRAPPER ""]
-    link_design [setting MODEL_TOP ${design}_wrapper]
+    link_design ${design}_wrapper
+    read_sdc $mode_sdc
 } else {
     read_db [setting IN_DB $layout_dir/6_final.odb]
     read_spef [setting SPEF ""]
+    read_constraints $mode_sdc
 }
-
-set ::clock_tree_built 1
-read_constraints $mode_sdc
 set_propagated_clock [all_clocks]
 
 proc clock_name {clock} {
@@ -34,7 +38,8 @@ proc clock_name {clock} {
 
 # Worst path from each input port to each endpoint, and from each start to
 # each output port, setup and hold. Basis is the path's delay inside the
-# block: from the input port, or from the launch edge to the output port.
+# block with the clock insertion: from the input port on, with the capture
+# register's clock arrival, or from the launch edge to the output port.
 set clock_ports [list]
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -59,7 +64,14 @@ foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
             foreach end $ends {
                 set points [get_property $end points]
                 set arrival [get_property [lindex $points end] arrival]
-                set basis [expr {$direction eq "input" ? $arrival - [get_property [lindex $points 0] arrival] : $arrival}]
+                set basis $arrival
+                if {$direction eq "input"} {
+                    set basis [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+                    set clock_pin [get_property $end endpoint_clock_pin]
+                    if {$clock_pin ne "" && [get_property $clock_pin arrival_max_rise] ne ""} {
+                        set basis [expr {$basis + [get_property $clock_pin arrival_max_rise]}]
+                    }
+                }
                 puts $handle [join [list $check $name \
                     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
                     [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
