@@ -12,7 +12,7 @@ VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(VIEWS_SOURCE
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef func.sdc shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-bad
 
 views: $(VIEW_FILES)
 
@@ -72,7 +72,20 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 # low, and reg_addr[1:0] are unread byte offsets. These ports have no arcs.
 VIEWS_UNTIMED := scan_en scan_out[*] reg_addr[0] reg_addr[1]
 
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	--tech $(PLATFORM)/KLayout/asap7.lyt --untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)') --
+
 check-views: views
-	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-	  --untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)')
+	$(CHECK_VIEWS) $(VIEWS_DIR)
+
+# The same views with in_valid moved on the abstract must fail, since the
+# GDS still has it where it was.
+MOVED_PIN_DIR = $(VIEWS_DIR)/checks/moved_pin
+
+check-views-bad: views
+	@rm -rf $(MOVED_PIN_DIR) && mkdir -p $(MOVED_PIN_DIR)
+	@for file in $(filter-out %.lef,$(VIEW_FILES)); do ln -s $(CURDIR)/$$file $(MOVED_PIN_DIR)/; done
+	@sed '/^  PIN in_valid$$/,/^  END in_valid$$/s/RECT .*/RECT  0 0 0.084 0.024 ;/' $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(MOVED_PIN_DIR)/$(DESIGN).lef
+	$(call expect_check_failure,$(CHECK_VIEWS) $(MOVED_PIN_DIR),$(MOVED_PIN_DIR)/check.log,is not a pin of the GDS)
 

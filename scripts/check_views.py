@@ -209,7 +209,7 @@ def check_lef(path, design, ports, faults):
     if extra:
         faults.add(path.name, f"{len(extra)} pins are not ports of the netlist, first {sorted(extra)[0]}")
     print(f"{path.name}: {len(pins)} pins on a {size[0]} x {size[1]} um outline")
-    return size
+    return size, pins
 
 
 def check_liberty(path, ports, untimed, faults):
@@ -265,7 +265,19 @@ def check_spef(path, nets, faults):
           f"with two or more connections")
 
 
-def check_gds(path, design, size, faults):
+def read_layer_map(path):
+    """GDS layer and datatype of each metal's pins, and of the die area, from a KLayout technology."""
+    text = path.read_text()
+    pins = {name: (int(layer), int(datatype))
+            for name, layer, datatype in re.findall(r"'(\w+)\.PIN\s*:\s*(\d+)/(\d+)'", text)}
+    die = re.search(r"'DIEAREA\s*:\s*(\d+)/(\d+)'", text)
+    if not pins or not die:
+        raise SystemExit(f"{path}: no pin layers or die area in the layer map")
+    return pins, (int(die.group(1)), int(die.group(2)))
+
+
+def check_gds(path, design, abstract, layer_map, faults):
+    """Top cell, outline and every pin shape of the abstract, on its layer and place, with the pin's name."""
     try:
         import klayout.db as db
     except ImportError:
@@ -277,10 +289,48 @@ def check_gds(path, design, size, faults):
     if tops != [design]:
         faults.add(path.name, f"top cells are {tops}, not {design} alone")
         return
-    box = layout.top_cell().dbbox()
-    if size and (box.width() + 1e-3 < size[0] or box.height() + 1e-3 < size[1]):
-        faults.add(path.name, f"outline {box.width()} x {box.height()} um is smaller than the LEF's")
+    top = layout.top_cell()
+    box = top.dbbox()
     print(f"{path.name}: top cell {design}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")
+    if abstract is None:
+        return
+    size, pins = abstract
+    units = round(1 / layout.dbu)
+    pin_layers, die_layer = layer_map
+
+    outline = db.Box(0, 0, round(size[0] * units), round(size[1] * units))
+    if top.bbox() != outline:
+        faults.add(path.name, f"extent {top.dbbox()} is not the abstract's outline {outline.to_dtype(layout.dbu)}")
+    die = layout.find_layer(*die_layer)
+    dies = [shape.box for shape in top.shapes(die).each()] if die is not None else []
+    if dies != [outline]:
+        faults.add(path.name, f"die area {dies} is not the abstract's outline")
+
+    drawn = {}
+    for layer, (number, datatype) in pin_layers.items():
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            if shape.is_box():
+                drawn.setdefault((layer, shape.box.left, shape.box.bottom, shape.box.right, shape.box.top),
+                                 set()).add(str(shape.property(1)))
+    expected = set()
+    missing = []
+    for name, pin in sorted(pins.items()):
+        for layer, *corners in pin["shapes"]:
+            key = (layer, *(round(value * units) for value in corners))
+            expected.add(key)
+            if name not in drawn.get(key, set()):
+                missing.append(f"{name} {layer} {tuple(corners)}")
+    for shape in missing[:10]:
+        faults.add(path.name, f"pin shape {shape} of the abstract is not a pin of the GDS")
+    if len(missing) > 10:
+        faults.add(path.name, f"{len(missing) - 10} more pin shapes of the abstract are not in the GDS")
+    extra = sorted(set(drawn) - expected)
+    for key in extra[:5]:
+        faults.add(path.name, f"pin shape {sorted(drawn[key])} {key} of the GDS is not in the abstract")
+    print(f"{path.name}: {len(expected)} pin shapes of the abstract, {len(expected) - len(missing)} drawn alike")
 
 
 def check_sdc(path, clocks, faults):
@@ -299,6 +349,7 @@ def main():
     parser.add_argument("views", type=Path, help="folder of the views")
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--tech", type=Path, required=True, help="the platform's KLayout technology (.lyt)")
     parser.add_argument("--untimed", nargs="*", default=[],
                         help="ports that have no arc in the timing model, where * matches any text")
     args = parser.parse_args()
@@ -321,8 +372,8 @@ def main():
         return 1
     print(f"{design}.v: {len(ports)} ports, {len(nets)} nets")
 
-    size = check_lef(views / f"{design}.lef", design, ports, faults)
-    check_gds(views / f"{design}.gds", design, size, faults)
+    abstract = check_lef(views / f"{design}.lef", design, ports, faults)
+    check_gds(views / f"{design}.gds", design, abstract, read_layer_map(args.tech), faults)
 
     clock_to_out = {}
     clocks = set()
