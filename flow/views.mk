@@ -12,7 +12,7 @@ VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(VIEWS_SOURCE
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef func.sdc shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-bad
 
 views: $(VIEW_FILES)
 
@@ -28,24 +28,33 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/copies.inputs
 
 # Views written from the final database
 $(VIEWS_DIR)/database.inputs: FORCE $(VIEWS_SOURCE).odb
-	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
+	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/view_libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
 
-# Abstract and the integrators' constraints
+# Abstract
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs
-	@echo "views: abstract and constraints"
+	@echo "views: abstract"
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW_LEF=$@ $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
 	  > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
 
-$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/$(DESIGN).lef
+# The integrators' constraints, one session a mode, with the port budgets'
+# reference pins resolved on the routed database
+$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/database.inputs
+	@echo "views: $* constraints"
+	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $@
+	@$(VIEWS_ENV) VIEW_MODE=$* $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$*_sdc.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
+	@grep "^views: $* " $(VIEWS_DIR)/logs/$*_sdc.log
 
 # Timing model and parasitics, one session a corner. With several corners
-# loaded, a model takes the slow corner's clock-to-output.
+# loaded, a model takes the slow corner's clock-to-output. The model is timed
+# with the hand-off func.sdc.
 # $(call view_corner,CORNER)
 define view_corner
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs $(VIEWS_DIR)/func.sdc
 	@echo "views: $(1) corner"
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW_CORNER=$(1) $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
@@ -63,7 +72,20 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 # low, and reg_addr[1:0] are unread byte offsets. These ports have no arcs.
 VIEWS_UNTIMED := scan_en scan_out[*] reg_addr[0] reg_addr[1]
 
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	--tech $(PLATFORM)/KLayout/asap7.lyt --untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)') --
+
 check-views: views
-	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-	  --untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)')
+	$(CHECK_VIEWS) $(VIEWS_DIR)
+
+# The same views with in_valid moved on the abstract must fail, since the
+# GDS still has it where it was.
+MOVED_PIN_DIR = $(VIEWS_DIR)/checks/moved_pin
+
+check-views-bad: views
+	@rm -rf $(MOVED_PIN_DIR) && mkdir -p $(MOVED_PIN_DIR)
+	@for file in $(filter-out %.lef,$(VIEW_FILES)); do ln -s $(CURDIR)/$$file $(MOVED_PIN_DIR)/; done
+	@sed '/^  PIN in_valid$$/,/^  END in_valid$$/s/RECT .*/RECT  0 0 0.084 0.024 ;/' $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(MOVED_PIN_DIR)/$(DESIGN).lef
+	$(call expect_check_failure,$(CHECK_VIEWS) $(MOVED_PIN_DIR),$(MOVED_PIN_DIR)/check.log,is not a pin of the GDS)
 

@@ -1,0 +1,130 @@
+# Acceptance checks of the hand-off views, as the chip's integrator would make them,
+# included by the top-level Makefile after flow/views.mk
+
+HANDOFF_CHECKS_DIR ?= $(VIEWS_DIR)/checks
+ACCEPTANCE_CORNERS := SS FF
+ACCEPTANCE_MODES := func shift
+
+.PHONY: handoff-acceptance check-handoff-sdc check-handoff-sdc-bad
+
+handoff-acceptance: check-views-bad check-handoff-sdc check-handoff-sdc-bad check-model check-model-bad \
+	check-handoff-netlist check-handoff-netlist-bad check-gds-cells check-gds-cells-bad
+
+# Port path slacks of the routed database with the views' parasitics
+# $(call port_slacks,CORNER,SDC,OUTPUT STEM,ARRIVALS FILE)
+define port_slacks
+CORNER=$(1) MODE_SDC=$(2) IN_DB=$(VIEWS_SOURCE).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_$(1).spef \
+	  PORT_SLACKS=$(3).tsv CLOCK_ARRIVALS=$(4) PNR_THREADS=$(VIEWS_THREADS) \
+	  $(PNR) -exit -threads $(VIEWS_THREADS) scripts/port_slacks.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+# Hand-off constraints against the project's, which look for the reference
+# registers again at each corner, as sign-off does
+SDC_CHECK_INPUTS := $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
+	$(foreach corner,$(ACCEPTANCE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+SDC_CHECK = $(PYTHON) scripts/check_handoff_sdc.py compare $(HANDOFF_CHECKS_DIR)
+
+check-handoff-sdc: $(SDC_CHECK_INPUTS)
+	@mkdir -p $(HANDOFF_CHECKS_DIR)
+	@for corner in $(ACCEPTANCE_CORNERS); do for mode in $(ACCEPTANCE_MODES); do \
+	  stem=$(HANDOFF_CHECKS_DIR)/$${corner}_$${mode}; \
+	  $(call port_slacks,$$corner,constraints/$$mode.sdc,$${stem}_project,$${stem}_project_arrivals.tsv); \
+	  $(call port_slacks,$$corner,$(VIEWS_DIR)/$$mode.sdc,$${stem}_handoff,); \
+	done; done
+	$(SDC_CHECK) --sdc-dir $(VIEWS_DIR) \
+	  --cases $(foreach corner,$(ACCEPTANCE_CORNERS),$(foreach mode,$(ACCEPTANCE_MODES),$(corner):$(mode)))
+
+# The clock's budgets counted from the register farthest from the mean
+# arrival must fail.
+MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
+
+check-handoff-sdc-bad: check-handoff-sdc
+	@mkdir -p $(MISPLACED_DIR)
+	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func.sdc --clock clk \
+	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func.sdc
+	@$(call port_slacks,SS,$(MISPLACED_DIR)/func.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than allowed)
+
+# Timing model against the routed block
+# The model is wrapped in a netlist that joins each of its pins to a port of
+# the same name, and the block is timed on its own ports, both with the
+# hand-off func.sdc. The model has no inner register to name, so both runs
+# count the budgets from the clock port's edge, which moves every slack of a
+# port by the same clock insertion in both. Each port's worst setup and hold
+# slack must then agree within 1% of the path's delay with the clock
+# insertion, or 2 ps. Ports bounded only by set_max_delay have no budget of
+# the specification and are left out with the untimed ones.
+MODEL_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/model
+MODEL_UNTIMED := $(VIEWS_UNTIMED) scan_in[*] rst_n mgmt_rst_n
+MODEL_CHECK = $(PYTHON) scripts/check_model.py compare
+MODEL_CHECK_UNTIMED = --untimed $(foreach port,$(MODEL_UNTIMED),'$(port)')
+
+# $(call model_slacks,CORNER,MODEL CORNER,OUTPUT STEM)
+define model_slacks
+CORNER=$(1) MODE_SDC=$(MODEL_CHECK_DIR)/model.sdc MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_$(2).lib \
+	  MODEL_LEF=$(VIEWS_DIR)/$(DESIGN).lef MODEL_WRAPPER=$(MODEL_CHECK_DIR)/wrapper.v PORT_SLACKS=$(3).tsv \
+	  PNR_THREADS=$(VIEWS_THREADS) $(PNR) -exit -threads $(VIEWS_THREADS) scripts/port_slacks.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+.PHONY: check-model check-model-bad
+
+$(MODEL_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/func.sdc scripts/check_model.py
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(PYTHON) scripts/check_model.py prepare $< --design $(DESIGN) --sdc $(VIEWS_DIR)/func.sdc \
+	  --wrapper $@ --out-sdc $(MODEL_CHECK_DIR)/model.sdc
+
+check-model: $(MODEL_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/$(DESIGN).lef \
+	  $(foreach corner,$(ACCEPTANCE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	@for corner in $(ACCEPTANCE_CORNERS); do \
+	  stem=$(MODEL_CHECK_DIR)/$$corner; \
+	  $(call port_slacks,$$corner,$(MODEL_CHECK_DIR)/model.sdc,$${stem}_block,); \
+	  $(call model_slacks,$$corner,$$corner,$${stem}_model); \
+	  $(MODEL_CHECK) $${stem}_block.tsv $${stem}_model.tsv --label "$$corner model" $(MODEL_CHECK_UNTIMED) || exit 1; \
+	done
+
+# The fast corner's model must fail against the block at the slow corner.
+check-model-bad: check-model
+	@$(call model_slacks,SS,FF,$(MODEL_CHECK_DIR)/SS_model_FF)
+	$(call expect_check_failure,$(MODEL_CHECK) $(MODEL_CHECK_DIR)/SS_block.tsv $(MODEL_CHECK_DIR)/SS_model_FF.tsv --label "FF model at SS" $(MODEL_CHECK_UNTIMED),$(MODEL_CHECK_DIR)/bad.log,disagree with the block)
+
+# Hand-off netlist against the one sign-off writes from the routed DEF
+# Sign-off leaves out the cells without signal pins, fillers and taps, which
+# the hand-off netlist keeps, so those are set aside on both sides. The
+# frozen design's DEF must fail against the ECO's netlist.
+NETLIST_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/netlist
+NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN)
+
+# $(call def_netlist,DEF,NETLIST)
+define def_netlist
+@mkdir -p $(dir $(2))
+@NETLIST_DEF=$(1) NETLIST_OUT=$(2) $(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/def_netlist.tcl \
+	  > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+@tail -1 $(2:.v=.log)
+endef
+
+$(NETLIST_CHECK_DIR)/signoff.v: $(VIEWS_SOURCE).def scripts/def_netlist.tcl
+	$(call def_netlist,$<,$@)
+
+$(NETLIST_CHECK_DIR)/frozen.v: $(LAYOUT_DIR)/6_final.def scripts/def_netlist.tcl
+	$(call def_netlist,$<,$@)
+
+.PHONY: check-handoff-netlist check-handoff-netlist-bad check-gds-cells check-gds-cells-bad
+
+check-handoff-netlist: $(VIEWS_DIR)/$(DESIGN).v $(NETLIST_CHECK_DIR)/signoff.v
+	$(NETLIST_CHECK) $^ --physical $(NETLIST_CHECK_DIR)/signoff.physical
+
+check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v $(NETLIST_CHECK_DIR)/frozen.v
+	$(call expect_check_failure,$(NETLIST_CHECK) $^ --physical $(NETLIST_CHECK_DIR)/frozen.physical,$(NETLIST_CHECK_DIR)/bad.log,differs from sign-off's)
+
+# Every cell of the netlist placed in the GDS, the SRAMs left for the chip's
+# GDS merge. The frozen design's GDS must fail against the ECO's netlist.
+GDS_CELLS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --design $(DESIGN) --black-box fakeram_ --black-box fakeregfile_
+
+check-gds-cells: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
+	$(GDS_CELLS_CHECK) $^
+
+check-gds-cells-bad: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_CHECKS_DIR)
+	$(call expect_check_failure,$(GDS_CELLS_CHECK) $^,$(HANDOFF_CHECKS_DIR)/gds_cells_bad.log,does not hold the netlist)
