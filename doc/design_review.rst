@@ -165,3 +165,75 @@ beat 0, the 64-byte header, the length arithmetic, the 11-cycle latency, the
 table sizes and address map, the outline and macro row, pin counts per edge,
 the map read-plus-compare cycle, the port budgets, the crossing bounds and the
 size of the late change.
+
+Findings on the landed design
+-----------------------------
+
+A reading of the signed-off design and its hand-off, and the one surviving
+mutant, gave these rows. Each is fixed or answered with a reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The interface constraints said that the last flop of each chain drives
+       ``scan_out`` in every mode, and gave it 2.0 ns against the 833 ps
+       clock in the functional mode. The stitch stage drives ``scan_out``
+       through an AND with ``scan_en``, so there it is constant and the
+       constraint described no path.
+     - minor
+     - The ``scan_out`` budgets moved to the layout constraints, where
+       ``scan_en`` is free, and the functional mode gives none. The
+       functional constraints' synthesis is unchanged, byte for byte.
+     - Sign-off's ``sdc``, ``constrained`` and ``exceptions`` on both levels
+   * - H2
+     - The hand-off constraints and the timing models depended on the
+       sign-off environment's mean-arrival procedure, which chip assembly
+       does not have.
+     - moderate
+     - The view stage resolves the reference pins on the routed database, one
+       constraint file for each mode and corner, with plain
+       ``-reference_pin`` options.
+     - ``check-handoff-sdc`` (port slacks within 0.5 ps of the project's
+       constraints) and its bad case, in ``make handoff``
+   * - H3
+     - ``eco/design.json`` and the ECO's sign-off configuration were kept by
+       hand as copies of the frozen design's files, and nothing held them in
+       step.
+     - minor
+     - ``eco/check_copies.py`` allows only the ECO's paths, name,
+       ``[frozen]``, goals and scan-insertion reason to differ.
+     - ``make eco-copies`` and ``eco-copies-bad`` in CI
+   * - H4
+     - The README's routed picture hides the eight FIFO macros and the units'
+       regions, so the floorplan can't be judged from it.
+     - minor
+     - A placement picture with the 20 macros named, the cells coloured by
+       unit and the pin edges marked leads the README, and the routed one
+       moved to the specification's floorplan section.
+     - ``make placement-image``
+   * - H5
+     - The core clock has 67 ps of skew at 833 ps.
+     - none
+     - No change. About half of it is the gap between early and late arrival
+       under the 5% derates, and the tree's own imbalance costs the worst
+       setup path 7.5 ps. The specification's clock tree section gives the
+       early and late sinks.
+     - ``make clock-skew`` on the run 007 database
+   * - H6
+     - Mutant 108 survived: the map request held until the register port's
+       request falls repeats the map access, which changes no data at the
+       ports.
+     - minor
+     - The repeated access delays the acknowledge's fall by a core cycle,
+       which crosses a ``mgmt_clk`` edge only when ``clk`` is slower than a
+       quarter of ``mgmt_clk``. The bench's ``turnaround`` run uses a fixed
+       3:1 clock ratio and requires the same turnaround after every access
+       that crosses, as the interface now states. The RTL is unchanged.
+     - ``test=turnaround``, ``make turnaround-bad``; sign-off's ``mutants``

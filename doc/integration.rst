@@ -4,15 +4,27 @@ Integration notes
 Arboga-IWF is delivered as a hard block with one instance per port group. This
 page is for the engineer who places it in the chip: what the block needs
 around it, and what it leaves for the levels above. The ports and registers
-are in :doc:`interface`, and the layout is derived in :doc:`plan`.
+are in :doc:`interface`, and the layout is derived in :doc:`plan`. Figures
+come from the release run named in the README unless a row says otherwise.
+
+Outline and pins
+----------------
+
+The die is 279.18 x 186.84 um with the core 1.08 um inside it on every side.
+Ingress pins are on the west edge, egress pins on the east edge, both in the
+south band, and the register port, clocks, resets and scan ports are centred
+on the south edge. The north edge has no pins. :doc:`pins` gives the outline
+and every bus by edge and layer, with its span along the edge. That page is
+generated from the routed ECO database by ``scripts/pin_table.py`` (``make
+pin-table``), and ``make handoff`` fails if it is stale.
 
 Views
 -----
 
 ``make handoff`` builds the hand-off views from the ECO's routed database,
-the one that carries the late change, into ``build/arboga_iwf_eco/views/``.
-``make views`` writes the same set from the frozen design into
-``build/arboga_iwf/views/``.
+the one that carries the late change, into ``build/arboga_iwf_eco/views/``,
+and runs the acceptance checks below on them. ``make views`` writes the same
+set from the frozen design into ``build/arboga_iwf/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +34,9 @@ the one that carries the late change, into ``build/arboga_iwf_eco/views/``.
      - Notes
    * - Layout
      - ``arboga_iwf.gds``
-     - Cells kept as instances, the SRAMs as the kit's abstract cells
+     - Standard cells kept as instances. The 20 SRAMs are empty cells named
+       ``fakeram_256x128`` and ``fakeregfile_64x64``, which the chip's GDS
+       merge fills from the kit
    * - Abstract
      - ``arboga_iwf.lef``
      - Signal pins on M4, M5 and M6, VDD and VSS on the M9 straps. M1 to M6
@@ -33,16 +47,14 @@ the one that carries the late change, into ``build/arboga_iwf_eco/views/``.
      - Functional mode, one per corner, each written in a session of its own
    * - Netlist
      - ``arboga_iwf.v``
-     - The routed netlist with scan stitched
+     - The routed netlist with scan stitched, fillers and taps included
    * - Parasitics
      - ``arboga_iwf_SS.spef``, ``arboga_iwf_TT.spef``, ``arboga_iwf_FF.spef``
      - Extracted from the routed layout
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
-     - The block's own modes with the shared files inlined, and the port
-       budgets as assumed here
-
-Both targets check that every view is complete against the netlist.
+     - ``func_SS.sdc`` to ``shift_FF.sdc``
+     - The block's own modes with the shared files inlined, one file for each
+       mode and corner, and the port budgets as assumed here
 
 The timing models are written from the functional constraints without the
 input driving cell, because the model would otherwise add that cell's delay
@@ -52,10 +64,46 @@ and ``reg_addr[1:0]`` are not read, so these ports have no arcs. The kit's
 extraction rules hold one RC model, so the three parasitic files come from
 the same wire values and the corners differ in their cells only.
 
-The port budgets in the constraints are set against the registers' mean clock
-arrival by a helper that the sign-off environment provides. The chip's own
-timing environment must provide the same procedure, or the budgets must be
-rewritten against the clock ports.
+The port budgets count from the clock arrival at one named register clock
+pin, the one nearest the mean arrival of the port's clock at that corner.
+Each constraint file names its pins in plain ``-reference_pin`` options, so
+it needs no procedure of the block's own environment.
+
+Acceptance checks
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs these on the views, and each has a bad input that it
+is seen to reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it compares
+   * - Completeness
+     - ``check-views``
+     - Every view is present, the Liberty arcs cover every port but the
+       untimed ones, and the abstract's outline and pins equal the GDS's
+   * - Constraints
+     - ``check-handoff-sdc``
+     - Port slacks of the routed database with SPEF under the hand-off
+       constraints and under the project's, within 0.5 ps, at every corner
+       in both modes
+   * - Timing model
+     - ``check-model``
+     - Each port's worst setup and hold slack through the model against the
+       routed netlist with SPEF, within 1% or 2 ps, at SS and FF
+   * - Netlist
+     - ``check-handoff-netlist``
+     - The same cells and nets as sign-off's final netlist of the ECO level
+   * - GDS cells
+     - ``check-gds-cells``
+     - Every cell that the netlist names is placed in the GDS as often, and
+       only the SRAMs are left for the chip's merge
+   * - Pin table
+     - ``check-pin-table``
+     - :doc:`pins` against the routed DEF
 
 The SRAM timing views of the kit are typical-only, so every timing figure that
 involves them, the block's timing model included, is an estimate.
@@ -63,49 +111,59 @@ involves them, the block's timing model included, is an estimate.
 Clocks and resets
 -----------------
 
-``clk`` (833 ps) and ``mgmt_clk`` (4 ns) are independent; the block
+``clk`` (833 ps) and ``mgmt_clk`` (4 ns) are independent. The block
 synchronizes everything between them, and the chip must not time them
 together. Both clocks enter on the south edge and each has its own tree inside
-the block, balanced so that the port registers stay within 30 ps of the mean
-arrival. Port budgets count from that mean arrival, so the chip's clock tree
-must deliver the block's clock pin early by the block's insertion delay,
-which the timing model carries.
+the block. The chip's clock tree must deliver each clock pin early by the
+block's insertion delay, which the timing models carry. On the routed ECO
+database with its parasitics, counted midway between early and late arrival
+at each register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (9,570 registers)
+     - ``mgmt_clk`` insertion (236 registers)
+   * - SS
+     - 222.9 to 289.9 ps, mean 253.6
+     - 105.2 to 127.7 ps, mean 117.1
+   * - TT
+     - 162.6 to 213.2 ps, mean 185.1
+     - 75.0 to 92.0 ps, mean 84.4
+   * - FF
+     - 127.4 to 172.0 ps, mean 147.7
+     - 58.4 to 73.0 ps, mean 66.5
+
+The SRAM clock pins of ``clk`` arrive 13 to 38 ps after the register mean at
+SS. The specification's clocking section gives where the spread comes from.
 
 ``rst_n`` and ``mgmt_rst_n`` are asynchronous at the pins and synchronized
 inside. Both clocks must run while a reset is low, and each reset must stay
-low for at least four cycles of its clock.
+low for at least four cycles of its clock. After ``rst_n`` rises the map clear
+takes 258 cycles, and ``in_ready`` stays low until it ends.
 
-Power
------
+Port budgets and neighbours
+---------------------------
 
-The block has one supply pair, VDD and VSS, on M8 and M9 straps. The M9
-straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
-pitch, and are where the chip connects. The static IR
-drop inside the block is held to 2% per rail with the chip's bump pattern
-assumed (a bump per rail every 50 um in x and y, VSS offset by 25 um, 16 um
-pads). The drop inside the block and the drop above it add, so the chip must
-budget its own share against the rest of the supply tolerance.
+The block assumes a ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on the
+``out_*`` pins and 5 fF on the other outputs. The functional budgets, outside
+the block, are:
 
-Routing above and across the block
-----------------------------------
+.. list-table::
+   :header-rows: 1
 
-Signals use M1 to M7 inside the block. Every third M7 track, counted from the
-first M7 track at the block's west edge, is left free for the traffic
-manager's buses crossing the slice. M8 and M9 carry only power.
+   * - Ports
+     - Budget outside the block
+   * - ``in_*`` inputs and ``in_ready``
+     - 375 ps of the 833 ps cycle
+   * - ``out_*`` outputs and ``out_ready``
+     - 415 ps
+   * - ``reg_*``
+     - 2.0 ns of the 4 ns cycle
 
-Scan
-----
-
-The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on
-``mgmt_clk``. ``scan_out`` is held at 0 while ``scan_en`` is low. Shift runs
-at 10 ns on both clocks, with 2.0 ns budgets on every port. The chains invert
-(the scan flops have only an inverted output), so a pattern comes out
-complemented wherever a chain has an odd number of inversions; the chain
-lengths and polarities are written by the stitch stage to
-``scan_chains.rpt``.
-
-Interfaces that the chip must honour
-------------------------------------
+The neighbours must honour the streaming and register protocols of
+:doc:`interface`, in particular:
 
 - ``in_ready`` may fall whether or not ``in_valid`` is high, and is low in the
   cycle after a one-beat frame.
@@ -114,3 +172,83 @@ Interfaces that the chip must honour
   ``reg_ack``.
 - Map and profile tables are not cleared by software: a core reset clears the
   map itself, and profiles are read only through map hits.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on M8 and M9 straps. The M9
+straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
+pitch, and are where the chip connects. The static IR drop inside the block
+is held to 2% per rail with the chip's bump pattern assumed (a bump per rail
+every 50 um in x and y, VSS offset by 25 um, 16 um pads), and sign-off
+measured 1.46% on VDD and 1.35% on VSS at 162.8 mW. The drop inside the block
+and the drop above it add, so the chip must budget its own share against the
+rest of the supply tolerance. SRAM power is the Liberty figure plus the
+specification's 3 mW a ``fakeram_256x128`` and 1.5 mW a ``fakeregfile_64x64``,
+so the drop is an estimate on the high side.
+
+Routing above and across the block
+----------------------------------
+
+Signals use M1 to M7 inside the block. Every third M7 track, counted from the
+first M7 track at the block's west edge, is left free for the traffic
+manager's buses crossing the slice. The abstract keeps those tracks open, and
+the view stage fails if an obstruction covers one. M8 and M9 carry only
+power.
+
+Scan
+----
+
+The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on
+``mgmt_clk``. ``scan_out`` is held at 0 while ``scan_en`` is low. Shift runs
+at 10 ns on both clocks, with 2.0 ns budgets on every port. The scan flops
+have only an inverted output, so a chain with an odd number of flops returns
+its pattern complemented. After the ECO, which linked its 21 flops into the
+nearest ``clk`` chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+     - Output
+   * - 0, 2, 7, 12
+     - ``clk``
+     - 636
+     - as shifted in
+   * - 1, 3, 4, 8, 9, 13, 14
+     - ``clk``
+     - 637
+     - complemented
+   * - 5
+     - ``clk``
+     - 649
+     - complemented
+   * - 6, 10
+     - ``clk``
+     - 640
+     - as shifted in
+   * - 11
+     - ``clk``
+     - 638
+     - as shifted in
+   * - 15
+     - ``mgmt_clk``
+     - 236
+     - as shifted in
+
+The stitch and ECO stages write the chains, with their first and last flops,
+to ``scan_chains.rpt`` beside the database.
+
+Estimates
+---------
+
+These figures rest on models or samples rather than on full analysis:
+
+- Timing through the SRAMs, in sign-off and in the timing models, because
+  the kit's SRAM views are characterized at the typical corner only. The
+  constraints derate them by 10% in place of 5%.
+- SRAM power and so the IR drop, as described under Power.
+- DRC, which sign-off runs on a sample of the layout's windows (three draws
+  of 107 of 532 windows passed on the frozen design).
