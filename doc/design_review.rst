@@ -232,8 +232,8 @@ mutant, gave these rows. Each is fixed or answered with a reason.
        ports.
      - minor
      - The repeated access delays the acknowledge's fall by a core cycle,
-       which crosses a ``mgmt_clk`` edge only when ``clk`` is slower than a
-       quarter of ``mgmt_clk``. The bench's ``turnaround`` run uses a fixed
+       which can cross a ``mgmt_clk`` edge only when the ``clk`` period is
+       over a quarter of the ``mgmt_clk`` period. The bench's ``turnaround`` run uses a fixed
        3:1 clock ratio and requires the same turnaround after every access
        that crosses, as the interface now states. The RTL is unchanged.
      - ``test=turnaround``, ``make turnaround-bad``; sign-off's ``mutants``
