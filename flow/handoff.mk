@@ -89,34 +89,23 @@ check-model-bad: check-model
 	@$(call model_slacks,SS,FF,$(MODEL_CHECK_DIR)/SS_model_FF)
 	$(call expect_check_failure,$(MODEL_CHECK) $(MODEL_CHECK_DIR)/SS_block.tsv $(MODEL_CHECK_DIR)/SS_model_FF.tsv --label "FF model at SS" $(MODEL_CHECK_UNTIMED),$(MODEL_CHECK_DIR)/bad.log,disagree with the block)
 
-# Hand-off netlist against the one sign-off writes from the routed DEF
-# Sign-off leaves out the cells without signal pins, fillers and taps, which
-# the hand-off netlist keeps, so those are set aside on both sides. The
-# frozen design's DEF must fail against the ECO's netlist.
+# Hand-off netlist against sign-off's final netlist of the ECO level. The
+# frozen level's must fail against it.
+HANDOFF_SIGNOFF_NETLIST ?= $(ECO_SIGNOFF_OUT)/layout/final.v
+FROZEN_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 NETLIST_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/netlist
-NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN)
-
-# $(call def_netlist,DEF,NETLIST)
-define def_netlist
-@mkdir -p $(dir $(2))
-@NETLIST_DEF=$(1) NETLIST_OUT=$(2) $(OPENROAD) -no_splash -exit -threads $(VIEWS_THREADS) scripts/def_netlist.tcl \
-	  > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
-@tail -1 $(2:.v=.log)
-endef
-
-$(NETLIST_CHECK_DIR)/signoff.v: $(VIEWS_SOURCE).def scripts/def_netlist.tcl
-	$(call def_netlist,$<,$@)
-
-$(NETLIST_CHECK_DIR)/frozen.v: $(LAYOUT_DIR)/6_final.def scripts/def_netlist.tcl
-	$(call def_netlist,$<,$@)
+NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN) $(addprefix --lef ,$(GDS_LEFS))
 
 .PHONY: check-handoff-netlist check-handoff-netlist-bad check-gds-cells check-gds-cells-bad
 
-check-handoff-netlist: $(VIEWS_DIR)/$(DESIGN).v $(NETLIST_CHECK_DIR)/signoff.v
-	$(NETLIST_CHECK) $^ --physical $(NETLIST_CHECK_DIR)/signoff.physical
+check-handoff-netlist: $(VIEWS_DIR)/$(DESIGN).v
+	@test -s $(HANDOFF_SIGNOFF_NETLIST) || { echo "$(HANDOFF_SIGNOFF_NETLIST) is missing: run make eco-signoff first"; exit 1; }
+	$(NETLIST_CHECK) $< $(HANDOFF_SIGNOFF_NETLIST)
 
-check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v $(NETLIST_CHECK_DIR)/frozen.v
-	$(call expect_check_failure,$(NETLIST_CHECK) $^ --physical $(NETLIST_CHECK_DIR)/frozen.physical,$(NETLIST_CHECK_DIR)/bad.log,differs from sign-off's)
+check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v
+	@test -s $(FROZEN_SIGNOFF_NETLIST) || { echo "$(FROZEN_SIGNOFF_NETLIST) is missing: run make signoff first"; exit 1; }
+	@mkdir -p $(NETLIST_CHECK_DIR)
+	$(call expect_check_failure,$(NETLIST_CHECK) $< $(FROZEN_SIGNOFF_NETLIST),$(NETLIST_CHECK_DIR)/bad.log,differs from sign-off's)
 
 # Every cell of the netlist placed in the GDS, the SRAMs left for the chip's
 # GDS merge. The frozen design's GDS must fail against the ECO's netlist.
