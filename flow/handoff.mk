@@ -3,7 +3,6 @@
 
 HANDOFF_CHECKS_DIR ?= $(VIEWS_DIR)/checks
 ACCEPTANCE_CORNERS := SS FF
-ACCEPTANCE_MODES := func shift
 
 .PHONY: handoff-acceptance check-handoff-sdc check-handoff-sdc-bad
 
@@ -19,42 +18,46 @@ CORNER=$(1) MODE_SDC=$(2) IN_DB=$(VIEWS_SOURCE).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_
 	  || { tail -20 $(3).log; exit 1; }
 endef
 
-# Hand-off constraints against the project's, which look for the reference
-# registers again at each corner, as sign-off does
-SDC_CHECK_INPUTS := $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
-	$(foreach corner,$(ACCEPTANCE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+# Each corner's hand-off constraints against the project's at that corner
+SDC_CHECK_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 SDC_CHECK = $(PYTHON) scripts/check_handoff_sdc.py compare $(HANDOFF_CHECKS_DIR)
 
 check-handoff-sdc: $(SDC_CHECK_INPUTS)
 	@mkdir -p $(HANDOFF_CHECKS_DIR)
-	@for corner in $(ACCEPTANCE_CORNERS); do for mode in $(ACCEPTANCE_MODES); do \
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  stem=$(HANDOFF_CHECKS_DIR)/$${corner}_$${mode}; \
 	  $(call port_slacks,$$corner,constraints/$$mode.sdc,$${stem}_project,$${stem}_project_arrivals.tsv); \
-	  $(call port_slacks,$$corner,$(VIEWS_DIR)/$$mode.sdc,$${stem}_handoff,); \
+	  $(call port_slacks,$$corner,$(VIEWS_DIR)/$${mode}_$${corner}.sdc,$${stem}_handoff,); \
 	done; done
 	$(SDC_CHECK) --sdc-dir $(VIEWS_DIR) \
-	  --cases $(foreach corner,$(ACCEPTANCE_CORNERS),$(foreach mode,$(ACCEPTANCE_MODES),$(corner):$(mode)))
+	  --cases $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner):$(mode)))
 
 # The clock's budgets counted from the register farthest from the mean
-# arrival must fail.
+# arrival must fail, and so must the slow corner's file timed at TT.
 MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
+SLOW_AT_TT_DIR = $(HANDOFF_CHECKS_DIR)/slow_at_TT
 
 check-handoff-sdc-bad: check-handoff-sdc
-	@mkdir -p $(MISPLACED_DIR)
-	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func.sdc --clock clk \
-	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func.sdc
-	@$(call port_slacks,SS,$(MISPLACED_DIR)/func.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
-	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than allowed)
+	@mkdir -p $(MISPLACED_DIR) $(SLOW_AT_TT_DIR)
+	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func_SS.sdc --clock clk \
+	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func_SS.sdc
+	@$(call port_slacks,SS,$(MISPLACED_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than)
+	@ln -sfn $(CURDIR)/$(VIEWS_DIR)/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
+	@$(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,differ by more than)
 
 # Timing model against the routed block
 # The model is wrapped in a netlist that joins each of its pins to a port of
 # the same name, and the block is timed on its own ports, both with the
-# hand-off func.sdc. The model has no inner register to name, so both runs
-# count the budgets from the clock port's edge, which moves every slack of a
-# port by the same clock insertion in both. Each port's worst setup and hold
-# slack must then agree within 1% of the path's delay with the clock
-# insertion, or 2 ps. Ports bounded only by set_max_delay have no budget of
-# the specification and are left out with the untimed ones.
+# corner's hand-off func constraints. The model has no inner register to
+# name, so both runs count the budgets from the clock port's edge, which
+# moves every slack of a port by the same clock insertion in both. Each
+# port's worst setup and hold slack must then agree within 1% of the path's
+# delay with the clock insertion, or 2 ps. Ports bounded only by
+# set_max_delay have no budget of the specification and are left out with
+# the untimed ones.
 MODEL_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/model
 MODEL_UNTIMED := $(VIEWS_UNTIMED) scan_in[*] rst_n mgmt_rst_n
 MODEL_CHECK = $(PYTHON) scripts/check_model.py compare
@@ -62,7 +65,7 @@ MODEL_CHECK_UNTIMED = --untimed $(foreach port,$(MODEL_UNTIMED),'$(port)')
 
 # $(call model_slacks,CORNER,MODEL CORNER,OUTPUT STEM)
 define model_slacks
-CORNER=$(1) MODE_SDC=$(MODEL_CHECK_DIR)/model.sdc MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_$(2).lib \
+CORNER=$(1) MODE_SDC=$(MODEL_CHECK_DIR)/model_$(1).sdc MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_$(2).lib \
 	  MODEL_LEF=$(VIEWS_DIR)/$(DESIGN).lef MODEL_WRAPPER=$(MODEL_CHECK_DIR)/wrapper.v PORT_SLACKS=$(3).tsv \
 	  PNR_THREADS=$(VIEWS_THREADS) $(PNR) -exit -threads $(VIEWS_THREADS) scripts/port_slacks.tcl > $(3).log 2>&1 \
 	  || { tail -20 $(3).log; exit 1; }
@@ -70,16 +73,20 @@ endef
 
 .PHONY: check-model check-model-bad
 
-$(MODEL_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/func.sdc scripts/check_model.py
+$(MODEL_CHECK_DIR)/wrapper.v: $(VIEWS_DIR)/$(DESIGN).v scripts/check_model.py
 	@mkdir -p $(MODEL_CHECK_DIR)
-	$(PYTHON) scripts/check_model.py prepare $< --design $(DESIGN) --sdc $(VIEWS_DIR)/func.sdc \
-	  --wrapper $@ --out-sdc $(MODEL_CHECK_DIR)/model.sdc
+	$(PYTHON) scripts/check_model.py wrapper $< --design $(DESIGN) --out $@
+
+$(MODEL_CHECK_DIR)/model_%.sdc: $(VIEWS_DIR)/func_%.sdc scripts/check_model.py
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(PYTHON) scripts/check_model.py constraints $< --out $@
 
 check-model: $(MODEL_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/$(DESIGN).lef \
-	  $(foreach corner,$(ACCEPTANCE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	  $(foreach corner,$(ACCEPTANCE_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).sdc \
+	    $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 	@for corner in $(ACCEPTANCE_CORNERS); do \
 	  stem=$(MODEL_CHECK_DIR)/$$corner; \
-	  $(call port_slacks,$$corner,$(MODEL_CHECK_DIR)/model.sdc,$${stem}_block,); \
+	  $(call port_slacks,$$corner,$(MODEL_CHECK_DIR)/model_$$corner.sdc,$${stem}_block,); \
 	  $(call model_slacks,$$corner,$$corner,$${stem}_model); \
 	  $(MODEL_CHECK) $${stem}_block.tsv $${stem}_model.tsv --label "$$corner model" $(MODEL_CHECK_UNTIMED) || exit 1; \
 	done

@@ -6,11 +6,13 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SOURCE ?= $(LAYOUT_DIR)/6_final
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 VIEWS_SETTINGS = corners=$(VIEW_CORNERS) threads=$(VIEWS_THREADS) tools=$(TOOL_VERSIONS)
 VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) IN_DB=$(VIEWS_SOURCE).odb PNR_THREADS=$(VIEWS_THREADS)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef func.sdc shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef \
+	  $(foreach mode,$(VIEW_MODES),$(mode)_$(corner).sdc)))
 
 .PHONY: views check-views check-views-bad
 
@@ -38,23 +40,28 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs
 	  > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
 
-# The integrators' constraints, one session a mode, with the port budgets'
-# reference pins resolved on the routed database
-$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/database.inputs
-	@echo "views: $* constraints"
+# The integrators' constraints, one session a mode and corner, with the port
+# budgets' reference pins resolved on the routed database
+# $(call view_constraints,MODE,CORNER)
+define view_constraints
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(VIEWS_DIR)/database.inputs
+	@echo "views: $(1) constraints at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
-	@rm -f $@
-	@$(VIEWS_ENV) VIEW_MODE=$* $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
-	  > $(VIEWS_DIR)/logs/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$*_sdc.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "views.tcl wrote no $@"; exit 1; }
-	@grep "^views: $* " $(VIEWS_DIR)/logs/$*_sdc.log
+	@rm -f $$@
+	@$(VIEWS_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "views.tcl wrote no $$@"; exit 1; }
+	@grep "^views: $(1) $(2) " $(VIEWS_DIR)/logs/$(1)_$(2)_sdc.log
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
 
 # Timing model and parasitics, one session a corner. With several corners
 # loaded, a model takes the slow corner's clock-to-output. The model is timed
-# with the hand-off func.sdc.
+# with the same corner's hand-off func constraints.
 # $(call view_corner,CORNER)
 define view_corner
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs $(VIEWS_DIR)/func.sdc
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_DIR)/database.inputs $(VIEWS_DIR)/func_$(1).sdc
 	@echo "views: $(1) corner"
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW_CORNER=$(1) $(PNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \

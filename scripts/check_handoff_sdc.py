@@ -56,26 +56,6 @@ def sdc_references(path):
     return {clock: names.pop() for clock, names in pins.items()}
 
 
-def gap(registers, clock, pin, other):
-    """Largest early or late arrival difference between two register clock pins."""
-    for name in (pin, other):
-        if name not in registers.get(clock, {}):
-            raise SystemExit(f"{name} is not a register clock pin of {clock}")
-    first, second = registers[clock][pin], registers[clock][other]
-    return max(abs(first[0] - second[0]), abs(first[1] - second[1]))
-
-
-def budget_clocks(key):
-    """Clocks whose budget a port path takes: the launch clock at an input, the capture clock at an output."""
-    check, port, start, end, launch, capture = key
-    clocks = set()
-    if port == start and launch != "-":
-        clocks.add(launch)
-    if port == end and capture != "-":
-        clocks.add(capture)
-    return clocks
-
-
 def compare(args):
     failed = False
     for case in args.cases:
@@ -83,25 +63,14 @@ def compare(args):
         stem = args.dir / f"{corner}_{mode}"
         project = read_slacks(Path(f"{stem}_project.tsv"))
         handoff = read_slacks(Path(f"{stem}_{args.tag}.tsv"))
-        registers, chosen = read_arrivals(Path(f"{stem}_project_arrivals.tsv"))
-        named = sdc_references(args.sdc_dir / f"{mode}.sdc")
-        if set(named) != set(chosen):
-            print(f"{corner} {mode}: the hand-off names reference pins for {sorted(named)}, "
-                  f"the project's constraints for {sorted(chosen)}")
-            failed = True
-            continue
-
-        # Where the helper picks another register at this corner, the paths of
-        # that clock may move by the two registers' arrival difference.
-        allowance = {}
-        for clock, pin in named.items():
-            allowance[clock] = 0.0
-            if pin != chosen[clock]:
-                allowance[clock] = gap(registers, clock, pin, chosen[clock])
-                print(f"{corner} {mode}: {clock} reference {pin} against the helper's {chosen[clock]}, "
-                      f"{allowance[clock]:.2f} ps apart (limit {args.gap_limit} ps)")
-                if allowance[clock] > args.gap_limit:
-                    failed = True
+        _, chosen = read_arrivals(Path(f"{stem}_project_arrivals.tsv"))
+        sdc = args.sdc_dir / f"{mode}_{corner}.sdc"
+        named = sdc_references(sdc)
+        for clock in sorted(set(named) | set(chosen)):
+            if named.get(clock) != chosen.get(clock):
+                print(f"{corner} {mode}: {sdc.name} counts {clock} from {named.get(clock, 'no pin')}, "
+                      f"the helper picks {chosen.get(clock, 'no pin')}")
+                failed = True
 
         missing = sorted(set(project) - set(handoff))
         extra = sorted(set(handoff) - set(project))
@@ -113,27 +82,30 @@ def compare(args):
             print(f"{corner} {mode}: {len(missing)} paths missing, {len(extra)} extra")
             failed = True
 
+        common = sorted(set(project) & set(handoff))
+        if not common:
+            print(f"{corner} {mode}: no port path in common")
+            failed = True
+            continue
         worst = (0.0, None)
         over = []
-        for key in sorted(set(project) & set(handoff)):
+        for key in common:
             difference = handoff[key][0] - project[key][0]
             if abs(difference) > abs(worst[0]):
                 worst = (difference, key)
-            limit = args.tolerance + sum(allowance.get(clock, 0.0) for clock in budget_clocks(key))
-            if abs(difference) > limit:
-                over.append((difference, limit, key))
-        common = len(set(project) & set(handoff))
+            if abs(difference) > args.tolerance:
+                over.append((difference, key))
         if worst[1] is None:
-            print(f"{corner} {mode}: {common} port paths, all slacks equal")
+            print(f"{corner} {mode}: {len(common)} port paths, all slacks equal")
         else:
             check, port, start, end = worst[1][:4]
-            print(f"{corner} {mode}: {common} port paths, worst difference {worst[0]:+.3f} ps "
+            print(f"{corner} {mode}: {len(common)} port paths, worst difference {worst[0]:+.3f} ps "
                   f"({'setup' if check == 'max' else 'hold'}, {start} -> {end})")
-        for difference, limit, key in sorted(over, key=lambda item: -abs(item[0]))[:5]:
+        for difference, key in sorted(over, key=lambda item: -abs(item[0]))[:5]:
             print(f"{corner} {mode}: {'setup' if key[0] == 'max' else 'hold'} slack of {key[2]} -> {key[3]} "
-                  f"differs by {difference:+.3f} ps, more than {limit:.3f} ps")
+                  f"differs by {difference:+.3f} ps")
         if over:
-            print(f"{corner} {mode}: {len(over)} port paths differ by more than allowed")
+            print(f"{corner} {mode}: {len(over)} port paths differ by more than {args.tolerance} ps")
             failed = True
     if failed:
         print("hand-off constraints: port slacks differ from the project's")
@@ -171,11 +143,9 @@ def main():
     check = commands.add_parser("compare", help="compare the slack files of each corner and mode")
     check.add_argument("dir", type=Path, help="folder of CORNER_MODE_project.tsv, _TAG.tsv and _project_arrivals.tsv")
     check.add_argument("--cases", nargs="+", required=True, help="CORNER:MODE")
-    check.add_argument("--sdc-dir", type=Path, required=True, help="folder of the hand-off MODE.sdc")
+    check.add_argument("--sdc-dir", type=Path, required=True, help="folder of the hand-off MODE_CORNER.sdc")
     check.add_argument("--tag", default="handoff")
     check.add_argument("--tolerance", type=float, default=0.5, help="ps")
-    check.add_argument("--gap-limit", type=float, default=2.0,
-                       help="largest arrival difference, in ps, between the hand-off pin and the helper's at any corner")
 
     bad = commands.add_parser("misplace", help="write constraints with a far reference pin")
     bad.add_argument("sdc", type=Path)

@@ -10,6 +10,7 @@ SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}}
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 POWER_LAYER = "M9"
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+MODES = ("func", "shift")
 
 
 class Faults:
@@ -357,8 +358,9 @@ def main():
     faults = Faults()
     views = args.views
     design = args.design
-    expected = [f"{design}.gds", f"{design}.v", f"{design}.lef", "func.sdc", "shift.sdc"]
+    expected = [f"{design}.gds", f"{design}.v", f"{design}.lef"]
     expected += [f"{design}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
+    expected += [f"{mode}_{corner}.sdc" for corner in args.corners for mode in MODES]
     for name in expected:
         if not (views / name).is_file() or (views / name).stat().st_size == 0:
             faults.add(name, "missing or empty")
@@ -396,8 +398,9 @@ def main():
             faults.add(f"{design}_{faster}.lib",
                        f"out_valid clock-to-output {clock_to_out[faster]} ps is not below {slower}'s")
 
-    for mode in ("func", "shift"):
-        check_sdc(views / f"{mode}.sdc", sorted(clocks), faults)
+    for corner in args.corners:
+        for mode in MODES:
+            check_sdc(views / f"{mode}_{corner}.sdc", sorted(clocks), faults)
 
     if faults.lines:
         print("\n".join(faults.lines))
