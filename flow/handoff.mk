@@ -2,7 +2,6 @@
 # included by the top-level Makefile after flow/views.mk
 
 HANDOFF_CHECKS_DIR ?= $(VIEWS_DIR)/checks
-ACCEPTANCE_CORNERS := SS FF
 
 .PHONY: handoff-acceptance check-handoff-sdc check-handoff-sdc-bad
 
@@ -82,9 +81,9 @@ $(MODEL_CHECK_DIR)/model_%.sdc: $(VIEWS_DIR)/func_%.sdc scripts/check_model.py
 	$(PYTHON) scripts/check_model.py constraints $< --out $@
 
 check-model: $(MODEL_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/$(DESIGN).lef \
-	  $(foreach corner,$(ACCEPTANCE_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).sdc \
 	    $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-	@for corner in $(ACCEPTANCE_CORNERS); do \
+	@for corner in $(VIEW_CORNERS); do \
 	  stem=$(MODEL_CHECK_DIR)/$$corner; \
 	  $(call port_slacks,$$corner,$(MODEL_CHECK_DIR)/model_$$corner.sdc,$${stem}_block,); \
 	  $(call model_slacks,$$corner,$$corner,$${stem}_model); \
