@@ -38,9 +38,10 @@ the one that carries the late change, into ``build/arboga_iwf_eco/views/``.
      - ``arboga_iwf_SS.spef``, ``arboga_iwf_TT.spef``, ``arboga_iwf_FF.spef``
      - Extracted from the routed layout
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``,
+       ``shift_TT.sdc``, ``shift_FF.sdc``
      - The block's own modes with the shared files inlined, and the port
-       budgets as assumed here
+       budgets as assumed here, one file for each mode and corner
 
 Both targets check that every view is complete against the netlist.
 
@@ -52,10 +53,13 @@ and ``reg_addr[1:0]`` are not read, so these ports have no arcs. The kit's
 extraction rules hold one RC model, so the three parasitic files come from
 the same wire values and the corners differ in their cells only.
 
-The port budgets in the constraints are set against the registers' mean clock
-arrival by a helper that the sign-off environment provides. The chip's own
-timing environment must provide the same procedure, or the budgets must be
-rewritten against the clock ports.
+The port budgets count from the clock pin of the register nearest each
+clock's mean arrival, and that register is another one at each corner. Each
+constraint file names the pin found at its own corner, so a timing session
+must read the file of the corner it loads. On the ECO database (commit
+7c42041), the slow corner's file read at TT moves the setup slack of the
+``clk`` outputs by up to 6.9 ps, and read at FF it moves the ``clk`` port
+slacks by 1.6 ps.
 
 The SRAM timing views of the kit are typical-only, so every timing figure that
 involves them, the block's timing model included, is an estimate.
