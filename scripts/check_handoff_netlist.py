@@ -114,6 +114,12 @@ def read_netlist(path, design):
     return ports, cells, assigns
 
 
+def read_instances(path, design):
+    """Instance names and their masters in the design's module."""
+    _, cells, _ = read_netlist(path, design)
+    return {name: master for name, (master, _) in cells.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff", type=Path, help="the hand-off netlist")
