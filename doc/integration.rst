@@ -64,10 +64,14 @@ and ``reg_addr[1:0]`` are not read, so these ports have no arcs. The kit's
 extraction rules hold one RC model, so the three parasitic files come from
 the same wire values and the corners differ in their cells only.
 
-The port budgets count from the clock arrival at one named register clock
-pin, the one nearest the mean arrival of the port's clock at that corner.
-Each constraint file names its pins in plain ``-reference_pin`` options, so
-it needs no procedure of the block's own environment.
+The port budgets count from the clock pin of the register nearest each
+clock's mean arrival at that corner, and that register is another one at
+each corner. Each constraint file names the pin found at its own corner in
+plain ``-reference_pin`` options, so it needs no procedure of the block's own
+environment, but a timing session must read the file of the corner it
+loads. On the ECO database the slow corner's file read at TT moves the setup
+slack of the ``clk`` outputs by up to 6.9 ps, and read at FF it moves the
+``clk`` port slacks by 1.6 ps.
 
 Acceptance checks
 ~~~~~~~~~~~~~~~~~
@@ -93,7 +97,7 @@ is seen to reject.
    * - Timing model
      - ``check-model``
      - Each port's worst setup and hold slack through the model against the
-       routed netlist with SPEF, within 1% or 2 ps, at SS and FF
+       routed netlist with SPEF, within 1% or 2 ps, at every corner
    * - Netlist
      - ``check-handoff-netlist``
      - The same cells and nets as sign-off's final netlist of the ECO level
