@@ -850,3 +850,16 @@ which takes the place of the profile DSCP register at its functional loads,
 so the checksum sees the same byte as the header. The 21 new registers are
 scan flops linked into the nearest ``clk`` chains.
 
+
+Status
+------
+
+This is release 1.0. The whole sign-off of commit d5c0c38, rebuilt from an
+empty build folder, gave SIGNOFF PASS for the frozen design, and SIGNOFF OPEN
+for the ECO database with equivalence as its only open check. That check is
+listed as a fault of the sign-off command, which leaves the 14 flow-hash
+registers undecided, and the project's own register-by-register proof stands
+in for it. The hand-off views come from the ECO database and pass every
+acceptance check of :doc:`integration`. Timing through the SRAMs, SRAM power
+and the rule deck's sampled windows are estimates. The review rows H1 to H6 of
+:doc:`design_review` cover what a reading of the landed design found.

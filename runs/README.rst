@@ -107,3 +107,12 @@ area in um2. The record of each run gives its cause and what followed.
      - n/a
      - n/a
      - n/a
+   * - :doc:`011-release-1.0`
+     - d5c0c38
+     - make signoff, clean checkout: PASS (frozen), OPEN (ECO, tool), views accepted
+     - +38.1
+     - 0
+     - +7.0
+     - 0
+     - pass
+     - 7,647.4 and 7,660.8

@@ -7,77 +7,97 @@ Ethernet, IPv4, UDP and VXLAN, at one 64-byte beat a cycle. Every other frame
 leaves unmodified with a disposition. The block is flat, in ASAP7, at 1.2 GHz
 at the SS corner, with 20 SRAM macros.
 
-![Routed layout: twelve map and profile macros in the north row, ingress pins west and egress pins east; the eight FIFO macros in the south band lie under the signal routing](doc/images/routed.png)
+![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
-The picture is the routed design of commit 5e71bc1 (`make routed-image`,
-before the fillers).
+The picture is the placement of the routed ECO database, drawn by
+`scripts/placement_image.py` (`make placement-image`). It shows what the
+routed picture in the [specification](doc/plan.rst) hides: the eight FIFO
+macros in the middle of the south band and where each unit's cells lie.
 
-## Status
-
-The RTL is frozen at commit 9916d56, with the outline it gives: core
-277.02 x 184.68 um, die 279.18 x 186.84 um (52,162 um2), from 48% starting
-utilization at 3:2 (derived in the [specification](doc/plan.rst), RTL
-freeze).
-
-The frozen design is **signed off**: `make signoff` on commit 5e71bc1,
-rebuilt from synthesis in an empty build folder, gave SIGNOFF PASS (29
-checks passed, 5 not applicable) and our own checks passed
-([runs/007](runs/007-signoff.rst)). None of its checks is pending. The whole
-`make signoff`, ECO and hand-off included, then ran in a clean clone of
-commit f8e27b0 and rebuilt both databases to the same figures
-([runs/009](runs/009-release.rst)). The figures below come from run 007
-unless the row says otherwise.
+The figures below come from run 011, the whole `make signoff` in a clean
+clone of commit d5c0c38 ([runs/011](runs/011-release-1.0.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 007 |
-| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload`, run 007 |
-| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload`, run 007 |
-| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload`, run 007 |
-| Synthesized cells | about 37,000 planned, limit 75,000 (sign-off allows 112,500) | 36,635 at a 64-byte window | run 007; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
-| Die area | at most 52,162 um2 | 52,162 um2 (279.18 x 186.84 um) | run 007 |
-| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +38.1 ps (func, SS) | run 007 |
-| Hold, every mode and corner | met | +7.0 ps (func and shift, FF) | run 007 |
-| Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 12.8 ps | run 007 |
-| SLVT share | at most 28% of cells | 6.6% | run 007, `make check-netlist` |
-| Starting utilization | 48% | 48.0% | floorplan, run 007 |
-| Line and branch coverage | at least 90% | 100% and 100% | run 007 |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 007 |
-| Static IR drop | at most 2% per rail | 1.46% VDD, 1.35% VSS | run 007 |
-| DRC | no class beyond a stock block's | pass (three draws of 107 of 532 windows) | run 007 |
-| LVS, routing, equivalence, crossings, gate simulation | clean | clean | run 007 |
-| Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py`, run 007 |
-| Scan | every chain shifts | 16 of 16 chains | `make scan-shift`, run 007 |
-
-What these figures leave out: timing through the SRAMs rests on their
-typical-only views, SRAM power on their Liberty figure plus the
-specification's figure a macro, the rule deck runs on the windows that
-sign-off samples, and mutant 108 survives (a repeated map access that the
-ports cannot see).
+| Ingress beats per cycle | at least 1.0 | 1.000 | bench `test=workload` |
+| Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload` |
+| Packets per cycle | at least 0.5 | 0.500 | bench `test=workload` |
+| Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload` |
+| Synthesized cells | about 37,000 planned, limit 75,000 (sign-off allows 112,500) | 36,635 at a 64-byte window | sign-off `size`; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
+| Die area | at most 52,162 um2 | 52,162 um2 (279.18 x 186.84 um) | sign-off goal |
+| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +38.1 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | met | +7.0 ps (func and shift, FF) | sign-off `slack` |
+| Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 17.0 ps (sign-off), 12.6 ps (own report) | sign-off `clocks`, `make clock-report` |
+| SLVT share | at most 28% of cells | 6.6% | `make check-netlist` |
+| Starting utilization | 48% | 48.0% | floorplan |
+| Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage` |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.46% VDD, 1.35% VSS | sign-off `ir` |
+| DRC | no class beyond a stock block's | pass (sampled windows) | sign-off `drc` |
+| LVS, routing, equivalence, crossings, gate simulation | clean | clean | sign-off |
+| Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py` |
+| Scan | every chain shifts | 16 of 16 chains | `make scan-shift` |
 
 The late change, the outer DSCP from the inner packet when a profile's spare
-copy flag is set, is an ECO on that signed-off database
-([runs/008](runs/008-eco.rst)). It adds 21 scan flops and 59 other cells,
-13.43 um2 or 0.176% of the frozen standard-cell area (the limit is 0.5%),
-keeps the outline, pins and every other cell's placement, and leaves the
-timing where it was (setup +38.1 ps, hold +7.0 ps). Its sign-off run gave
-**SIGNOFF OPEN**, so the ECO database is **not signed off**: 29 checks pass,
-and equiv is open with a `tool:` row in [signoff/pending](signoff/pending).
-The sign-off command cannot decide the next state of 14 flow-hash registers,
-because the patched RTL's synthesis builds their XOR trees differently from
-the frozen netlist. In its place our own equivalence proof (`make
-eco-equivalence`) proves the ECO netlist equal to the patched synthesis
-register by register, and the patched synthesis equal to the patched RTL
-in a weaker mode that does not pair registers one to one. Sign-off's rtl
-check, which compares the ECO netlist with the patched RTL, passes. The
-hand-off views (`make handoff`) are written from the ECO database.
+copy flag is set, is an ECO on the frozen routed database.
 
 | ECO target | Limit | Measured | Source |
 |---|---|---|---|
-| Added cell area | under 0.5% of the block | 0.176% (13.43 um2) | run 008, sign-off goal |
-| Outline, pins, placement of frozen cells | kept | kept (80 cells added, none moved) | run 008, sign-off frozen check |
-| Sign-off at both corners | SIGNOFF PASS | OPEN: equiv undecided, every other check passes | run 008 |
-| Reserved M7 tracks | clear | clear | run 008, `make eco-floorplan` |
+| Added cell area | under 0.5% of the block | 0.176% (13.43 um2, 21 scan flops and 59 other cells) | sign-off goal |
+| Outline, pins, placement of frozen cells | kept | kept (80 cells added, none moved) | sign-off `frozen` |
+| Die area | at most 52,162 um2 | 52,162 um2 | sign-off goal |
+| Setup and hold | met | +38.1 ps and +7.0 ps, as frozen | sign-off `slack` |
+| Sign-off | SIGNOFF PASS | OPEN: equiv undecided (tool), every other check passes | run 011 |
+| Reserved M7 tracks | clear | clear | `make eco-floorplan` |
+| Hand-off views | complete and accepted | complete, every acceptance check passes | `make handoff` |
+
+## Status
+
+**Release 1.0.** The release figures come from run 011 on commit d5c0c38,
+whose code and checks are those of the release; the commits after it add
+only its record and these documents.
+
+- The frozen design is **signed off**: SIGNOFF PASS (29 checks passed, 5 not
+  applicable), and our own checks pass.
+- The ECO database, which the hand-off views come from, is **not signed
+  off**: SIGNOFF OPEN with one row in [signoff/pending](signoff/pending).
+  `arboga_iwf_eco:equiv:registers` is open as a fault of the sign-off
+  command. It leaves the next state of the 14 `u_parser.parse_flow_hash`
+  registers undecided at its fixed conflict limit, because every synthesis of
+  the patched RTL maps the flow hash's XOR network unlike the frozen netlist.
+  A patience of 16 and a synthesis guided by the frozen run's choices did not
+  change that ([runs/010](runs/010-eco-equivalence.rst)). Our own proof
+  (`make eco-equivalence`) stands in: the ECO netlist equals the patched
+  synthesis register by register, and the patched synthesis equals the
+  patched RTL in a weaker mode that does not pair registers. Sign-off's rtl
+  check of the ECO netlist against the patched RTL passes, with 32 of 32,732
+  compare points (SRAM address pins) resting on random cycles.
+- The hand-off views are complete, and every acceptance check of
+  [integration notes](doc/integration.rst) passes on them.
+
+These figures are estimates: timing through the SRAMs and the timing models
+(the kit's SRAM views are typical-only, derated 10%), SRAM power and so the IR
+drop (Liberty figure plus the specification's figure a macro), and DRC
+(sign-off runs the deck on sampled windows; three draws of 107 of 532 windows
+passed on the frozen design).
+
+Known weaknesses:
+
+- The turnaround test that catches mutant 108 learns its cycle counts from
+  its own run, since the specification gives none, so a change that moved
+  every turnaround alike would pass it. The bench now has 12 runs, sign-off's
+  maximum.
+- Chain 5 holds 649 flops after the ECO, against 636 to 640 in the other
+  core chains, so a full shift takes 9 cycles more.
+- The layout stages time the slow and fast corners in one session. The
+  router's timer was seen to give other clock arrivals at a corner when
+  several corners are loaded than when it is loaded alone, so the flow's own
+  hold repair may work from skewed figures. Sign-off times each corner
+  alone.
+- The port budgets' reference register is the one nearest the mean arrival
+  at each corner, and at TT it lies in another branch of the clock tree. The
+  output slacks of `clk` then carry a different common-path credit, up to
+  6.9 ps, than at SS and FF.
 
 ## Building
 
@@ -100,7 +120,9 @@ product and can be a link to a larger disk.
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
 | `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
 | `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
-| `make handoff` | The hand-off views from the ECO database, checked |
+| `make handoff` | The hand-off views from the ECO database, with the integrator's acceptance checks |
+| `make placement-image`, `make pin-table` | The README's placement picture and the integration notes' pin table, from the routed ECO database |
+| `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes, and each saves its
@@ -110,15 +132,17 @@ database under `build/arboga_iwf/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst) |
+| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) with the [outline and pins](doc/pins.rst), [design review](doc/design_review.rst) |
 | `rtl/` | SystemVerilog, one module per file, and models of the two SRAM macros |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The Python reference model and the case generator |
 | `tests/` | Generated cases, the scan and reset testbenches, deliberately bad inputs |
 | `constraints/` | Timing constraints by mode |
-| `flow/` | Floorplan, placement and scan stitching scripts |
-| `scripts/` | Floorplan, netlist and picture scripts |
+| `flow/` | Layout stages, hand-off views and their acceptance checks |
+| `scripts/` | Floorplan, netlist, view and picture scripts |
 | `eco/` | The late change: RTL and test patches, the script on the routed database, make targets |
 | `signoff/` | Sign-off configurations of the frozen design and the ECO, the specification's limits, power feed points, open items |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
+
+What each release contains is in [CHANGES.rst](CHANGES.rst).
