@@ -54,7 +54,7 @@ copy flag is set, is an ECO on the frozen routed database.
 ## Status
 
 **Release 1.0.** The release figures come from run 011 on commit d5c0c38,
-whose code and checks are those of the release; the commits after it add
+whose code and checks are those of the release. The commits after it add
 only its record and these documents.
 
 - The frozen design is **signed off**: SIGNOFF PASS (29 checks passed, 5 not
@@ -90,7 +90,7 @@ Known weaknesses:
 - Chain 5 holds 649 flops after the ECO, against 636 to 640 in the other
   core chains, so a full shift takes 9 cycles more.
 - The layout stages time the slow and fast corners in one session. The
-  router's timer was seen to give other clock arrivals at a corner when
+  layout tool's timer was seen to give other clock arrivals at a corner when
   several corners are loaded than when it is loaded alone, so the flow's own
   hold repair may work from skewed figures. Sign-off times each corner
   alone.
