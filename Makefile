@@ -24,7 +24,7 @@ PARSE_WINDOW_BYTES ?=
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDES)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(SYNTH_SDC) $(SDC_INCLUDES)
 
 # Stages rerun on content, not on time: each keeps a stamp of its inputs'
 # hashes and settings, rewritten only when that text changes.

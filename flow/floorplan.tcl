@@ -26,11 +26,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline from the starting utilization, 3:2, snapped to sites and rows
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set sites [expr {round(sqrt($core_area * $width_over_height) / $site_width)}]
+# Outline, as fixed at RTL freeze
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_width / $width_over_height / $row_height)}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_lx $core_margin
 set core_ly $core_margin

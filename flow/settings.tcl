@@ -28,8 +28,11 @@ set macro_libs [setting MACRO_LIBS [list \
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
+# The outline is held at the one that 48% and 3:2 gave at RTL freeze.
 set start_utilization 0.48
 set width_over_height 1.5
+set core_sites 5130
+set core_rows 684
 set site_width 0.054
 set row_height 0.270
 set core_margin 1.08
