@@ -1,30 +1,26 @@
 # Tool commands of the ECO, included by eco/eco.mk
 
-# Synthesis of the patched RTL, with the frozen design's script and settings.
+# Synthesis of the patched RTL, with the frozen design's script, settings and
+# border times of its units.
 # Its netlist is the reference for equivalence, and its register record names
 # the registers that the ECO must add.
-$(ECO_SYNTH_DIR)/synth.inputs: FORCE $(ECO_SRC)/patched
-	$(call update_stamp,$@,$(ECO_RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDES),$(SYNTH_SETTINGS))
+$(ECO_SYNTH_DIR)/synth.inputs: FORCE $(ECO_SRC)/patched $(ECO_FROZEN_SYNTH)/synth.v
+	$(call update_stamp,$@,$(ECO_RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(ECO_FROZEN_SYNTH)/borders.txt $(SYNTH_SDC) $(SDC_INCLUDES),$(SYNTH_SETTINGS))
 
 $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.inputs
-	@echo "synthesis: $(ECO_SYNTH_DIR)"
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	@TOP=$(DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
-	  PARSE_WINDOW_BYTES=$(PARSE_WINDOW_BYTES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(SYNTH) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/counts.txt
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(ECO_FROZEN_SYNTH)/borders.txt)
 
 # ECO stage, reading the frozen database in place
-ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_DIR)/scan_chains.rpt $(ECO_SYNTH_DIR)/synth.v eco/eco.tcl flow/settings.tcl $(FLOW_SDC_FILES)
+ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_DIR)/scan_chains.rpt $(ECO_SYNTH_DIR)/synth.v $(ECO_CELLS) eco/eco.tcl flow/settings.tcl $(FLOW_SDC_FILES)
 
-$(ECO_LAYOUT_DIR)/7_eco.inputs: FORCE $(ECO_START) $(ECO_SYNTH_DIR)/synth.v
+$(ECO_LAYOUT_DIR)/7_eco.inputs: FORCE $(ECO_START) $(ECO_SYNTH_DIR)/synth.v $(ECO_CELLS)
 	$(call update_stamp,$@,$(ECO_LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 
 $(ECO_LAYOUT_DIR)/7_eco.odb: $(ECO_LAYOUT_DIR)/7_eco.inputs
 	@echo "layout: eco -> 7_eco"
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@FLOW_SDC=$(FLOW_SDC) LAYOUT_DIR=$(ECO_LAYOUT_DIR) PNR_THREADS=$(PNR_THREADS) \
-	  IN_DB=$(ECO_START) FROZEN_CHAINS=$(ECO_START_DIR)/scan_chains.rpt OUT_DB=$@ \
+	  IN_DB=$(ECO_START) FROZEN_CHAINS=$(ECO_START_DIR)/scan_chains.rpt ECO_CELLS=$(ECO_CELLS) OUT_DB=$@ \
 	  $(PNR) -exit -threads $(PNR_THREADS) eco/eco.tcl > $(ECO_LAYOUT_DIR)/logs/7_eco.log 2>&1 \
 	  || { tail -40 $(ECO_LAYOUT_DIR)/logs/7_eco.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "eco wrote no $@"; exit 1; }

@@ -27,21 +27,33 @@ CELL_LIBS := $(foreach flavour,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Synthesis
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.3
 SYNTH_SETTINGS = top=$(DESIGN) files=$(RTL_FILES) include=$(RTL_INCLUDE) parse_window=$(PARSE_WINDOW_BYTES) effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE) threads=$(SYNTH_THREADS) tools=$(TOOL_VERSIONS)
 
 $(SYNTH_DIR)/synth.inputs: FORCE | check-files
 	$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
-$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
-	@echo "synthesis: $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)/stages
-	@TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+# $(call synthesize,FOLDER,RTL FILES,BORDERS)
+# The flat netlist of the build is swept of the logic that nothing reads
+# (outputs of a unit that no other unit takes) to give synth.v.
+SWEEP_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+define synthesize
+	@echo "synthesis: $(1)"
+	@rm -rf $(1)/stages
+	@TOP=$(DESIGN) SYNTH_DIR=$(1) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(2)" RTL_INCLUDE="$(RTL_INCLUDE)" SYNTH_BORDERS=$(3) \
 	  PARSE_WINDOW_BYTES=$(PARSE_WINDOW_BYTES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/counts.txt
+	  $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+	@$(PYTHON) scripts/sweep_netlist.py $(1)/synth_built.v $(addprefix --lef ,$(SWEEP_LEFS)) --keep-master '^fake' \
+	  --output $(1)/synth.v --removed $(1)/unread_cells.txt --record $(1)/registers_built.tsv $(1)/registers.tsv --counts $(1)/counts.txt
+	@cat $(1)/counts.txt
+endef
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),)
 
 # Layout stages
 # Each stage reads the database that the one before it left in LAYOUT_DIR.

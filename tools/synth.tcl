@@ -74,10 +74,23 @@ set_keep_registers
 set_design_rules -same_polarity
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.3]]
 
+# Units
+# Each unit is built once, alone, with the ports of its text, so that a change
+# inside one leaves the cells of the others as they were. A build of changed
+# RTL takes the frozen build's border times (SYNTH_BORDERS) for the same reason.
+# Unread logic that the ports keep is swept from the flat netlist afterwards.
+set_keep_hierarchy -ports iwf_parser iwf_lookup iwf_profile iwf_fifo iwf_realign iwf_builder iwf_mgmt iwf_regs
+
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
+set build_options [list -effort [setting SYNTH_EFFORT high] -content_names -stages $out_dir/stages]
+set borders [setting SYNTH_BORDERS {}]
+if {$borders ne ""} {
+    lappend build_options -borders $borders
+}
+synthesize {*}$build_options
+report_borders > $out_dir/borders.txt
 
 # Reports
 report_results > $out_dir/results.txt
@@ -105,8 +118,8 @@ proc check_port_path {name from_ports to_cells} {
         }
     }
 }
-check_port_path in_ready {in_valid in_sop in_eop} {u_parser.in_ready$*}
-check_port_path out_ready {out_ready} u_builder.u_egress_gate.u_icg
+check_port_path in_ready {in_valid in_sop in_eop} {u_parser/in_ready$*}
+check_port_path out_ready {out_ready} u_builder/u_egress_gate.u_icg
 
 # Cell count as the sign-off's size check takes it: macros, buffers and ties aside
 set total 0
@@ -147,5 +160,6 @@ puts $counts [format "%-22s %.1f" slvt_percent [expr {100.0 * $slvt / $cells}]]
 puts $counts [format "%-22s %.1f" unrepaired_wns_ps [worst_slack -max]]
 close $counts
 
-write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/synth.v
+write_register_record $out_dir/registers_built.tsv
+write_netlist $out_dir/synth_units.v
+write_netlist -flat -paths $out_dir/synth_built.v
