@@ -44,6 +44,30 @@ $(ECO_SRC)/patched: $(ECO_SRC)/copy.inputs
 	  || { tail -20 gen_cases.log; exit 1; }
 	@touch $@
 
+# Units
+# Every unit outside the change must come out of the patched synthesis as it
+# was, cell for cell and net for net. The cells that u_profile and u_fifo gain
+# are listed for the ECO stage, which copies them.
+ECO_UNITS_DIR := $(ECO_DIR)/units
+ECO_CELLS := $(ECO_UNITS_DIR)/cells.txt
+COMPARE_UNITS = $(PYTHON) eco/compare_units.py $(ECO_FROZEN_SYNTH)/synth.v
+
+$(ECO_CELLS) $(ECO_UNITS_DIR)/units.txt: $(ECO_FROZEN_SYNTH)/synth.v $(ECO_SYNTH_DIR)/synth.v eco/compare_units.py
+	@mkdir -p $(ECO_UNITS_DIR)
+	$(COMPARE_UNITS) $(ECO_SYNTH_DIR)/synth.v --report $(ECO_UNITS_DIR)/units.txt --copy u_profile,u_fifo --cells $(ECO_CELLS)
+
+.PHONY: eco-units eco-units-bad
+
+eco-units: $(ECO_CELLS)
+	@head -11 $(ECO_UNITS_DIR)/units.txt
+
+# One cell of u_parser takes another drive strength in a copy of the frozen netlist.
+eco-units-bad: $(ECO_FROZEN_SYNTH)/synth.v
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); text, n = re.subn(r"\n  INVx1_(ASAP7_75t_\w+) (\\u_parser\.)", r"\n  INVx2_\1 \2", text, count=1); assert n == 1; open(sys.argv[2], "w").write(text)' \
+	  $(ECO_FROZEN_SYNTH)/synth.v $(ECO_CHECKS_DIR)/synth_changed_parser.v
+	$(call expect_check_failure,$(COMPARE_UNITS) $(ECO_CHECKS_DIR)/synth_changed_parser.v --report $(ECO_CHECKS_DIR)/units_bad.txt,$(ECO_CHECKS_DIR)/units_bad.log,units outside the change differ: u_parser)
+
 # Tool commands: synthesis of the patched copy, the ECO stage and the simulations
 include tools/eco.mk
 
@@ -93,7 +117,7 @@ eco-copies-bad:
 eco-floorplan: $(ECO_LAYOUT_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(ECO_START_DIR)/2_floorplan.def
 
-eco-check: eco-copies eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
+eco-check: eco-units eco-units-bad eco-copies eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
 
 ECO_QUICK_CHECKS ?= lock,design,bench,size,equiv,frozen,goals
 

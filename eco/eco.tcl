@@ -189,7 +189,7 @@ proc add_net {name} {
 
 # A new cell starts at the centre of the cells on its nets, clock and scan
 # enable trees aside, and is legalized later.
-proc add_cell {name master_name connections} {
+proc add_cell {name master_name connections {anchor ""}} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
         fail "no cell $master_name"
@@ -220,10 +220,13 @@ proc add_cell {name master_name connections} {
         $iterm connect $net
         touch $net
     }
-    if {$count == 0} {
+    if {$count > 0} {
+        $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    } elseif {$anchor ne ""} {
+        $inst setLocation {*}[$anchor getLocation]
+    } else {
         fail "$name connects to no placed cell"
     }
-    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
     $inst setPlacementStatus PLACED
     lappend ::added_cells $inst
     return $inst
@@ -257,7 +260,7 @@ proc add_register {name sibling d_net qn_net {cell SDFHx1}} {
     set sibling_inst [register $sibling]
     set inst_name "[string map {[ \\[ ] \\]} $name]\$_DFF_P_"
     set inst [add_cell $inst_name ${cell}_ASAP7_75t_$::cell_flavour [list \
-        D $d_net QN $qn_net CLK [pin_net $sibling_inst CLK] SE [pin_net $sibling_inst SE]]]
+        D $d_net QN $qn_net CLK [pin_net $sibling_inst CLK] SE [pin_net $sibling_inst SE]] $sibling_inst]
     $inst setLocation {*}[$sibling_inst getLocation]
     lappend ::pinned_cells $inst
     lappend ::added_registers [list $name [string map {\\ {}} $inst_name]]
@@ -314,63 +317,169 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.10
 global_route -start_incremental
 
-# Profile row bit 117
-# The read select of each bank picks its macro's bit, as for the row's other
-# bits, whose gates carry no name to be found by.
-set row_terms [list]
-foreach pair {{0 1} {2 3}} {
-    set connections [list]
-    foreach bank $pair pins {{A1 A2} {B1 B2}} {
-        set select [add_net eco_profile_select_$bank]
-        add_gate eco_profile_select_inv_$bank INVx1 [list A [inverted_output u_profile.read_select\[$bank\]] Y $select]
-        set macro [$block findInst u_profile.u_bank$bank.u_macro]
-        if {$macro eq "NULL"} {
-            fail "profile bank $bank has no macro"
-        }
-        lappend connections [lindex $pins 0] $select [lindex $pins 1] [pin_net $macro rd_out\[117\]]
+# Cells of u_profile and u_fifo
+# The patched synthesis adds cells to both units and leaves the rest of them
+# as they were, so its cells are copied here with their names and nets. Each
+# new flop is a scan flop on the clock and scan enable nets of a register
+# behind the same clock gate.
+set cells_file [setting ECO_CELLS build/${design}_eco/units/cells.txt]
+if {![file exists $cells_file]} {
+    fail "no list of copied cells $cells_file"
+}
+set handle [open $cells_file]
+set copied_cells [list]
+set clock_sibling [dict create]
+set border_nets [dict create]
+set sources [dict create]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    set term [add_net eco_profile_spare_[join $pair _]]
-    add_gate eco_profile_spare_and_[join $pair _] AO22x1 [concat $connections [list Y $term]]
-    lappend row_terms $term
+    switch [lindex $line 0] {
+        cell { lappend copied_cells [lrange $line 1 end] }
+        clock { dict set clock_sibling [lindex $line 1] [lindex $line 2] }
+        border { dict set border_nets [lindex $line 2] [lindex $line 1] }
+        source { dict set sources [lindex $line 1] [lrange $line 2 end] }
+        default { fail "cannot read '$line' in $cells_file" }
+    }
 }
-set row_spare [add_net eco_profile_row_spare]
-add_gate eco_profile_row_or OR2x2 [list A [lindex $row_terms 0] B [lindex $row_terms 1] Y $row_spare]
-
-set profile_spare_n [add_net eco_profile_spare_n]
-add_register u_profile.result_profile\[117\] u_profile.result_profile\[116\] $row_spare $profile_spare_n
-set profile_spare [add_net eco_profile_spare]
-add_gate eco_profile_spare_inv INVx3 [list A $profile_spare_n Y $profile_spare]
-
-# Queue entries
-set entry_spare_n [list]
-for {set entry 0} {$entry < 16} {incr entry} {
-    set word u_fifo.gen_entry\[$entry\].result_word
-    set net [add_net eco_entry_spare_n_$entry]
-    add_register $word\[117\] $word\[116\] $profile_spare $net
-    lappend entry_spare_n $net
+close $handle
+if {[llength $copied_cells] == 0} {
+    fail "$cells_file lists no cells"
 }
 
-# Spare flag of the entry at the header port
-# On the complemented outputs an OAI22 gives two entries' AND-OR.
-set header_terms [list]
-for {set entry 0} {$entry < 16} {incr entry 2} {
-    set next [expr {$entry + 1}]
-    set term [add_net eco_header_spare_${entry}_$next]
-    add_gate eco_header_spare_and_${entry}_$next OAI22x1 [list \
-        A1 [inverted_output u_fifo.header_entry\[$entry\]] A2 [lindex $entry_spare_n $entry] \
-        B1 [inverted_output u_fifo.header_entry\[$next\]] B2 [lindex $entry_spare_n $next] \
-        Y $term]
-    lappend header_terms $term
+set copied_outputs [dict create]
+foreach entry $copied_cells {
+    foreach {pin net_name} [lrange $entry 2 end] {
+        if {$pin in {Y QN}} {
+            dict set copied_outputs $net_name 1
+        }
+    }
 }
-set header_halves [list]
-foreach half {0 1} {
-    set net [add_net eco_header_spare_half_$half]
-    lassign [lrange $header_terms [expr {4 * $half}] [expr {4 * $half + 3}]] a b c d
-    add_gate eco_header_spare_or_$half OR4x1 [list A $a B $b C $c D $d Y $net]
-    lappend header_halves $net
+
+proc driver_count {net} {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+        }
+    }
+    return $drivers
 }
-set header_spare [add_net eco_header_spare]
-add_gate eco_header_spare_or OR2x2 [list A [lindex $header_halves 0] B [lindex $header_halves 1] Y $header_spare]
+
+# Layout may have rebuilt the gate that drives a copied cell's input, and its
+# net is then gone. A copy of the synthesized gate stands in, built back until
+# the nets that it reads exist.
+set rebuilt_nets [dict create]
+proc input_net {name} {
+    if {[dict exists $::copied_outputs $name]} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            set net [add_net $name]
+        }
+        touch $net
+        return $net
+    }
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [driver_count $net] == 1} {
+        touch $net
+        return $net
+    }
+    if {[dict exists $::rebuilt_nets $name]} {
+        return [dict get $::rebuilt_nets $name]
+    }
+    if {![dict exists $::sources $name]} {
+        fail "net $name is gone from the database and no gate drives it in $::cells_file"
+    }
+    set pins [lassign [dict get $::sources $name] cell master]
+    set suffix [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    set output [add_net eco_rebuilt_$suffix]
+    dict set ::rebuilt_nets $name $output
+    set connections [list]
+    foreach {pin net_name} $pins {
+        lappend connections $pin [expr {$pin eq "Y" ? $output : [input_net $net_name]}]
+    }
+    add_cell eco_rebuilt_[string trim [regsub -all {[^A-Za-z0-9]+} $cell _] _] $master $connections
+    return $output
+}
+
+proc output_net {name} {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [driver_count $net] > 0} {
+        fail "net $name of a copied cell has a driver in the database"
+    }
+    if {$net eq "NULL"} {
+        set net [add_net $name]
+    }
+    touch $net
+    return $net
+}
+
+set waiting [list]
+foreach entry $copied_cells {
+    set pins [lassign $entry name master]
+    if {[regexp {^DFFHQNx1_} $master]} {
+        if {![dict exists $clock_sibling $name]} {
+            fail "copied flop $name has no register to share its clock with"
+        }
+        set register_name [lindex [split $name \$] 0]
+        add_register $register_name [dict get $clock_sibling $name] \
+            [input_net [dict get $pins D]] [output_net [dict get $pins QN]]
+    } else {
+        lappend waiting $entry
+    }
+}
+
+# Gates start where the cells on their nets are, so each waits until one of
+# its nets has a placed cell.
+while {[llength $waiting] > 0} {
+    set next [list]
+    foreach entry $waiting {
+        set pins [lassign $entry name master]
+        set connections [list]
+        foreach {pin net_name} $pins {
+            lappend connections $pin [expr {$pin in {Y QN} ? [output_net $net_name] : [input_net $net_name]}]
+        }
+        set placed 0
+        foreach {pin net} $connections {
+            foreach other [$net getITerms] {
+                if {[[$other getInst] isPlaced] && ![[[$other getInst] getMaster] isBlock]} {
+                    set placed 1
+                }
+            }
+        }
+        if {$placed} {
+            add_cell [string map {[ \\[ ] \\]} $name] $master $connections
+        } else {
+            lappend next $entry
+        }
+    }
+    if {[llength $next] == [llength $waiting]} {
+        fail "[llength $next] copied cells reach no placed cell"
+    }
+    set waiting $next
+}
+
+# Every input of a new cell is driven, by a frozen cell or a new one.
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"
+            && [driver_count [$iterm getNet]] != 1} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] is not driven once"
+        }
+    }
+}
+puts "ECO cells copied from the patched synthesis: [llength $copied_cells], gates rebuilt behind them: [dict size $rebuilt_nets]"
+
+if {![dict exists $border_nets u_builder]} {
+    fail "$cells_file names no net from the copied cells into u_builder"
+}
+set header_spare [$block findNet [dict get $border_nets u_builder]]
 
 # B1 and B2
 # B2 holds the DSCP select already decoded and one-hot, one register for each
@@ -434,8 +543,12 @@ legalize_new_cells check_placement_eco.rpt
 # Each new flop joins the clk chain of the nearest flop of that domain, right
 # after it. A buffer before the next SI gives the hold that the chain's own
 # hold buffers give elsewhere.
+# Spare flops are in no chain, and are kept out of the search by name as well.
 set chain_flops [list]
 dict for {name chain} $chain_of {
+    if {[string match spare_* $name]} {
+        fail "spare flop $name is in chain $chain"
+    }
     if {[dict get $chain_domain $chain] eq "clk"} {
         lappend chain_flops [$block findInst $name]
     }
