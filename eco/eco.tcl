@@ -331,6 +331,7 @@ set copied_cells [list]
 set clock_sibling [dict create]
 set border_nets [dict create]
 set sources [dict create]
+set anchors [dict create]
 foreach line [split [read $handle] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
@@ -340,6 +341,7 @@ foreach line [split [read $handle] \n] {
         clock { dict set clock_sibling [lindex $line 1] [lindex $line 2] }
         border { dict set border_nets [lindex $line 2] [lindex $line 1] }
         source { dict set sources [lindex $line 1] [lrange $line 2 end] }
+        anchor { dict set anchors [lindex $line 1] [lrange $line 2 end] }
         default { fail "cannot read '$line' in $cells_file" }
     }
 }
@@ -372,9 +374,9 @@ proc driver_count {net} {
     return $drivers
 }
 
-# Layout may have rebuilt the gate that drives a copied cell's input, and its
-# net is then gone. A copy of the synthesized gate stands in, built back until
-# the nets that it reads exist.
+# Layout rebuilds and renames gates, so a copied cell's inputs are found by
+# the registers, macros and clock gates behind them, which keep their names.
+# The gates between are copied too, from the patched synthesis.
 set rebuilt_nets [dict create]
 proc input_net {name} {
     if {[dict exists $::copied_outputs $name]} {
@@ -385,16 +387,30 @@ proc input_net {name} {
         touch $net
         return $net
     }
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && [driver_count $net] == 1} {
-        touch $net
-        return $net
-    }
     if {[dict exists $::rebuilt_nets $name]} {
         return [dict get $::rebuilt_nets $name]
     }
+    if {[dict exists $::anchors $name]} {
+        lassign [dict get $::anchors $name] inst_name pin
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            fail "$inst_name, which drives $name, is not in the database"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "$inst_name has no pin $pin"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [add_net eco_[string trim [regsub -all {[^A-Za-z0-9]+} $inst_name/$pin _] _]]
+            $iterm connect $net
+        }
+        touch $net
+        dict set ::rebuilt_nets $name $net
+        return $net
+    }
     if {![dict exists $::sources $name]} {
-        fail "net $name is gone from the database and no gate drives it in $::cells_file"
+        fail "nothing in $::cells_file drives $name"
     }
     set pins [lassign [dict get $::sources $name] cell master]
     set suffix [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
@@ -474,7 +490,13 @@ foreach inst $added_cells {
         }
     }
 }
-puts "ECO cells copied from the patched synthesis: [llength $copied_cells], gates rebuilt behind them: [dict size $rebuilt_nets]"
+set rebuilt_gates 0
+foreach inst $added_cells {
+    if {[string match eco_rebuilt_* [$inst getName]]} {
+        incr rebuilt_gates
+    }
+}
+puts "ECO cells copied from the patched synthesis: [llength $copied_cells], gates copied in front of them: $rebuilt_gates"
 
 if {![dict exists $border_nets u_builder]} {
     fail "$cells_file names no net from the copied cells into u_builder"

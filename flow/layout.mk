@@ -53,7 +53,7 @@ check-flow-guards: $(LAYOUT_DIR)/2_floorplan.odb
 	$(call expect_failure,$(GUARD_ENV) IN_DB=$< GUARD_CASE=supply $(PNR) -exit tests/cases/bad_macro_and_supply.tcl,is not connected)
 
 # Clock trees, routing and the final views
-.PHONY: cts route final gds routed-image clock-report clock-report-bad clock-skew power-sources
+.PHONY: cts route final gds routed-image clock-report clock-report-bad clock-skew border-paths power-sources
 
 $(eval $(call layout_stage,cts,4_cts,$(LAYOUT_DIR)/3_repair.odb))
 $(eval $(call layout_stage,route,5_route,$(LAYOUT_DIR)/4_cts.odb))
@@ -111,6 +111,13 @@ clock-skew: $(LAYOUT_DIR)/6_final.odb
 	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_skew.tcl > $(LAYOUT_DIR)/logs/clock_skew.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/clock_skew.log; exit 1; }
 	@cat $(LAYOUT_DIR)/clock_skew.txt
+
+# Worst setup path between each pair of units, on sign-off's slow parasitics
+border-paths: $(LAYOUT_DIR)/6_final.odb
+	@$(LAYOUT_ENV) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(PNR) -exit -threads $(PNR_THREADS) scripts/border_paths.tcl > $(LAYOUT_DIR)/logs/border_paths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/border_paths.log; exit 1; }
+	@cat $(LAYOUT_DIR)/border_paths.txt
 
 # Feed points of the chip's bumps for the sign-off's IR-drop analysis
 # The fragment is committed; sign-off reads it through the configuration's include.
