@@ -237,3 +237,54 @@ mutant, gave these rows. Each is fixed or answered with a reason.
        3:1 clock ratio and requires the same turnaround after every access
        that crosses, as the interface now states. The RTL is unchanged.
      - ``test=turnaround``, ``make turnaround-bad``; sign-off's ``mutants``
+
+Release 1.1
+-----------
+
+Building the units apart and adding spare cells for release 1.1 raised three
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Units kept with the ports of their text keep logic that only an unread
+       port needs: ``u_profile.result_profile[117]``, the 16 queue-entry
+       flops of bit 117 and their select, 29 registers and 134 cells in all.
+       The ECO would then meet flops that already exist in the base, and the
+       base would hold logic without a function.
+     - serious
+     - The flat netlist is swept of every cell that nothing reads, after
+       synthesis and before layout. The frozen netlist has the 9,785
+       registers of release 1.0.
+     - The synthesis counts (``unread_registers 29``), the register record,
+       and ``make eco-units``, in which ``u_profile`` and ``u_fifo`` only gain
+       cells
+   * - N2
+     - The ECO written for the flat 1.0 netlist does not fit the new base,
+       and a copy of the patched synthesis' cells that finds their inputs by
+       net name reads the wrong signal wherever layout has rebuilt a gate:
+       sign-off's equivalence showed ``u_builder.b1_spare_copy`` differing.
+     - serious
+     - The ECO is derived again from the unit-by-unit difference. It copies
+       the cells that ``u_profile`` and ``u_fifo`` gain together with the
+       gates back to the registers and SRAM outputs that drive them, and
+       finds only those by name.
+     - ``make eco-units`` and ``eco-units-bad``; sign-off's ``equiv`` on the
+       ECO database
+   * - N3
+     - A spare flop taken as the nearest chain neighbour would put an unused
+       flop into a scan chain, and a metal-only change would then break the
+       chain.
+     - moderate
+     - Spare flops are created after stitching, and the ECO's neighbour
+       search stops if it meets one in a chain. The scan check counts every
+       flop outside the chains, spares aside, and fails if there is one.
+     - ``make scan-chains-bad`` (one functional flop cut out);
+       ``eco-scan-shift`` through every chain after the ECO

@@ -690,17 +690,67 @@ part of it is at most 6 ps. The late SRAM clocks cost the map reads 40 ps,
 which their 72 ps of slack covers, and work against hold into the macros,
 which the hold buffers cover.
 
+Synthesis
+---------
+
+From release 1.1 the eight units (``u_parser``, ``u_lookup``, ``u_profile``,
+``u_fifo``, ``u_realign``, ``u_builder``, ``u_mgmt`` and ``u_regs``) are
+built apart. Each is kept as a module with the ports of its text and mapped
+once, on its own, and the netlist is then written flat with the same names as
+before. A change inside one unit therefore leaves the cells and nets of the
+others as they were, provided the later build keeps the border times of the
+first, which the synthesis of the patched RTL reads from the frozen build.
+The layout, the constraints and every script see a flat netlist.
+
+Ports kept as written also keep logic that only an unread port needs. The
+frozen RTL carries profile bit 117 through ``u_profile`` and the queue to a
+builder that never reads it, ``u_profile`` puts out bits 118 to 127 that
+``u_fifo`` does not take, and the parser puts out flow-hash bits 14 and 15
+that the builder drops. After synthesis the flat netlist is swept of every
+cell that nothing reads, until none is left. For the frozen RTL that removes
+134 cells, among them 29 registers (``u_profile.result_profile[117:127]``,
+the 16 ``u_fifo.gen_entry[*].result_word[117]`` flops and
+``u_parser.parse_flow_hash[15:14]``), 23.0 um2 in all, and the frozen
+netlist has the 9,785 registers of release 1.0.
+
+Building apart costs little. Against the flat synthesis of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, flat
+     - 1.1, units apart
+   * - Logic cells at synthesis
+     - 36,635
+     - 36,823
+   * - Standard-cell area at synthesis
+     - 5,828.9 um2
+     - 5,830.3 um2
+   * - Synthesis estimate of the clock
+     - missed by 6 ps
+     - missed by 27 ps
+@@SYNTH_LAYOUT_ROWS@@
+
+Each unit is built for the least time that any of its border paths leaves it,
+so the estimate is pessimistic, and the border paths come out with room after
+layout (``make border-paths`` lists the worst path between each pair of
+units). Synthesis runs at high effort, because at medium effort the estimate
+missed by 39 ps.
+
 Test
 ----
 
-Every flop becomes an ``SDFH`` scan flop after the floorplan, and the chains
+Every functional flop becomes an ``SDFH`` scan flop after the floorplan, and the chains
 are stitched by location after global placement: chains 0 to 14 in the
 ``clk`` domain and chain 15 in the ``mgmt_clk`` domain. No chain crosses a
 domain or ends on a synchronizer's first stage. Clock gates are ``ICGx*``
 cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test enable.
 Every register bank of 32 bits or more with a hold condition is gated.
 
-The design is flat, so no flat timing across levels is needed.
+The layout is flat, so no flat timing across levels is needed. Spare flops
+(see the floorplan section) are plain ``DFFHQN`` flops and stay out of the
+chains.
 
 Floorplan
 ---------
@@ -840,16 +890,55 @@ the sources, and ``eco/eco.tcl`` edits the routed database. The outline and
 pins are kept, and the added cell area must stay under 0.5% of the frozen
 standard-cell area.
 
-The frozen netlist drops bit 117 right after the profile read, because
-nothing used it, so the flag has to be carried again: the profile result
-register, the 16 descriptor-queue entries and B1 each gain a bit. B2 registers
-the DSCP source already decoded and one-hot (inner IPv6, inner IPv4, profile),
-because a decode in stage M put three gates ahead of the checksum adder and
-missed setup by 75 ps. Stage M then forms each DSCP bit with one AND-OR gate,
-which takes the place of the profile DSCP register at its functional loads,
-so the checksum sees the same byte as the header. The 21 new registers are
-scan flops linked into the nearest ``clk`` chains.
+Release 1.1 is a new freeze of the base. The RTL is still the one frozen at
+9916d56, but synthesis now builds the units apart and sweeps unread logic,
+and layout adds spare cells, so the frozen database is a new one. The late
+change is applied again as an ECO on that base, and 1.1's views replace
+1.0's in chip assembly.
 
+The ECO follows the difference between the frozen and the patched synthesis,
+which ``eco/compare_units.py`` takes unit by unit (``make eco-units``). Every
+unit outside ``u_profile``, ``u_fifo`` and ``u_builder`` comes out identical,
+cell for cell and net for net, and the check fails where one does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Frozen cells
+     - Patched cells
+     - Difference
+   * - ``u_profile``
+     - 544
+     - 546
+     - gains ``result_profile[117]`` and an inverter
+   * - ``u_fifo``
+     - 6,783
+     - 6,807
+     - gains the 16 entry flops of bit 117 and 8 gates of the header select
+   * - ``u_builder``
+     - 5,795
+     - 5,811
+     - mapped anew: 4 registers and 204 cells added, 188 removed
+   * - the other five and the top
+     - 23,881
+     - 23,881
+     - none
+
+``u_profile`` and ``u_fifo`` only gain cells, so the ECO copies those 26
+cells as they are, with their names and nets. Layout rebuilds and renames
+gates, so a net name of the synthesis can carry another function in the
+routed database. The ECO therefore also copies the 38 gates between the
+copied cells and the registers, clock gates and SRAM outputs that drive
+them, and finds only those by name. ``u_builder`` is mapped anew by any change
+to it, so its part stays an edit by hand: B1 gains the spare flag, and B2
+registers the DSCP source already decoded and one-hot (inner IPv6, inner IPv4,
+profile), because a decode in stage M put three gates ahead of the checksum
+adder and missed setup by 75 ps. Stage M then forms each DSCP bit with one
+AND-OR gate, which takes the place of the profile DSCP register at its
+functional loads, so the checksum sees the same byte as the header. The 21
+new registers are scan flops linked into the nearest ``clk`` chains, and the
+ECO neither uses nor moves a spare cell.
 
 Status
 ------
