@@ -1,7 +1,7 @@
 # Repair at placement, then detailed placement
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $layout_dir/3_stitch.odb
+open_stage $layout_dir/3_spares.odb
 read_constraints $flow_sdc
 set_wire_values
 set_dont_use $dont_use_cells

@@ -97,6 +97,32 @@ set place_seed 1
 set setup_margin 0
 set max_utilization 70
 
+# Spare cells
+# Every cluster holds these RVT cells (kind, cell, count) and one tie cell
+# for their inputs. Each placed logic cell must have a cluster centre within
+# the reach. The stage plans with the margin taken off, because detailed
+# placement moves the logic and the tree and repair stages add cells.
+set spare_cells {
+    inv   INVx2    2
+    buf   BUFx2    2
+    nand2 NAND2x1  2
+    nor2  NOR2x1   2
+    and2  AND2x2   1
+    or2   OR2x2    1
+    xor2  XOR2x2   1
+    aoi22 AOI22x1  1
+    oai22 OAI22x1  1
+    dff   DFFHQNx1 2
+}
+set spare_tie TIELOx1
+set spare_flavour R
+set spare_clock clk
+set spare_reach 25.0
+set spare_margin 3.0
+# Covering radius of the starting lattice, below the planned reach by the
+# usual move to a free spot
+set spare_lattice_reach 18.0
+
 # Constraints
 set async_inputs {rst_n mgmt_rst_n}
 
