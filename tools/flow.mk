@@ -65,7 +65,8 @@ $(eval $(call layout_stage,floorplan,2_floorplan,$(SYNTH_DIR)/synth.v))
 $(eval $(call layout_stage,scan_swap,3_scan,$(LAYOUT_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,3_place,$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_stage,scan_stitch,3_stitch,$(LAYOUT_DIR)/3_place.odb))
-$(eval $(call layout_stage,place_repair,3_repair,$(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call layout_stage,spares,3_spares,$(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call layout_stage,place_repair,3_repair,$(LAYOUT_DIR)/3_spares.odb))
 
 # Each stage writes a DEF beside its database, for the open tools and sign-off.
 $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
