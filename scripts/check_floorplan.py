@@ -588,8 +588,11 @@ def main():
                 return None
         return None
 
+    # Spare flops come after the stitch and stay off the chains.
     flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
-    plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
+    plain = [name for name, entry in components.items()
+             if re.match(r"^(DFF|DHL|DLL)", entry["master"]) and not name.startswith("spare_")]
+    spare_flops = [name for name, entry in components.items() if name.startswith("spare_") and entry["master"].startswith("DFF")]
     failures.check("scan", not plain, f"{len(plain)} flops without scan, first {[unescape(name) for name in plain[:3]]}")
     domain = {name: clock_port(name) for name in flops}
 
@@ -674,7 +677,8 @@ def main():
     failures.check("scan", not missing, f"{len(missing)} scan flops on no chain, first {[unescape(name) for name in missing[:3]]}")
 
     print(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {100 * utilization:.1f}%, "
-          f"{len(macros)} macros, {len(flops)} scan flops on {chains} chains, {len(first_stages)} flops that must not end a chain")
+          f"{len(macros)} macros, {len(flops)} scan flops on {chains} chains, {len(first_stages)} flops that must not end a chain, "
+          f"{len(spare_flops)} spare flops")
     for item in failures.items[:40]:
         print(f"FAIL {item}")
     if failures.items:
