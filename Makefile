@@ -67,7 +67,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early check-floorplan check-floorplan-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early check-floorplan check-floorplan-bad check-spares check-spares-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top
@@ -91,6 +91,7 @@ own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)
 	$(MAKE) clock-report check-views
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/6_final.def --floorplan $(LAYOUT_DIR)/2_floorplan.def
+	$(MAKE) check-spares SPARES_DEF=$(LAYOUT_DIR)/6_final.def
 	@git diff --quiet -- signoff/$(DESIGN).power.toml || { echo "signoff/$(DESIGN).power.toml is stale: commit the regenerated feed points"; exit 1; }
 
 # design.json lists every RTL source but the macro models, which only simulation reads.

@@ -3,7 +3,7 @@
 OPENROAD ?= openroad
 TIMING_MODES ?= func shift
 
-.PHONY: placed-timing layout-image check-floorplan check-floorplan-bad check-flow-guards
+.PHONY: placed-timing layout-image check-floorplan check-floorplan-bad check-flow-guards check-spares check-spares-bad spare-table
 
 # Setup at placement in every mode, slow corner
 placed-timing: $(LAYOUT_DIR)/3_repair.odb
@@ -32,6 +32,31 @@ check-floorplan-bad:
 	   echo "$$output" | grep -q "$$reason" || { echo "check_floorplan.py missed: $$reason"; exit 1; }; \
 	 done; \
 	 echo "check_floorplan.py rejects tests/cases/floorplan_bad.def as it should"
+
+# Spare clusters: contents, ties, clocks and the reach to every logic cell
+SPARES_DEF ?= $(LAYOUT_DIR)/3_repair.def
+
+check-spares: $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $<
+
+# A copy with the cluster that alone serves the most cells deleted, and one
+# spare input moved onto a logic net, must fail for both.
+SPARES_BAD_DEF := $(LAYOUT_DIR)/spares_bad.def
+
+$(SPARES_BAD_DEF): $(LAYOUT_DIR)/3_repair.def tests/spares/break_spares.py scripts/check_spares.py
+	$(PYTHON) tests/spares/break_spares.py $< --output $@
+
+check-spares-bad: $(SPARES_BAD_DEF)
+	@status=0; output=$$($(PYTHON) scripts/check_spares.py $<) || status=$$?; \
+	 if [ $$status -eq 0 ]; then echo "check_spares.py passed a bad layout"; exit 1; fi; \
+	 for reason in "logic cells farther than 25.0 um from every spare cluster" "is not tied to its cluster's tie cell"; do \
+	   echo "$$output" | grep -q "$$reason" || { echo "check_spares.py missed: $$reason"; echo "$$output" | tail -5; exit 1; }; \
+	 done; \
+	 echo "$$output" | grep "^FAIL"; echo "check_spares.py rejects $< as it should"
+
+# Cluster list of the integration notes
+spare-table: $(SPARES_DEF) scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py $< --page doc/spares.rst --source "the placed database built on the stitched one of release 1.0"
 
 # Each fatal guard of the layout stages must stop on its deliberately bad input.
 # $(call expect_failure,COMMAND,MESSAGE)
