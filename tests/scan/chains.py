@@ -116,16 +116,25 @@ def command_describe(arguments):
     report = read_report(arguments.report)
     errors = []
     plusargs = []
+    chained = set()
     print("chain domain length inversions")
     for chain in range(CHAINS):
         domain, length = report[chain]
         flops, inversions, error = trace(cells, loads, chain)
+        chained.update(flops)
         if error:
             errors.append(f"chain {chain}: {error}")
         elif len(flops) != length:
             errors.append(f"chain {chain}: {len(flops)} flops in the netlist, {length} in the report")
         print(f"{chain} {domain} {len(flops)} {inversions}")
         plusargs.append(f"+chain_length_{chain}={length} +chain_inverts_{chain}={inversions % 2}")
+
+    # Spare flops are placed after the stitch and stay off the chains.
+    outside = sorted(name for name, (master, _) in cells.items()
+                     if master.startswith(("DFF", "SDF")) and name not in chained and not name.startswith("spare_"))
+    print(f"flops outside the chains: {len(outside)}")
+    if outside:
+        errors.append(f"{len(outside)} flops outside the chains, first {', '.join(outside[:3])}")
     if errors:
         print("\n".join(errors))
         sys.exit(1)
