@@ -12,7 +12,7 @@ CHECKS_DEF ?= $(CHECKS_DB:.odb=.def)
 CHECKS_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECKS_DB:.odb=.v))
 CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad check-netlist check-netlist-bad turnaround turnaround-bad
+.PHONY: scan-shift scan-shift-bad scan-chains-bad reset-x reset-x-bad check-netlist check-netlist-bad turnaround turnaround-bad
 
 $(CHECKS_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -61,6 +61,11 @@ $(CHECKS_DIR)/scan_broken.v: $(CHECKS_NETLIST) tests/scan/chains.py
 # The chains are described by the intact netlist; the broken copy must fail against them.
 scan-shift-bad: $(CHECKS_DIR)/chains.f $(CHECKS_DIR)/scan_broken.v $(CELL_MODELS)
 	$(call expect_check_failure,$(SCAN_RUN) $(CHECKS_DIR)/scan_broken.v,$(CHECKS_DIR)/scan_shift_bad.log,chain 5 failed)
+
+# The same broken copy, described, must show flops that no chain reaches.
+scan-chains-bad: $(CHECKS_DIR)/scan_broken.v $(CHAIN_REPORT) tests/scan/chains.py
+	$(call expect_check_failure,$(PYTHON) tests/scan/chains.py describe $(CHECKS_DIR)/scan_broken.v --report $(CHAIN_REPORT) \
+	  --plusargs $(CHECKS_DIR)/chains_broken.f,$(CHECKS_DIR)/scan_chains_bad.log,flops outside the chains)
 
 # Reset from X
 RESET_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv --top reset_x_tb
