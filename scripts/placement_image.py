@@ -15,15 +15,18 @@ UNITS = ["u_parser", "u_lookup", "u_profile", "u_fifo", "u_realign", "u_builder"
 COLOURS = {
     "u_parser": 0x4E79A7, "u_lookup": 0xF28E2B, "u_profile": 0xE15759, "u_fifo": 0x76B7B2,
     "u_realign": 0x59A14F, "u_builder": 0xEDC948, "u_mgmt": 0xB07AA1, "u_regs": 0xFF9DA7,
-    "other": 0xA0A0A0,
+    "other": 0xA0A0A0, "spare": 0x000000,
 }
-LEGEND = {unit: unit for unit in UNITS} | {"other": "clock tree, other"}
+LEGEND = {unit: unit for unit in UNITS} | {"other": "clock tree, other", "spare": "spare cells"}
 SKIPPED_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_CELLS = re.compile(r"^(clkbuf|clkload|sram_clkbuf)")
+SPARE_CELLS = re.compile(r"^spare_")
 
 # Cells are drawn this much larger on each side (um), so that a placed region
-# reads as one area at README width rather than as rows of specks.
+# reads as one area at README width rather than as rows of specks. Spare
+# clusters are about 3.5 x 0.5 um and get more, so that each shows as a mark.
 CELL_BLOAT = 0.12
+SPARE_BLOAT = 0.8
 
 # Nets with more pins than this (scan enable, resets) say nothing about which
 # unit a cell belongs to, so they are left out of the unit propagation.
@@ -107,7 +110,9 @@ def assign_units(components, nets):
     """Units by name prefix, then for unnamed logic by the units of the cells it is wired to."""
     units = {}
     for name, master, x, y, orientation in components:
-        if CLOCK_CELLS.match(name):
+        if SPARE_CELLS.match(name):
+            units[name] = "spare"
+        elif CLOCK_CELLS.match(name):
             units[name] = "other"
         else:
             units[name] = unit_of(name)
@@ -121,7 +126,7 @@ def assign_units(components, nets):
         changed = {}
         for name in open_cells:
             votes = Counter(units[other] for members in neighbours[name] for other in members
-                            if other != name and units.get(other) not in (None, "other"))
+                            if other != name and units.get(other) not in (None, "other", "spare"))
             if votes:
                 changed[name] = votes.most_common(1)[0][0]
         if not changed:
@@ -190,7 +195,8 @@ def main():
         if master.startswith(("fakeram", "fakeregfile")):
             macros.append((name, box))
             continue
-        top.shapes(layers[units[name]]).insert(box.enlarged(CELL_BLOAT, CELL_BLOAT))
+        bloat = SPARE_BLOAT if units[name] == "spare" else CELL_BLOAT
+        top.shapes(layers[units[name]]).insert(box.enlarged(bloat, bloat))
         drawn[units[name]] += 1
     if not macros:
         fail("no macros found")
@@ -239,11 +245,13 @@ def main():
     legend_x = width_um + tick + 12.0
     step = 9.0
     top_y = height_um - 4.0
-    for index, unit in enumerate(COLOURS):
+    # A database without spares gets no spare entry.
+    entries = [unit for unit in COLOURS if unit != "spare" or drawn[unit]]
+    for index, unit in enumerate(entries):
         y = top_y - index * step
         top.shapes(layers[unit]).insert(db.DBox(legend_x, y - 2.5, legend_x + 5.0, y + 2.5))
         label(LEGEND[unit], legend_x + 7.0, y, text_height, centre=False)
-    y = top_y - len(COLOURS) * step
+    y = top_y - len(entries) * step
     top.shapes(macro_layer).insert(db.DBox(legend_x, y - 2.5, legend_x + 5.0, y + 2.5))
     label("SRAM macro", legend_x + 7.0, y, text_height, centre=False)
     label(args.source, width_um / 2, -tick - 13.5, text_height * 0.8)
