@@ -245,6 +245,40 @@ nearest ``clk`` chains:
 The stitch and ECO stages write the chains, with their first and last flops,
 to ``scan_chains.rpt`` beside the database.
 
+Spare cells
+-----------
+
+From the next base layout on, the block carries spare-cell clusters for
+logic fixes that change only the metal layers. The hand-off views of release
+1.0 have none. A cluster holds RVT inverters, buffers, NAND2, NOR2, AND2, OR2,
+XOR2, AOI22, OAI22 and ``DFFHQNx1`` flops, with one ``TIELOx1`` that drives
+every spare input, and every logic cell has a cluster within 25 um. The
+specification's floorplan section says why. Cells are named
+``spare_c<N>_<kind>_<i>`` (``spare_c12_nand2_0``, ``spare_c12_dff_1``,
+``spare_c12_tie_0``) and each cluster's tie net is ``spare_c<N>_tie``, so a
+script finds them by name. :doc:`spares` lists every cluster with its centre
+and region. That page is generated from the routed database by
+``scripts/check_spares.py`` (``make spare-table``), and ``make check-spares``
+checks the clusters of a placed or routed database.
+
+A metal-only change goes as follows:
+
+1. Make the change in the RTL and pick, for each new gate, the spare of that
+   kind in the cluster nearest to the logic it joins.
+2. Take the spare's inputs off the cluster's tie net and connect them to the
+   nets of the fix, and connect its output to the loads. A spare flop keeps
+   its clock pin on the ``clk`` tree, and only its D and QN are wired.
+3. Rename each spare that is used from ``spare_`` to ``eco_`` (for example
+   ``eco_c12_nand2_0``), so that the spare check counts only the spares left.
+   The check then reports a cluster that gave up its last cell of a kind,
+   which the change's record must name.
+4. Route the touched nets again on M1 to M7 with the flow's tracks, which
+   keep the reserved M7 tracks free, and leave every other net's wiring in
+   place. No cell is added, moved or resized, so the base layers, fill and
+   taps stay as they were.
+5. Prove the changed netlist equal to the changed RTL, and run the whole
+   sign-off and our own checks on the changed database again.
+
 Estimates
 ---------
 

@@ -695,7 +695,8 @@ Test
 
 Every flop becomes an ``SDFH`` scan flop after the floorplan, and the chains
 are stitched by location after global placement: chains 0 to 14 in the
-``clk`` domain and chain 15 in the ``mgmt_clk`` domain. No chain crosses a
+``clk`` domain and chain 15 in the ``mgmt_clk`` domain. The spare flops
+(see Spare cells below) are placed after the stitch and stay off the chains. No chain crosses a
 domain or ends on a synchronizer's first stage. Clock gates are ``ICGx*``
 cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test enable.
 Every register bank of 32 bits or more with a hold condition is gated.
@@ -781,6 +782,40 @@ VSS array offset by 25 um, each bump a 16 um pad. Sign-off models each bump as
 source points on every M9 strap under its pad, because one point a bump would
 overstate the drop at the FIFO block. IR analysis counts 3 mW per
 ``fakeram_256x128`` and 1.5 mW per ``fakeregfile_64x64``.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell clusters let us fix logic late by changing only the metal layers.
+They are placed after the scan stitch and before placement repair. Each
+cluster holds two each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and
+``DFFHQNx1``, and one each of ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``AOI22x1``
+and ``OAI22x1``. That covers what most fixes need: an inversion, a buffer, a
+gating term, a parity bit, a two-way select from ``AOI22`` or ``OAI22``, and
+a register stage. The cells are RVT because a spare spends its life idle, and
+RVT leaks least of the three flavours we use. One ``TIELOx1`` holds every
+spare input of the cluster low, so no input floats, and the outputs are left
+open. The cells sit in two abutting rows about 3.5 um long and are fixed, so
+that repair and legalization leave the cluster where it was planned. Every
+spare but the flops is dont_touch, so repair neither removes nor resizes it.
+
+Every placed logic cell has a cluster within 25 um, measured from the cell's
+centre to the centre of the cluster's bounding box. The stage plans for 22 um
+over the rows that lie within 25 um of logic and at the signal pins, because
+repair, the clock tree and hold repair add buffers after it, and the clusters
+start from a triangular lattice that is moved to free spots and completed
+where it left gaps.
+
+The spare flops are clocked from ``clk`` at its port net, ahead of every clock
+gate. The tree builder then balances them with the other registers, and a fix
+that needs a register needs no clock wiring. They are not dont_touch, because
+the tree builder skips a dont_touch sink.
+
+On the release 1.0 stitched database the stage places 50 clusters of 16
+cells, 93.3 um2, which is 1.2% of the 7,653 um2 of logic cells after routing.
+The nearest cluster is at most 20.4 um from any logic cell of the routed
+database. The integration notes list the clusters and the procedure for a
+metal-only change.
 
 Size
 ----

@@ -111,7 +111,7 @@ product and can be a link to a larger disk.
 |---|---|
 | `bash .ci/run` | The test command: what CI runs on every landing |
 | `make synth` | Synthesis to `build/arboga_iwf/synth/synth.v` |
-| `make place` | Floorplan, scan swap, global placement, chain stitching, placement repair |
+| `make place` | Floorplan, scan swap, global placement, chain stitching, spare cells, placement repair |
 | `make gds` | Clock trees, routing, fill and the GDS |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
@@ -132,7 +132,7 @@ database under `build/arboga_iwf/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) with the [outline and pins](doc/pins.rst), [design review](doc/design_review.rst) |
+| `doc/` | [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) with the [outline and pins](doc/pins.rst) and the [spare cells](doc/spares.rst), [design review](doc/design_review.rst) |
 | `rtl/` | SystemVerilog, one module per file, and models of the two SRAM macros |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The Python reference model and the case generator |
