@@ -113,11 +113,16 @@ eco-copies-bad:
 	sed '0,/^\[\[crossing\]\]/s//[[crossing_dropped]]/' $(ECO_SIGNOFF_CONFIG) | sed '/^\[\[crossing_dropped\]\]/,/^$$/d' > $(ECO_CHECKS_DIR)/config_bad.toml
 	$(call expect_check_failure,$(ECO_COPIES) --eco-config $(ECO_CHECKS_DIR)/config_bad.toml,$(ECO_CHECKS_DIR)/copies_config_bad.log,crossing)
 
+# The ECO neither uses nor moves a spare: every cluster stays whole and tied.
+.PHONY: eco-spares
+eco-spares: $(ECO_LAYOUT_DIR)/7_eco.def
+	$(PYTHON) scripts/check_spares.py $<
+
 # Outline, pins and reserved M7 tracks against the frozen floorplan
 eco-floorplan: $(ECO_LAYOUT_DIR)/7_eco.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(ECO_START_DIR)/2_floorplan.def
 
-eco-check: eco-units eco-units-bad eco-copies eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
+eco-check: eco-units eco-units-bad eco-spares eco-copies eco-registers eco-registers-bad eco-floorplan eco-equivalence eco-equivalence-bad eco-bench eco-bench-bad eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad
 
 ECO_QUICK_CHECKS ?= lock,design,bench,size,equiv,frozen,goals
 
