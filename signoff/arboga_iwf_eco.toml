@@ -13,11 +13,12 @@ gds = "build/arboga_iwf_eco/layout/7_eco.gds"
 start = "build/arboga_iwf/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Added standard cells stay under 0.5% of the frozen design's 7,647.4 um2,
-# taps and fill aside, as this check measures cell_area_um2 on the frozen run.
+# Added standard cells stay under 0.5% of the frozen design's 7,788.1 um2
+# (release 1.1, spare cells included), taps and fill aside, as this check
+# measures cell_area_um2 on the frozen run.
 [[goal]]
 figure = "added_cell_area_pct"
-value = "(cell_area_um2 - 7647.4) / 7647.4 * 100"
+value = "(cell_area_um2 - 7788.1) / 7788.1 * 100"
 max = 0.5
 
 [[mode]]
