@@ -3,34 +3,34 @@ arboga_iwf,bench_egress_beats_per_cycle,1
 arboga_iwf,bench_ingress_beats_per_cycle,1
 arboga_iwf,bench_packets_per_cycle,0.5
 arboga_iwf,bench_sop_latency_cycles,11
-arboga_iwf,cell_area_um2,7647.41
+arboga_iwf,cell_area_um2,7788.1
 arboga_iwf,core_area_um2,51160.1
 arboga_iwf,die_area_um2,52162
 arboga_iwf,excepted_endpoints,748
 arboga_iwf,exceptions,9
-arboga_iwf,hold_slack_ns,0.007019
+arboga_iwf,hold_slack_ns,0.003243
 arboga_iwf,max_delays_ns,0.833
 arboga_iwf,period_ns,0.833
-arboga_iwf,power_mw,162.761
-arboga_iwf,setup_slack_ns,0.038095
-arboga_iwf,synth_cells,36653
-arboga_iwf,timed_endpoints,54811
-arboga_iwf,wire_length_um,654483
-arboga_iwf_eco,added_cell_area_pct,0.175776
+arboga_iwf,power_mw,163.616
+arboga_iwf,setup_slack_ns,0.041203
+arboga_iwf,synth_cells,36983
+arboga_iwf,timed_endpoints,54809
+arboga_iwf,wire_length_um,666905
+arboga_iwf_eco,added_cell_area_pct,0.205511
 arboga_iwf_eco,bench_egress_beats_per_cycle,1
 arboga_iwf_eco,bench_ingress_beats_per_cycle,1
 arboga_iwf_eco,bench_packets_per_cycle,0.5
 arboga_iwf_eco,bench_sop_latency_cycles,11
-arboga_iwf_eco,cell_area_um2,7660.84
+arboga_iwf_eco,cell_area_um2,7804.11
 arboga_iwf_eco,core_area_um2,51160.1
 arboga_iwf_eco,die_area_um2,52162
 arboga_iwf_eco,excepted_endpoints,748
 arboga_iwf_eco,exceptions,9
-arboga_iwf_eco,hold_slack_ns,0.007004
+arboga_iwf_eco,hold_slack_ns,0.004642
 arboga_iwf_eco,max_delays_ns,0.833
 arboga_iwf_eco,period_ns,0.833
-arboga_iwf_eco,power_mw,162.785
-arboga_iwf_eco,setup_slack_ns,0.038068
-arboga_iwf_eco,synth_cells,36538
-arboga_iwf_eco,timed_endpoints,54916
-arboga_iwf_eco,wire_length_um,656043
+arboga_iwf_eco,power_mw,163.644
+arboga_iwf_eco,setup_slack_ns,0.041249
+arboga_iwf_eco,synth_cells,37025
+arboga_iwf_eco,timed_endpoints,54914
+arboga_iwf_eco,wire_length_um,668737
