@@ -3,7 +3,7 @@
 OPENROAD ?= openroad
 TIMING_MODES ?= func shift
 
-.PHONY: placed-timing layout-image check-floorplan check-floorplan-bad check-flow-guards check-spares check-spares-bad spare-table
+.PHONY: placed-timing layout-image check-floorplan check-floorplan-bad check-flow-guards check-spares check-spares-bad
 
 # Setup at placement in every mode, slow corner
 placed-timing: $(LAYOUT_DIR)/3_repair.odb
@@ -54,12 +54,6 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	 done; \
 	 echo "$$output" | grep "^FAIL"; echo "check_spares.py rejects $< as it should"
 
-# Cluster list of the integration notes, from the routed database
-SPARE_TABLE_DEF ?= $(LAYOUT_DIR)/6_final.def
-SPARE_TABLE_SOURCE ?= the routed database built on the stitched one of release 1.0
-
-spare-table: $(SPARE_TABLE_DEF) scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py $< --page doc/spares.rst --source "$(notdir $<), $(SPARE_TABLE_SOURCE)"
 
 # Each fatal guard of the layout stages must stop on its deliberately bad input.
 # $(call expect_failure,COMMAND,MESSAGE)
