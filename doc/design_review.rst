@@ -241,7 +241,7 @@ mutant, gave these rows. Each is fixed or answered with a reason.
 Release 1.1
 -----------
 
-Building the units apart and adding spare cells for release 1.1 raised three
+Building the units apart and adding spare cells for release 1.1 raised four
 cases.
 
 .. list-table::
@@ -288,3 +288,11 @@ cases.
        flop outside the chains, spares aside, and fails if there is one.
      - ``make scan-chains-bad`` (one functional flop cut out);
        ``eco-scan-shift`` through every chain after the ECO
+   * - N4
+     - The ECO's added-area goal divided by the 1.0 frozen cell area,
+       7,647.4 um2, so the 1.1 ECO, which adds 16.0 um2 to a base that has
+       grown by the spare cells, read 2.05% and failed its goal.
+     - minor
+     - The goal counts from the 1.1 frozen cell area, 7,788.1 um2 with the
+       spares.
+     - Sign-off's ``goals`` and ``record`` on the ECO database in run 012

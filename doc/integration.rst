@@ -207,8 +207,8 @@ The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on
 ``mgmt_clk``. ``scan_out`` is held at 0 while ``scan_en`` is low. Shift runs
 at 10 ns on both clocks, with 2.0 ns budgets on every port. The scan flops
 have only an inverted output, so a chain with an odd number of flops returns
-its pattern complemented. After the ECO, which linked its 21 flops into the
-nearest ``clk`` chains:
+its pattern complemented. The 100 spare flops are on no chain. After the
+ECO, which linked its 21 flops into the nearest ``clk`` chains:
 
 .. list-table::
    :header-rows: 1
@@ -217,25 +217,21 @@ nearest ``clk`` chains:
      - Domain
      - Flops
      - Output
-   * - 0, 2, 7, 12
+   * - 0, 2, 5, 7, 12
      - ``clk``
      - 636
      - as shifted in
-   * - 1, 3, 4, 8, 9, 13, 14
+   * - 1, 3, 4, 6, 8, 11, 13, 14
      - ``clk``
      - 637
      - complemented
-   * - 5
-     - ``clk``
-     - 649
-     - complemented
-   * - 6, 10
-     - ``clk``
-     - 640
-     - as shifted in
-   * - 11
+   * - 9
      - ``clk``
      - 638
+     - as shifted in
+   * - 10
+     - ``clk``
+     - 656
      - as shifted in
    * - 15
      - ``mgmt_clk``
@@ -248,16 +244,17 @@ to ``scan_chains.rpt`` beside the database.
 Spare cells
 -----------
 
-From the next base layout on, the block carries spare-cell clusters for
-logic fixes that change only the metal layers. The hand-off views of release
-1.0 have none. A cluster holds RVT inverters, buffers, NAND2, NOR2, AND2, OR2,
-XOR2, AOI22, OAI22 and ``DFFHQNx1`` flops, with one ``TIELOx1`` that drives
-every spare input, and every logic cell has a cluster within 25 um. The
+From release 1.1 on, the block carries spare-cell clusters for logic fixes
+that change only the metal layers; the views of release 1.0 have none. The
+release 1.1 views hold 50 clusters, 800 cells and 93.3 um2. A cluster holds
+RVT inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2, AOI22, OAI22 and
+``DFFHQNx1`` flops, with one ``TIELOx1`` that drives every spare input, and
+every logic cell has a cluster within 25 um. The
 specification's floorplan section says why. Cells are named
 ``spare_c<N>_<kind>_<i>`` (``spare_c12_nand2_0``, ``spare_c12_dff_1``,
 ``spare_c12_tie_0``) and each cluster's tie net is ``spare_c<N>_tie``, so a
 script finds them by name. :doc:`spares` lists every cluster with its centre
-and region. That page is generated from the routed database by
+and region. That page is generated from the routed ECO database by
 ``scripts/check_spares.py`` (``make spare-table``), and ``make check-spares``
 checks the clusters of a placed or routed database.
 

@@ -761,7 +761,10 @@ The outline is a rectangle of 3:2, sized for a starting utilization of 48%
 of cells and 18,726.4 um2 of macros (12 x 1,404.5 and 8 x 234.1) the core
 must hold 51,157 um2, so it is 277.02 x 184.68 um (684 rows of 0.27 um), and
 the die adds a 1.08 um margin on each side: 279.18 x 186.84 um. These figures
-come from the frozen netlist (see RTL freeze below).
+come from the frozen netlist (see RTL freeze below). Release 1.1 keeps the
+outline. Its units-apart synthesis gives 5,830.3 um2 of cells, a starting
+utilization of 48.0% (24,556.7 of 51,160.1 um2); with the 93.3 um2 of spare
+cells it is 48.2% (24,650.0 um2).
 
 The north band holds the 12 ``fakeram_256x128`` macros (16.72 x 84 um) in
 one row flush with the north core edge, in facing pairs whose pins share a
@@ -861,10 +864,11 @@ gate. The tree builder then balances them with the other registers, and a fix
 that needs a register needs no clock wiring. They are not dont_touch, because
 the tree builder skips a dont_touch sink.
 
-On the release 1.0 stitched database the stage places 50 clusters of 16
-cells, 93.3 um2, which is 1.2% of the 7,653 um2 of logic cells after routing.
-The nearest cluster is at most 20.4 um from any logic cell of the routed
-database. The integration notes list the clusters and the procedure for a
+In release 1.1 the stage places 50 clusters of 16 cells, 800 cells and
+93.3 um2, which is 1.21% of the 7,694.8 um2 of logic cells of the routed
+frozen database (1.21% of 7,710.8 um2 after the ECO). The nearest cluster is
+at most 20.6 um from any logic cell, in the routed frozen and ECO databases
+alike. The integration notes list the clusters and the procedure for a
 metal-only change.
 
 Size
