@@ -69,9 +69,9 @@ clock's mean arrival at that corner, and that register is another one at
 each corner. Each constraint file names the pin found at its own corner in
 plain ``-reference_pin`` options, so it needs no procedure of the block's own
 environment, but a timing session must read the file of the corner it
-loads. On the ECO database the slow corner's file read at TT moves the setup
-slack of the ``clk`` outputs by up to 6.9 ps, and read at FF it moves the
-``clk`` port slacks by 1.6 ps.
+loads. On the release 1.1 ECO database the slow corner's file read at TT
+moves port slacks by up to 18.5 ps (``in_ready`` setup), as the bad case of
+``make handoff`` shows.
 
 Acceptance checks
 ~~~~~~~~~~~~~~~~~
@@ -120,27 +120,28 @@ synchronizes everything between them, and the chip must not time them
 together. Both clocks enter on the south edge and each has its own tree inside
 the block. The chip's clock tree must deliver each clock pin early by the
 block's insertion delay, which the timing models carry. On the routed ECO
-database with its parasitics, counted midway between early and late arrival
-at each register:
+database of release 1.1 with its parasitics, from the earliest early to the
+latest late arrival at a register clock pin, and the mean of each register's
+midway arrival (the 100 spare flops are ``clk`` registers):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` insertion (9,570 registers)
+     - ``clk`` insertion (9,670 registers)
      - ``mgmt_clk`` insertion (236 registers)
    * - SS
-     - 222.9 to 289.9 ps, mean 253.6
-     - 105.2 to 127.7 ps, mean 117.1
+     - 220.3 to 301.7 ps, mean 253.9
+     - 129.9 to 161.0 ps, mean 144.3
    * - TT
-     - 162.6 to 213.2 ps, mean 185.1
-     - 75.0 to 92.0 ps, mean 84.4
+     - 159.4 to 221.8 ps, mean 185.2
+     - 94.0 to 117.5 ps, mean 104.4
    * - FF
-     - 127.4 to 172.0 ps, mean 147.7
-     - 58.4 to 73.0 ps, mean 66.5
+     - 125.2 to 176.8 ps, mean 147.0
+     - 74.2 to 93.3 ps, mean 82.2
 
-The SRAM clock pins of ``clk`` arrive 13 to 38 ps after the register mean at
-SS. The specification's clocking section gives where the spread comes from.
+The SRAM clock pins of ``clk`` arrive from 35.4 ps before to 41.4 ps after
+the register mean at SS (``make clock-report`` on the routed frozen database). The specification's clocking section gives where the spread comes from.
 
 ``rst_n`` and ``mgmt_rst_n`` are asynchronous at the pins and synchronized
 inside. Both clocks must run while a reset is low, and each reset must stay
@@ -185,7 +186,7 @@ straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
 pitch, and are where the chip connects. The static IR drop inside the block
 is held to 2% per rail with the chip's bump pattern assumed (a bump per rail
 every 50 um in x and y, VSS offset by 25 um, 16 um pads), and sign-off
-measured 1.46% on VDD and 1.35% on VSS at 162.8 mW. The drop inside the block
+measured 1.45% on VDD and 1.35% on VSS at 163.6 mW in release 1.1. The drop inside the block
 and the drop above it add, so the chip must budget its own share against the
 rest of the supply tolerance. SRAM power is the Liberty figure plus the
 specification's 3 mW a ``fakeram_256x128`` and 1.5 mW a ``fakeregfile_64x64``,

@@ -690,6 +690,23 @@ part of it is at most 6 ps. The late SRAM clocks cost the map reads 40 ps,
 which their 72 ps of slack covers, and work against hold into the macros,
 which the hold buffers cover.
 
+The release 1.1 base has a tree of its own. With sign-off's parasitics of its
+routed frozen database (``make clock-skew``), the ``clk`` registers' late
+arrivals at SS run from 254.5 to 298.5 ps, mean 270.2, and their early and
+late gap is 37.4 ps with the derates and 12.2 ps without, as in 1.0. The 100
+spare flops are ungated sinks with the other ungated registers, late
+arrivals 255.0 to 291.0 ps. One SRAM is far ahead of the rest: the feed net of
+``u_fifo.u_slice6``'s clock buffer is at 175.4 ps, against 223.5 to 248.0 ps
+for the other 19, so its clock pin arrives at 229.8 ps late, 35 ps before the
+register mean. The worst setup path (+41.2 ps, inside ``u_builder``) has
+43.3 ps of skew against it, 6.2 ps of that from the tree. The worst hold path
+at FF (+3.2 ps) is an input, ``in_data[260]`` into ``u_parser.pin_data[260]``,
+whose clock pin arrives 24 ps after the port budgets' reference register.
+The parser's 521 input registers average 4.3 ps after the mean arrival at
+SS, but some of them lie late in this tree, up to 27.1 ps after it
+(``pin_data[258]``), and they set the ``clk`` port registers' spread,
+against 12.6 ps in 1.0.
+
 Synthesis
 ---------
 
@@ -730,7 +747,25 @@ Building apart costs little. Against the flat synthesis of release 1.0:
    * - Synthesis estimate of the clock
      - missed by 6 ps
      - missed by 27 ps
-@@SYNTH_LAYOUT_ROWS@@
+   * - Standard-cell area after routing (sign-off)
+     - 7,647.4 um2
+     - 7,788.1 um2, of which 93.3 um2 spare cells
+   * - Setup, func at SS (sign-off)
+     - +38.1 ps
+     - +41.2 ps
+   * - Hold, FF (sign-off)
+     - +7.0 ps
+     - +3.2 ps
+   * - Worst path across a unit border, func at SS
+     - +55.6 ps (``u_fifo`` to ``u_realign``)
+     - +74.2 ps (``u_profile`` to ``u_regs``)
+   * - Worst path within a unit, func at SS
+     - +38.2 ps
+     - +41.2 ps (``u_builder``)
+
+The layout figures come from the release runs, 011 for 1.0 and 012 for 1.1,
+and the border paths from ``make border-paths`` on each routed frozen
+database with sign-off's SS parasitics.
 
 Each unit is built for the least time that any of its border paths leaves it,
 so the estimate is pessimistic, and the border paths come out with room after
@@ -982,12 +1017,11 @@ ECO neither uses nor moves a spare cell.
 Status
 ------
 
-This is release 1.0. The whole sign-off of commit d5c0c38, rebuilt from an
-empty build folder, gave SIGNOFF PASS for the frozen design, and SIGNOFF OPEN
-for the ECO database with equivalence as its only open check. That check is
-listed as a fault of the sign-off command, which leaves the 14 flow-hash
-registers undecided, and the project's own register-by-register proof stands
-in for it. The hand-off views come from the ECO database and pass every
-acceptance check of :doc:`integration`. Timing through the SRAMs, SRAM power
-and the rule deck's sampled windows are estimates. The review rows H1 to H6 of
-:doc:`design_review` cover what a reading of the landed design found.
+This is release 1.1, a new freeze of the base on the RTL frozen at 9916d56.
+The whole sign-off of commit fed06a6, rebuilt from an empty build folder in
+run 012, gave SIGNOFF PASS for the frozen design and for the ECO database,
+whose equivalence now passes, so nothing is pending. The hand-off views come
+from the ECO database and pass every acceptance check of :doc:`integration`.
+Timing through the SRAMs, SRAM power and the rule deck's sampled windows are
+estimates. The review rows H1 to H6 and N1 to N4 of :doc:`design_review`
+cover what readings of the landed design and the 1.1 runs found.

@@ -9,13 +9,14 @@ at the SS corner, with 20 SRAM macros.
 
 ![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
-The picture is the placement of the routed ECO database, drawn by
-`scripts/placement_image.py` (`make placement-image`). It shows what the
-routed picture in the [specification](doc/plan.rst) hides: the eight FIFO
-macros in the middle of the south band and where each unit's cells lie.
+The picture is the placement of the routed ECO database of run 012, drawn by
+`scripts/placement_image.py` (`make placement-image`), with the 50 spare-cell
+clusters in black. It shows what the routed picture in the
+[specification](doc/plan.rst) hides: the eight FIFO macros in the middle of
+the south band and where each unit's cells lie.
 
-The figures below come from run 011, the whole `make signoff` in a clean
-clone of commit d5c0c38 ([runs/011](runs/011-release-1.0.rst)).
+The figures below come from run 012, the whole `make signoff` in a clean
+clone of commit fed06a6 ([runs/012](runs/012-release-1.1.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -23,81 +24,97 @@ clone of commit d5c0c38 ([runs/011](runs/011-release-1.0.rst)).
 | Egress beats per cycle | at least 1.0 | 1.000 | bench `test=workload` |
 | Packets per cycle | at least 0.5 | 0.500 | bench `test=workload` |
 | Start-of-packet latency | at most 16 cycles | 11 | bench `test=workload` |
-| Synthesized cells | about 37,000 planned, limit 75,000 (sign-off allows 112,500) | 36,635 at a 64-byte window | sign-off `size`; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
+| Synthesized cells | about 37,000 planned, limit 75,000 (sign-off allows 112,500) | 36,823 at a 64-byte window, units built apart | sign-off `size`; window chosen in [runs/001](runs/001-trial-synthesis.rst) |
 | Die area | at most 52,162 um2 | 52,162 um2 (279.18 x 186.84 um) | sign-off goal |
-| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +38.1 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | met | +7.0 ps (func and shift, FF) | sign-off `slack` |
-| Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 17.0 ps (sign-off), 12.6 ps (own report) | sign-off `clocks`, `make clock-report` |
-| SLVT share | at most 28% of cells | 6.6% | `make check-netlist` |
-| Starting utilization | 48% | 48.0% | floorplan |
+| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +41.2 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | met | +3.2 ps (func and shift, FF) | sign-off `slack` |
+| Port registers from the mean clock arrival | 41.65 ps (sign-off), 30 ps (own report) | 26.9 ps (sign-off), 27.1 ps (own report) | sign-off `clocks`, `make clock-report` |
+| SLVT share | at most 28% of cells | 10.3% | `make check-netlist` |
+| Starting utilization | 48% | 48.0%, 48.2% with the spare cells | floorplan |
+| Spare cells | every logic cell within 25 um of a cluster | 50 clusters, 800 cells, 93.3 um2 (1.21%); farthest logic cell 20.6 um | `make check-spares` |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage` |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.46% VDD, 1.35% VSS | sign-off `ir` |
+| Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.45% VDD, 1.35% VSS | sign-off `ir` |
 | DRC | no class beyond a stock block's | pass (sampled windows) | sign-off `drc` |
 | LVS, routing, equivalence, crossings, gate simulation | clean | clean | sign-off |
 | Reserved M7 tracks | clear | clear | route stage and `scripts/check_floorplan.py` |
-| Scan | every chain shifts | 16 of 16 chains | `make scan-shift` |
+| Scan | every chain shifts, every functional flop on a chain | 16 of 16 chains, no flop off the chains but the 100 spares | `make scan-shift`, `tests/scan/chains.py` |
 
 The late change, the outer DSCP from the inner packet when a profile's spare
-copy flag is set, is an ECO on the frozen routed database.
+copy flag is set, is an ECO on the frozen routed database. It uses no spare
+cell.
 
 | ECO target | Limit | Measured | Source |
 |---|---|---|---|
-| Added cell area | under 0.5% of the block | 0.176% (13.43 um2, 21 scan flops and 59 other cells) | sign-off goal |
-| Outline, pins, placement of frozen cells | kept | kept (80 cells added, none moved) | sign-off `frozen` |
+| Added cell area | under 0.5% of the block | 0.206% (16.0 um2: 21 scan flops and 87 other cells) | sign-off goal |
+| Outline, pins, placement of frozen cells | kept | kept (108 cells added, none moved, spares untouched) | sign-off `frozen`, `make eco-spares` |
+| Units outside the change | synthesized as frozen | identical, cell for cell and net for net | `make eco-units` |
 | Die area | at most 52,162 um2 | 52,162 um2 | sign-off goal |
-| Setup and hold | met | +38.1 ps and +7.0 ps, as frozen | sign-off `slack` |
-| Sign-off | SIGNOFF PASS | OPEN: equiv undecided (tool), every other check passes | run 011 |
+| Setup and hold | met | +41.2 ps and +4.6 ps | sign-off `slack` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | run 012 |
 | Reserved M7 tracks | clear | clear | `make eco-floorplan` |
 | Hand-off views | complete and accepted | complete, every acceptance check passes | `make handoff` |
 
 ## Status
 
-**Release 1.0.** The release figures come from run 011 on commit d5c0c38,
-whose code and checks are those of the release. The commits after it add
-only its record and these documents.
+**Release 1.1.** The release figures come from run 012 on commit fed06a6,
+whose code, checks and documents are those of the release. The commits after
+it add only its record and these figures.
+
+Release 1.1 is a new freeze of the base. The RTL is the one frozen at
+9916d56. Synthesis now builds the eight units apart and sweeps logic that no
+unit reads, layout adds spare-cell clusters, and the late change is applied
+again as an ECO on that base. 1.1's views replace 1.0's in chip assembly.
 
 - The frozen design is **signed off**: SIGNOFF PASS (29 checks passed, 5 not
   applicable), and our own checks pass.
-- The ECO database, which the hand-off views come from, is **not signed
-  off**: SIGNOFF OPEN with one row in [signoff/pending](signoff/pending).
-  `arboga_iwf_eco:equiv:registers` is open as a fault of the sign-off
-  command. It leaves the next state of the 14 `u_parser.parse_flow_hash`
-  registers undecided at its fixed conflict limit, because every synthesis of
-  the patched RTL maps the flow hash's XOR network unlike the frozen netlist.
-  A patience of 16 and a synthesis guided by the frozen run's choices did not
-  change that ([runs/010](runs/010-eco-equivalence.rst)). Our own proof
-  (`make eco-equivalence`) stands in: the ECO netlist equals the patched
-  synthesis register by register, and the patched synthesis equals the
-  patched RTL in a weaker mode that does not pair registers. Sign-off's rtl
-  check of the ECO netlist against the patched RTL passes, with 32 of 32,732
-  compare points (SRAM address pins) resting on random cycles.
+- The ECO database, which the hand-off views come from, is **signed off**:
+  SIGNOFF PASS (29 checks passed, 4 not applicable). Its equivalence, open in
+  release 1.0, passes, since the patched synthesis now leaves every unit
+  outside the change as it was. `signoff/pending` is empty.
 - The hand-off views are complete, and every acceptance check of
   [integration notes](doc/integration.rst) passes on them.
 
 These figures are estimates: timing through the SRAMs and the timing models
 (the kit's SRAM views are typical-only, derated 10%), SRAM power and so the IR
 drop (Liberty figure plus the specification's figure a macro), and DRC
-(sign-off runs the deck on sampled windows; three draws of 107 of 532 windows
-passed on the frozen design).
+(sign-off runs the deck on sampled windows).
 
 Known weaknesses:
 
+- Hold at FF is +3.2 ps on the frozen design (+7.0 ps in 1.0), and the `clk`
+  port registers lie 27.1 ps from the mean arrival against our own report's
+  30 ps (12.6 ps in 1.0). Both pass with less room, and they are one effect:
+  the worst hold path runs from `in_data[260]` into
+  `u_parser.pin_data[260]`, whose clock pin arrives 24 ps after the port
+  budgets' reference register at FF. The rebuilt tree clocks some of the
+  parser's input registers late (up to 27.1 ps after the mean at SS,
+  `pin_data[258]`); that was read from the paths, not repaired.
+- The spare flops are clocked from the tree, so they cost clock power while
+  unused, in return for needing no clock wiring in a metal-only change.
+- The spare check fails a cluster that has given up its last cell of a kind,
+  so a metal-only change that uses one must name it in its record.
+- The layout stages' records count the thread counts, so a run with other
+  thread counts than the defaults rebuilds every stage.
+- The timing models agree with the block within the acceptance bar, at FF
+  with the least room: -1.90 ps of 2.00 ps allowed (`reg_rdata[27]` setup).
 - The turnaround test that catches mutant 108 learns its cycle counts from
   its own run, since the specification gives none, so a change that moved
-  every turnaround alike would pass it. The bench now has 12 runs, sign-off's
+  every turnaround alike would pass it. The bench has 12 runs, sign-off's
   maximum.
-- Chain 5 holds 649 flops after the ECO, against 636 to 640 in the other
-  core chains, so a full shift takes 9 cycles more.
+- Chain 10 holds 656 flops after the ECO, against 636 to 638 in the other
+  core chains, so a full shift takes 18 cycles more.
 - The layout stages time the slow and fast corners in one session. The
   layout tool's timer was seen to give other clock arrivals at a corner when
   several corners are loaded than when it is loaded alone, so the flow's own
   hold repair may work from skewed figures. Sign-off times each corner
   alone.
 - The port budgets' reference register is the one nearest the mean arrival
-  at each corner, and at TT it lies in another branch of the clock tree. The
-  output slacks of `clk` then carry a different common-path credit, up to
-  6.9 ps, than at SS and FF.
+  at each corner, and at TT it lies in another branch of the clock tree, so
+  the output slacks of `clk` carry another common-path credit than at SS and
+  FF.
+- The GDS cell check counts placed cells by master only, and the placement
+  picture and the clock-skew report have no pass/fail check.
 
 ## Building
 
@@ -121,7 +138,7 @@ product and can be a link to a larger disk.
 | `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
 | `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
 | `make handoff` | The hand-off views from the ECO database, with the integrator's acceptance checks |
-| `make placement-image`, `make pin-table` | The README's placement picture and the integration notes' pin table, from the routed ECO database |
+| `make placement-image`, `make pin-table`, `make spare-table` | The README's placement picture and the integration notes' pin and spare-cluster tables, from the routed ECO database |
 | `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
