@@ -10,6 +10,7 @@ import textwrap
 from collections import Counter, defaultdict
 
 from check_floorplan import read_lef, read_settings
+from unit_votes import vote_units
 
 UNITS = ("u_parser", "u_lookup", "u_profile", "u_fifo", "u_realign", "u_builder", "u_mgmt", "u_regs")
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
@@ -98,24 +99,8 @@ def units_of(names, nets):
     for name in names:
         prefix = unescape(name).split(".", 1)[0]
         units[name] = prefix if prefix in UNITS else None
-    neighbours = defaultdict(list)
-    for connections in nets.values():
-        members = [instance for instance, _ in connections if instance in units]
-        if 1 < len(members) <= WIDE_NET:
-            for name in members:
-                neighbours[name].append(members)
-    open_names = [name for name, unit in units.items() if unit is None]
-    for _ in range(30):
-        changed = {}
-        for name in open_names:
-            votes = Counter(units[other] for members in neighbours[name] for other in members
-                            if other != name and units[other])
-            if votes:
-                changed[name] = votes.most_common(1)[0][0]
-        if not changed:
-            break
-        units.update(changed)
-        open_names = [name for name in open_names if name not in changed]
+    members = [[instance for instance, _ in connections if instance in units] for connections in nets.values()]
+    vote_units(units, members, WIDE_NET)
     return units
 
 

@@ -10,6 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 from pin_table import edge_of, read_outline, read_pins
+from unit_votes import vote_units
 
 UNITS = ["u_parser", "u_lookup", "u_profile", "u_fifo", "u_realign", "u_builder", "u_mgmt", "u_regs"]
 COLOURS = {
@@ -116,23 +117,7 @@ def assign_units(components, nets):
             units[name] = "other"
         else:
             units[name] = unit_of(name)
-    neighbours = defaultdict(list)
-    for members in nets:
-        if 1 < len(members) <= WIDE_NET:
-            for name in members:
-                neighbours[name].append(members)
-    open_cells = [name for name, unit in units.items() if unit is None]
-    for _ in range(30):
-        changed = {}
-        for name in open_cells:
-            votes = Counter(units[other] for members in neighbours[name] for other in members
-                            if other != name and units.get(other) not in (None, "other", "spare"))
-            if votes:
-                changed[name] = votes.most_common(1)[0][0]
-        if not changed:
-            break
-        units.update(changed)
-        open_cells = [name for name in open_cells if name not in changed]
+    open_cells = vote_units(units, nets, WIDE_NET, votes=lambda unit: unit not in (None, "other", "spare"))
     for name in open_cells:
         units[name] = "other"
     return units
