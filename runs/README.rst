@@ -116,3 +116,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,647.4 and 7,660.8
+   * - :doc:`012-release-1.1`
+     - fed06a6
+     - make signoff, clean checkout: PASS (frozen), PASS (ECO), views accepted
+     - +41.2
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 7,788.1 and 7,804.1

@@ -51,15 +51,17 @@ cell.
 | Units outside the change | synthesized as frozen | identical, cell for cell and net for net | `make eco-units` |
 | Die area | at most 52,162 um2 | 52,162 um2 | sign-off goal |
 | Setup and hold | met | +41.2 ps and +4.6 ps | sign-off `slack` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | run 012 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | run 012 |
 | Reserved M7 tracks | clear | clear | `make eco-floorplan` |
 | Hand-off views | complete and accepted | complete, every acceptance check passes | `make handoff` |
 
 ## Status
 
 **Release 1.1.** The release figures come from run 012 on commit fed06a6,
-whose code, checks and documents are those of the release. The commits after
-it add only its record and these figures.
+whose design, flow and checks are those of the release. The commits after it
+add its record and documents, and let the spare check and the placement
+picture share one helper (commit 1551ea1), which no build stage reads and
+which regenerates their outputs byte for byte; CI covers those commits.
 
 Release 1.1 is a new freeze of the base. The RTL is the one frozen at
 9916d56. Synthesis now builds the eight units apart and sweeps logic that no
@@ -69,7 +71,7 @@ again as an ECO on that base. 1.1's views replace 1.0's in chip assembly.
 - The frozen design is **signed off**: SIGNOFF PASS (29 checks passed, 5 not
   applicable), and our own checks pass.
 - The ECO database, which the hand-off views come from, is **signed off**:
-  SIGNOFF PASS (29 checks passed, 4 not applicable). Its equivalence, open in
+  SIGNOFF PASS (30 checks passed, 4 not applicable). Its equivalence, open in
   release 1.0, passes, since the patched synthesis now leaves every unit
   outside the change as it was. `signoff/pending` is empty.
 - The hand-off views are complete, and every acceptance check of
