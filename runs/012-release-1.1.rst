@@ -8,7 +8,7 @@ the ECO on the new base with its checks and sign-off, and the hand-off views
 from the ECO database with their acceptance checks. It took 103 minutes
 with 8 router threads and exited 0.
 
-Two runs came before it on the same machine, each in a clean clone:
+Two runs came before it on the same machine, in one clean clone of 4515129:
 
 - A whole ``make signoff`` of commit 4515129 (92 minutes) gave SIGNOFF PASS
   for the frozen design and SIGNOFF FAIL for the ECO on ``goals`` and
