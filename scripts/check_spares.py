@@ -104,8 +104,13 @@ def units_of(names, nets):
     return units
 
 
-def analyse(design, cells, kinds, reach, clock):
-    """Clusters, coverage and pin faults of a design, as one dictionary."""
+def analyse(design, cells, kinds, reach, clock, listed=None):
+    """Clusters, coverage and pin faults of a design, as one dictionary.
+
+    A spare is used when an input other than its clock leaves the cluster's
+    tie net or its output has a load. listed names the spares that a change
+    used, and the used spares must be exactly these; None allows none.
+    """
     units = design["units"]
     failures = []
     components = design["components"]
@@ -196,6 +201,7 @@ def analyse(design, cells, kinds, reach, clock):
             net = net_of.get((instance, "A"))
         return None, "no port within 64 buffers"
 
+    used, allowed = {}, set(listed or ())
     for cluster, members in sorted(clusters.items()):
         ties = [name for name, (kind, _) in members.items() if kind == "tie"]
         tie_net = net_of.get((ties[0], "L")) if len(ties) == 1 else None
@@ -211,22 +217,96 @@ def analyse(design, cells, kinds, reach, clock):
         for name, (kind, entry) in sorted(members.items()):
             if kind == "tie":
                 continue
-            for pin, info in cells[entry["master"]]["pins"].items():
-                if info["use"] in ("POWER", "GROUND"):
-                    continue
-                net = net_of.get((name, pin))
-                if info["direction"] == "OUTPUT":
-                    if net and len(members_of[net]) > 1:
-                        failures.append(f"{name}/{pin} is connected (net {unescape(net)})")
-                elif info["use"] == "CLOCK":
+            pins = [(pin, info, net_of.get((name, pin))) for pin, info in cells[entry["master"]]["pins"].items()
+                    if info["use"] not in ("POWER", "GROUND")]
+            inputs = {pin: net for pin, info, net in pins if info["direction"] != "OUTPUT" and info["use"] != "CLOCK"}
+            loads = {pin: (net, len(members_of[net]) - 1) for pin, info, net in pins
+                     if info["direction"] == "OUTPUT" and net and len(members_of[net]) > 1}
+            if loads or any(net and net != tie_net for net in inputs.values()):
+                used[name] = {"kind": kind, "cluster": cluster, "inputs": inputs, "loads": loads}
+            for pin, info, net in pins:
+                if info["use"] == "CLOCK" and info["direction"] != "OUTPUT":
                     source, reason = clock_source(net) if net else (None, "open")
                     if source != clock:
                         failures.append(f"{name}/{pin} is not on the {clock} tree: {reason or 'driven from ' + str(source)}")
+                elif name in used and name in allowed:
+                    if info["direction"] != "OUTPUT" and not net:
+                        failures.append(f"{name}/{pin} is open")
+                elif info["direction"] == "OUTPUT":
+                    if net and len(members_of[net]) > 1:
+                        failures.append(f"{name}/{pin} is connected (net {unescape(net)})")
                 elif tie_net is None or net != tie_net:
                     failures.append(f"{name}/{pin} is not tied to its cluster's tie cell (net {unescape(net) if net else 'none'})")
 
+    # Used spares against the list
+    if listed is not None:
+        spares = {name for members in clusters.values() for name in members}
+        for name in sorted(set(used) - allowed):
+            failures.append(f"{name} is used but not in the list of used spares")
+        for name in sorted(allowed - set(used)):
+            if name in spares:
+                failures.append(f"{name} is in the list of used spares but unused")
+            else:
+                failures.append(f"{name} in the list of used spares is no spare cell of the design")
+
+    # What is left: every logic cell within reach of a cluster keeps each kind
+    # that was used within reach too. Cells beyond every cluster already fail above.
+    left = defaultdict(set)
+    for cluster, members in clusters.items():
+        for name, (kind, _) in members.items():
+            if name not in used:
+                left[kind].add(cluster)
+    emptied = sorted({(used_cell["cluster"], used_cell["kind"]) for used_cell in used.values()
+                      if used_cell["cluster"] not in left[used_cell["kind"]]})
+    for kind in sorted({used_cell["kind"] for used_cell in used.values()}, key=list(kinds).index):
+        keeping = [centres[cluster] for cluster in left[kind]]
+        far = []
+        for name, x, y in logic:
+            if nearest[name][0] > reach:
+                continue
+            distance = min((math.hypot(x - cx, y - cy) for cx, cy in keeping), default=math.inf)
+            if distance > reach:
+                far.append((distance, name, x, y))
+        if far:
+            distance, name, x, y = max(far)
+            failures.append(f"{len(far)} logic cells farther than {reach:.1f} um from every cluster with an unused {kind}, "
+                            f"worst {unescape(name)} at ({x:.2f}, {y:.2f}), {distance:.1f} um")
+
     return {"failures": failures, "clusters": clusters, "centres": centres, "regions": regions, "area": area,
-            "logic": logic, "logic_area": logic_area, "nearest": nearest, "worst": worst}
+            "logic": logic, "logic_area": logic_area, "nearest": nearest, "worst": worst, "used": used, "emptied": emptied}
+
+
+def read_used(path):
+    """Instance names of a list of used spares, or why the list is not readable."""
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                return None, f"{path}:{number}: one instance name a line"
+            if words and words[0] in names:
+                return None, f"{path}:{number}: {words[0]} is listed twice"
+            names += words
+    return names, None
+
+
+def used_lines(result, listed):
+    """Each used spare with its kind, cluster and wiring, then the clusters left without a kind."""
+    used = result["used"]
+    listing = "" if listed is None else f", {len(listed)} listed"
+    lines = [f"used spares: {len(used)}{listing}"]
+    table = [["cell", "kind", "cluster", "region", "inputs", "loads"]]
+    for name, entry in sorted(used.items(), key=lambda item: (item[1]["cluster"], item[0])):
+        inputs = " ".join(f"{pin}={unescape(net) if net else 'open'}" for pin, net in sorted(entry["inputs"].items()))
+        loads = " ".join(f"{pin}={unescape(net)}:{count}" for pin, (net, count) in sorted(entry["loads"].items()))
+        table.append([name, entry["kind"], f"c{entry['cluster']}", result["regions"][entry["cluster"]], inputs, loads or "none"])
+    if len(table) > 1:
+        widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
+        lines += ["  " + "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
+    emptied = result["emptied"]
+    lines.append(f"clusters that gave up their last cell of a kind: {len(emptied)}")
+    lines += [f"  c{cluster} {kind} ({result['regions'][cluster]})" for cluster, kind in emptied]
+    return lines
 
 
 def write_page(path, result, kinds, tie, reach, source, rerun):
@@ -276,12 +356,14 @@ def main():
     parser.add_argument("--page", help="also write the cluster list as a reStructuredText page")
     parser.add_argument("--source", default="", help="database named in the page's header")
     parser.add_argument("--rerun", default="make spare-table", help="command named in the page's header")
+    parser.add_argument("--used", help="spares that a change used, one instance name a line; without it none may be")
+    parser.add_argument("--report", help="also write the used spares and the clusters they emptied of a kind")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(arguments.platform, "lef")
     lef_paths = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
     lef_paths += [os.path.join(lef_dir, f"{name}.lef") for name in ("fakeram_256x128", "fakeregfile_64x64")]
-    for path in [arguments.placed, arguments.settings] + lef_paths:
+    for path in [arguments.placed, arguments.settings] + lef_paths + ([arguments.used] if arguments.used else []):
         if not os.path.exists(path):
             print(f"FAIL: {path} not found")
             return 1
@@ -297,7 +379,13 @@ def main():
     except ValueError as error:
         print(f"FAIL: {error}")
         return 1
-    result = analyse(design, cells, kinds, reach, settings["spare_clock"])
+    listed = None
+    if arguments.used:
+        listed, problem = read_used(arguments.used)
+        if problem:
+            print(f"FAIL: {problem}")
+            return 1
+    result = analyse(design, cells, kinds, reach, settings["spare_clock"], listed)
 
     if "clusters" in result:
         kind_names = list(kinds) + ["tie"]
@@ -323,6 +411,13 @@ def main():
             name, (distance, cluster) = result["worst"]
             print(f"coverage: the farthest logic cell is {distance:.1f} um from a cluster centre (limit {reach:.1f} um), "
                   f"{unescape(name)} to c{cluster}")
+        if result["used"] or listed is not None or arguments.report:
+            lines = used_lines(result, listed)
+            print("\n".join(lines))
+            if arguments.report:
+                with open(arguments.report, "w") as handle:
+                    handle.write("\n".join(lines) + "\n")
+                print(f"wrote {arguments.report}")
 
     failures = result["failures"]
     for item in failures[:40]:
