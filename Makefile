@@ -46,6 +46,7 @@ include flow/views.mk
 include tools/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/docs.mk
 
 synth: $(SYNTH_DIR)/synth.v
@@ -71,20 +72,22 @@ ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early ch
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top
-# of it. SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
+# of it and for the metal-only change on top of that. SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
 # renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
 signoff: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff handoff
+	$(MAKE) eco-signoff metal-signoff handoff
 
-# Hand-off views from the ECO's database, the last one signed off
-HANDOFF_DIR := $(BUILD)_eco/views
+# Hand-off views from the metal-only change's database, the last one signed
+# off, with the layer comparison against the released GDS
+HANDOFF_DIR := $(BUILD)_metal/views
 
-handoff: eco
-	$(MAKE) check-views handoff-acceptance VIEWS_SOURCE=$(ECO_LAYOUT_DIR)/7_eco VIEWS_DIR=$(HANDOFF_DIR)
+handoff: metal
+	$(MAKE) check-views handoff-acceptance VIEWS_SOURCE=$(METAL_LAYOUT_DIR)/7_metal VIEWS_DIR=$(HANDOFF_DIR)
+	cp $(METAL_XOR) $(HANDOFF_DIR)/$(DESIGN)_layers_against_1.1.txt
 	$(MAKE) check-pin-table
 
 own-checks: $(FINAL_DB)

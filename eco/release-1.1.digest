@@ -1,4 +1,4 @@
-# Layout digest of 7_eco.def and 7_eco.gds of release 1.1, the routed ECO database of run 012
+# Layout digest of a clean rebuild of commit fed06a6 (release 1.1)
 # Written by scripts/layout_digest.py, which also checks a database against it.
 # GDS read with KLayout 0.30.12.
 design arboga_iwf
