@@ -12,7 +12,7 @@ $(METAL_SYNTH_DIR)/synth.v: $(METAL_SYNTH_DIR)/synth.inputs
 # spares wired on the database, the new wires routed on a DEF in which every
 # other net is held, and the two spliced into the level's database
 METAL_LAYOUT_INPUTS = $(METAL_START).odb $(METAL_START).def $(METAL_DIR)/start.checked $(METAL_TAPS) eco/metal.tcl eco/metal_route.tcl \
-	eco/metal_final.tcl scripts/metal_route_def.py flow/settings.tcl
+	eco/metal_final.tcl tools/route_check.tcl scripts/metal_route_def.py flow/settings.tcl
 
 $(METAL_LAYOUT_DIR)/7_metal.inputs: FORCE $(METAL_START).odb $(METAL_DIR)/start.checked $(METAL_TAPS)
 	$(call update_stamp,$@,$(METAL_LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
@@ -33,7 +33,7 @@ $(METAL_LAYOUT_DIR)/7_metal.odb: $(METAL_LAYOUT_DIR)/7_metal.inputs
 	@grep -h "^ECO " $(METAL_LAYOUT_DIR)/logs/7_metal_route.log
 	@$(PYTHON) scripts/metal_route_def.py splice $(METAL_LAYOUT_DIR)/7_metal_connected.def --changes $(METAL_LAYOUT_DIR)/changes.txt \
 	  --routed $(METAL_LAYOUT_DIR)/7_metal_routed_scratch.def --output $(METAL_LAYOUT_DIR)/7_metal_spliced.def
-	@$(METAL_ENV) OUT_DB=$@ $(PNR) -exit -threads $(PNR_THREADS) eco/metal_final.tcl > $(METAL_LAYOUT_DIR)/logs/7_metal_final.log 2>&1 \
+	@$(METAL_ENV) OUT_DB=$@ ROUTE_CHECK=tools/route_check.tcl $(PNR) -exit -threads $(PNR_THREADS) eco/metal_final.tcl > $(METAL_LAYOUT_DIR)/logs/7_metal_final.log 2>&1 \
 	  || { tail -40 $(METAL_LAYOUT_DIR)/logs/7_metal_final.log; rm -f $@; exit 1; }
 	@grep -h "^ECO " $(METAL_LAYOUT_DIR)/logs/7_metal_final.log
 	@rm -f $(METAL_LAYOUT_DIR)/7_metal_scratch.def $(METAL_LAYOUT_DIR)/7_metal_routed_scratch.def
