@@ -141,7 +141,7 @@ metal-spares: $(METAL_LAYOUT_DIR)/7_metal.def
 
 metal-spares-bad: $(METAL_LAYOUT_DIR)/7_metal.def
 	@mkdir -p $(METAL_CHECKS_DIR)
-	$(call expect_check_failure,$(PYTHON) scripts/check_spares.py $< --report $(METAL_CHECKS_DIR)/spares_unlisted.txt,$(METAL_CHECKS_DIR)/spares_unlisted.log,is used but not in the list)
+	$(call expect_check_failure,$(PYTHON) scripts/check_spares.py $< --report $(METAL_CHECKS_DIR)/spares_unlisted.txt,$(METAL_CHECKS_DIR)/spares_unlisted.log,is not tied to its cluster's tie cell)
 
 metal-floorplan: $(METAL_LAYOUT_DIR)/7_metal.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def

@@ -7,9 +7,17 @@ read_lefs
 read_def [setting SPLICED_DEF $layout_dir/7_metal_spliced.def]
 set_wire_values
 
-# The router's own check of the whole database, which routes nothing
-detailed_route -check_only -output_drc $layout_dir/route_drc_final.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7
+# The router's own check of the whole database, which routes nothing, comes
+# from the flow's tool settings.
+set route_check [setting ROUTE_CHECK ""]
+if {$route_check eq ""} {
+    fail "no route check script given (ROUTE_CHECK)"
+}
+set drc_report $layout_dir/route_drc_final.rpt
+source $route_check
+if {![file exists $layout_dir/route_drc_final.rpt]} {
+    fail "the route check wrote no report"
+}
 set signal_violations 0
 if {[file exists $layout_dir/route_drc_final.rpt]} {
     set handle [open $layout_dir/route_drc_final.rpt]

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # New wires on M2 to M4, with M1 for pin access
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -guide_file $layout_dir/metal.guide -congestion_report_file $layout_dir/congestion_metal.rpt
-detailed_route -output_drc $layout_dir/route_drc_metal.rpt -or_seed 1 -no_timing \
+detailed_route -output_drc $layout_dir/route_drc_metal.rpt -or_seed 1 \
     -bottom_routing_layer M2 -top_routing_layer M4
 
 # Each grown net is split here into its held wires and its branch, which

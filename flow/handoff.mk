@@ -95,9 +95,9 @@ check-model-bad: check-model
 	@$(call model_slacks,SS,FF,$(MODEL_CHECK_DIR)/SS_model_FF)
 	$(call expect_check_failure,$(MODEL_CHECK) $(MODEL_CHECK_DIR)/SS_block.tsv $(MODEL_CHECK_DIR)/SS_model_FF.tsv --label "FF model at SS" $(MODEL_CHECK_UNTIMED),$(MODEL_CHECK_DIR)/bad.log,disagree with the block)
 
-# Hand-off netlist against sign-off's final netlist of the ECO level. The
+# Hand-off netlist against sign-off's final netlist of the metal level. The
 # frozen level's must fail against it.
-HANDOFF_SIGNOFF_NETLIST ?= $(ECO_SIGNOFF_OUT)/layout/final.v
+HANDOFF_SIGNOFF_NETLIST ?= $(METAL_SIGNOFF_OUT)/layout/final.v
 FROZEN_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 NETLIST_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/netlist
 NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN) $(addprefix --lef ,$(GDS_LEFS))
@@ -105,7 +105,7 @@ NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN) $(
 .PHONY: check-handoff-netlist check-handoff-netlist-bad check-gds-cells check-gds-cells-bad
 
 check-handoff-netlist: $(VIEWS_DIR)/$(DESIGN).v
-	@test -s $(HANDOFF_SIGNOFF_NETLIST) || { echo "$(HANDOFF_SIGNOFF_NETLIST) is missing: run make eco-signoff first"; exit 1; }
+	@test -s $(HANDOFF_SIGNOFF_NETLIST) || { echo "$(HANDOFF_SIGNOFF_NETLIST) is missing: run make metal-signoff first"; exit 1; }
 	$(NETLIST_CHECK) $< $(HANDOFF_SIGNOFF_NETLIST)
 
 check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v
@@ -114,7 +114,7 @@ check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v
 	$(call expect_check_failure,$(NETLIST_CHECK) $< $(FROZEN_SIGNOFF_NETLIST),$(NETLIST_CHECK_DIR)/bad.log,differs from sign-off's)
 
 # Every cell of the netlist placed in the GDS, the SRAMs left for the chip's
-# GDS merge. The frozen design's GDS must fail against the ECO's netlist.
+# GDS merge. The frozen design's GDS must fail against the hand-off netlist.
 GDS_CELLS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --design $(DESIGN) --black-box fakeram_ --black-box fakeregfile_
 
 check-gds-cells: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
