@@ -60,21 +60,36 @@ proc driver {net} {
 }
 
 # Disposition registers and the gates before them
+# BYPASS (bit 0) comes from a NAND2 of step 1 and the term of steps 2 to 8,
+# PUNT (bit 1) from an AND3 of the same two and the PUNT term of those steps.
 set disp_flops [list [register {u_parser.first_disp[0]}] [register {u_parser.first_disp[1]}]]
 set disp_nets [list]
-foreach flop $disp_flops {
+set disp_inputs [list]
+foreach flop $disp_flops pattern {NAND2* AND3*} {
     set net [pin_net $flop D]
     set gate [[driver $net] getInst]
+    if {![string match $pattern [[$gate getMaster] getName]]} {
+        fail "[$flop getName] is driven by [[$gate getMaster] getName], not $pattern"
+    }
     set inputs [list]
     foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend inputs [[$iterm getNet] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $step1} {
+            lappend inputs [$iterm getNet]
         }
     }
-    if {[$step1 getName] ni $inputs} {
+    if {[llength $inputs] == [llength [$gate getITerms]] - 1} {
         fail "step 1's net [$step1 getName] does not feed [$gate getName] before [$flop getName]"
     }
     lappend disp_nets $net
+    lappend disp_inputs $inputs
+}
+set later_steps [lindex $disp_inputs 0]
+if {[llength $later_steps] != 1 || $later_steps ni [lindex $disp_inputs 1]} {
+    fail "the BYPASS and PUNT drivers do not share one term besides step 1"
+}
+set later_punt [lsearch -all -inline -not -exact [lindex $disp_inputs 1] $later_steps]
+if {[llength $later_punt] != 1} {
+    fail "the PUNT driver has no single term of its own"
 }
 
 # Free spares
@@ -261,39 +276,71 @@ set term_pins [lmap net $icmp_terms {driver $net}]
 set high_n [new_net u_parser.icmp_terms_ab_n]
 set low_n [new_net u_parser.icmp_terms_cd_n]
 set is_icmp [new_net u_parser.protocol_is_icmp]
-set high_gate [take_spare nand2 [lrange $term_pins 0 1]]
-wire_spare $high_gate [list A $term_a B $term_b Y $high_n]
-set low_gate [take_spare nand2 [lrange $term_pins 2 3]]
+# The mask arrives last, so its gate goes first.
+set low_gate [take_spare nand2 $term_pins]
 wire_spare $low_gate [list A $term_c B $term_d Y $low_n]
-set gate [take_spare nor2 [list [$high_gate findITerm Y] [$low_gate findITerm Y]]]
-wire_spare $gate [list A $high_n B $low_n Y $is_icmp]
+set high_gate [take_spare nand2 $term_pins]
+wire_spare $high_gate [list A $term_a B $term_b Y $high_n]
+set icmp_gate [take_spare nor2 $term_pins]
+wire_spare $icmp_gate [list A $high_n B $low_n Y $is_icmp]
 
-# PUNT when step 1 passed: bit 0 (BYPASS) cleared, bit 1 (PUNT) set
+# The compare's result crosses to the disposition flops as its complement,
+# from an inverter, which drives the long wire better than the NOR2.
+set icmp_n [new_net u_parser.protocol_not_icmp]
+set gate [take_spare inv $term_pins]
+wire_spare $gate [list A $is_icmp Y $icmp_n]
+
+# PUNT when step 1 passed and the protocol is 1. Step 1's result is the
+# latest input, so it stays one gate from first_disp[0] and two from
+# first_disp[1], and its gates take the spares nearest to it first:
+#   first_disp[0] = NAND2(step 1, later steps | ICMP)
+#   first_disp[1] = NOR2(~step 1, ~(later steps & PUNT term) & ~ICMP)
+# The old drivers are left without a load. Every cluster holds a single
+# AND2, OR2, AOI22 and OAI22, which most clusters can't give up under the
+# spare check's cover rule, so the change uses NAND2, NOR2 and inverters,
+# and one AND2 from a cluster that others cover.
 lassign $disp_nets disp0 disp1
+set later_steps [lindex $later_steps 0]
+set later_punt [lindex $later_punt 0]
 set rerouted [list $disp0 $disp1]
-set near_disp [list [driver $step1] [driver $disp0] [driver $disp1]]
-set punt_n [new_net u_parser.icmp_punt_n]
-set disp0_new [new_net u_parser.first_disp_icmp_d0]
-set disp1_n [new_net u_parser.first_disp_old_d1_n]
-set disp1_new [new_net u_parser.first_disp_icmp_d1]
 [[lindex $disp_flops 0] findITerm D] disconnect
-[[lindex $disp_flops 0] findITerm D] connect $disp0_new
 [[lindex $disp_flops 1] findITerm D] disconnect
+set near_disp [list [driver $disp0] [driver $disp1]]
+set near_step1 [list [driver $step1] {*}$near_disp]
+
+set bypass_term [new_net u_parser.icmp_bypass_term]
+set punt_term_n [new_net u_parser.icmp_punt_term_n]
+set step1_n [new_net u_parser.step1_failed]
+set disp0_new [new_net u_parser.first_disp_icmp_d0]
+set disp1_new [new_net u_parser.first_disp_icmp_d1]
+set gate [take_spare nand2 $near_step1]
+wire_spare $gate [list A $bypass_term B $step1 Y $disp0_new]
+set gate [take_spare inv $near_step1]
+wire_spare $gate [list A $step1 Y $step1_n]
+set gate [take_spare nor2 $near_step1]
+wire_spare $gate [list A $step1_n B $punt_term_n Y $disp1_new]
+[[lindex $disp_flops 0] findITerm D] connect $disp0_new
 [[lindex $disp_flops 1] findITerm D] connect $disp1_new
-set punt_gate [take_spare nand2 $near_disp]
-wire_spare $punt_gate [list A $is_icmp B $step1 Y $punt_n]
-set near_punt [list [driver $disp0] [driver $disp1] [$punt_gate findITerm Y]]
-set gate [take_spare and2 $near_punt]
-wire_spare $gate [list A $disp0 B $punt_n Y $disp0_new]
-set invert_gate [take_spare inv $near_punt]
-wire_spare $invert_gate [list A $disp1 Y $disp1_n]
-set gate [take_spare nand2 $near_punt]
-wire_spare $gate [list A $disp1_n B $punt_n Y $disp1_new]
+
+set later_n [new_net u_parser.icmp_later_steps_n]
+set both_terms_n [new_net u_parser.icmp_both_terms_n]
+# Both gates that read the later steps go to one cluster, so that their
+# net gains one branch.
+set later_gate [take_spare inv $near_disp]
+wire_spare $later_gate [list A $later_steps Y $later_n]
+set near_later [list [$later_gate findITerm Y]]
+set gate [take_spare nand2 $near_later]
+wire_spare $gate [list A $later_n B $icmp_n Y $bypass_term]
+set gate [take_spare nand2 $near_later]
+wire_spare $gate [list A $later_steps B $later_punt Y $both_terms_n]
+set gate [take_spare and2 [list [$gate findITerm Y]]]
+wire_spare $gate [list A $both_terms_n B $icmp_n Y $punt_term_n]
 
 # Nets to route
-# The disposition nets lose their flop and the ties lose the used inputs.
-# They lie on M1 to M4 alone, so they are routed again whole. Every grown net
-# keeps its wires and gains a branch from its driver pin.
+# The old disposition nets lose their flop and keep only their driver, and
+# the ties lose the used inputs. They lie on M1 to M4 alone, so their wires
+# go and the ties are routed again whole. Every grown net keeps its wires and
+# gains a branch from its driver pin.
 foreach inst $used_spares {
     regexp {^spare_c(\d+)_} [$inst getName] -> cluster
     set tie [$block findNet spare_c${cluster}_tie]
@@ -312,10 +359,33 @@ set layout_dir [setting LAYOUT_DIR build/${design}_metal/layout]
 set handle [open $layout_dir/changes.txt w]
 puts $handle "# Written by eco/metal.tcl: nets routed whole, and branches from a driver pin to new loads"
 foreach net [concat $new_nets $rerouted] {
-    puts $handle "route [$net getName]"
+    if {[llength [$net getITerms]] > 1} {
+        puts $handle "route [$net getName]"
+    }
 }
+# A branch starts from the net's pin nearest to its new loads, so that it
+# adds the least wire to the net.
 foreach net $grown_nets {
-    set source [driver $net]
+    set loads [dict get $grown_loads [$net getName]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [centre $iterm] px py
+        set x [expr {$x + $px / [llength $loads]}]
+        set y [expr {$y + $py / [llength $loads]}]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+        if {$iterm in $loads} {
+            continue
+        }
+        lassign [centre $iterm] px py
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$source eq "" || $distance < [lindex $source 0]} {
+            set source [list $distance $iterm]
+        }
+    }
+    set source [lindex $source 1]
     set line "branch [$net getName] [[$source getInst] getName] [[$source getMTerm] getName]"
     foreach iterm [dict get $grown_loads [$net getName]] {
         append line " [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
