@@ -296,3 +296,79 @@ cases.
      - The goal counts from the 1.1 frozen cell area, 7,788.1 um2 with the
        spares.
      - Sign-off's ``goals`` and ``record`` on the ECO database in run 012
+
+Release 1.2
+-----------
+
+The plan for the metal-only ICMP punt was read for faults at limits, mode
+changes and budgets of a spare-cell change with no cell added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Nothing tied the rebuilt start to the released masks. A rebuild with
+       another tool version that places one hold buffer a site away would
+       pass ``base_layers`` against itself, and the new wiring would be
+       drawn for a placement that is not the released one.
+     - serious
+     - A digest of the 1.1 ECO database (every instance with master, place
+       and orientation, fill and taps, a hash of each GDS layer), written
+       from a clean rebuild of fed06a6, is committed. The metal stage starts
+       only once the rebuilt start matches it, and the new database is held
+       to it with M1 to M4 free. A layer XOR against the 1.1 GDS goes with
+       the views.
+     - ``make metal-digest``, ``metal-digest-bad`` (a filler moved one site,
+       an M5 shape moved), ``metal-digest-after``, ``metal-xor`` and
+       ``metal-xor-bad``
+   * - M2
+     - Renaming used spares fails ``base_layers``, since the check matches
+       cells by name, and an ``except`` on the names would stop it holding
+       exactly the cells that changed.
+     - moderate
+     - Instance names are kept. The spare check counts a spare as used by its
+       connections and compares the used spares with a committed list.
+     - ``make metal-spares`` and ``metal-spares-bad``; sign-off's ``frozen``
+       on the metal database
+   * - M3
+     - Steps 1 and 2 both give BYPASS, so synthesis could have merged them
+       and left no net equal to step 1's result, which a ping to an address
+       that is no endpoint needs to stay BYPASS.
+     - moderate
+     - The fan-in of ``first_disp`` is traced by simulation of the released
+       netlist against the RTL's step 1. Exactly one net equals it, so no
+       rebuild from the endpoint hits is needed.
+     - ``scripts/trace_disposition.py`` in the metal stage, which stops unless
+       exactly one net matches; sign-off's ``equiv``
+   * - M4
+     - Routing an existing net again on M1 to M4 would remove its shapes on
+       the held layers; the byte-23 register outputs also run east.
+     - moderate
+     - New wires are routed with every other net held fixed. Existing nets
+       keep their wiring and gain a branch from their pin nearest to the new
+       loads, and only nets that lie on M1 to M4 alone are routed again
+       whole. The stage
+       stops if any held-layer shape of any net changes.
+     - ``scripts/compare_wiring.py`` in the metal stage; sign-off's
+       ``frozen`` with ``layers`` M5 to M9 and V4 to V8
+   * - M5
+     - Byte 23 read before the end-of-frame mask would punt a 20-byte frame
+       whose stale byte 23 is 1 when endpoint 0 is valid at 0.0.0.0.
+     - minor
+     - The compare takes the masked byte: the mask net is one of its terms,
+       found by the trace.
+     - Directed frames of 20, 23 and 24 bytes with protocol 1 on the bus
+       after an endpoint at 0.0.0.0; sign-off's ``equiv``
+   * - M6
+     - Tie-high inverters for AOI22 or OAI22 used as two-input gates would
+       take both inverters of the busiest parser cluster.
+     - minor
+     - No constant 1 is used. The change takes NAND2, NOR2, one AND2 and
+       three inverters, each of which serves as logic.
+     - ``make metal-spares`` (the used list)

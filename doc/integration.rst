@@ -259,23 +259,63 @@ and region. That page is generated from the routed ECO database by
 ``scripts/check_spares.py`` (``make spare-table``), and ``make check-spares``
 checks the clusters of a placed or routed database.
 
-A metal-only change goes as follows:
+A metal-only change goes as follows. Release 1.2 was made this way
+(``eco/metal.tcl``, ``make metal``), and the procedure below is the one that
+its checks showed to hold:
 
-1. Make the change in the RTL and pick, for each new gate, the spare of that
-   kind in the cluster nearest to the logic it joins.
+1. Make the change in the RTL, synthesize it with the units built apart, and
+   find in the released netlist the nets that the new gates read. Pick, for
+   each gate, the free spare of that kind nearest to the logic it joins. A
+   spare that is the last of its kind in its cluster is passed over where
+   some logic cell would then have no spare of that kind within 25 um.
 2. Take the spare's inputs off the cluster's tie net and connect them to the
    nets of the fix, and connect its output to the loads. A spare flop keeps
    its clock pin on the ``clk`` tree, and only its D and QN are wired.
-3. Rename each spare that is used from ``spare_`` to ``eco_`` (for example
-   ``eco_c12_nand2_0``), so that the spare check counts only the spares left.
-   The check then reports a cluster that gave up its last cell of a kind,
-   which the change's record must name.
-4. Route the touched nets again on M1 to M7 with the flow's tracks, which
-   keep the reserved M7 tracks free, and leave every other net's wiring in
-   place. No cell is added, moved or resized, so the base layers, fill and
-   taps stay as they were.
+   AOI22 and OAI22 serve as two-input gates with their spare inputs paired
+   or left on the tie, so no inverter is spent on a constant 1.
+3. Keep every instance name. Sign-off compares cells by name, so a renamed
+   spare would read as one cell removed and one added. The spare check
+   counts a spare as used when an input leaves its tie net or its output
+   gains a load, and compares the used spares with a committed list
+   (``eco/metal_spares.txt`` for release 1.2). It reports each cluster that
+   gave up its last cell of a kind.
+4. Route only the new connections, on M2 to M4 with M1 for pin access, in a
+   session in which every other net is held as a fixed special net. A net
+   that already exists keeps its released wiring and gains a branch from its
+   pin nearest to the new loads, and nets that lose a pin and lie on M1 to M4
+   alone are routed again whole. The new wires are then spliced into the database, and the
+   wiring compare stops the stage if any held-layer shape of any net
+   changes, or if a net outside the change changes at all.
 5. Prove the changed netlist equal to the changed RTL, and run the whole
-   sign-off and our own checks on the changed database again.
+   sign-off and our own checks on the changed database again, with
+   ``base_layers`` kept and the layers above the change held.
+
+Release 1.2
+-----------
+
+Release 1.2 punts ICMP to a local endpoint (step 2 of the recognition table
+in the specification). It is a metal-only change on the release 1.1 database,
+and its views replace 1.1's. The chip owner receives:
+
+- Six changed masks: M2, M3 and M4, and the vias V1, V2 and V3. M1, V0 and
+  every mask from V4 up are those of release 1.1, which the layer comparison
+  ``arboga_iwf_layers_against_1.1.txt`` beside the views shows layer by
+  layer. Placement, fill and taps are unchanged.
+- Eleven spare cells used: ``spare_c11_inv_0``, ``spare_c11_nand2_0``,
+  ``spare_c11_nor2_0``, ``spare_c13_and2_0``, ``spare_c13_inv_0``,
+  ``spare_c13_nand2_0``, ``spare_c13_nand2_1``, ``spare_c21_nand2_1``,
+  ``spare_c23_inv_1``, ``spare_c23_nand2_1`` and ``spare_c23_nor2_1``.
+  Cluster c13 gave up its only AND2 and both its NAND2, which other clusters
+  cover. :doc:`spares` lists what each cluster has left.
+- Twenty-four nets with new wiring: the eleven new nets; the tie nets of the
+  four clusters used, routed again whole on M2 to M4; the two old
+  disposition nets, whose wires on M1 to M4 are removed and whose drivers
+  are left without a load; and seven existing nets with a new branch and
+  their released wiring kept (the byte-23 register outputs of bits 4 and 7,
+  the byte-23 partial compare, the byte-23 end-of-frame mask, step 1's
+  result and the two terms of the later steps).
+- No change to ports, pins, the outline, the timing model's arcs or the
+  scan chains.
 
 Estimates
 ---------

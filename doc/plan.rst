@@ -43,53 +43,63 @@ applies decides the disposition, and later rows are not looked at.
        local endpoint
      - BYPASS
    * - 2
+     - Protocol (byte 23) is 1 (ICMP)
+     - PUNT
+   * - 3
      - Protocol (byte 23) is not 17
      - BYPASS
-   * - 3
+   * - 4
      - IHL (byte 14, bits 3:0) is not 5
      - PUNT
-   * - 4
+   * - 5
      - MF (byte 20, bit 5) is set, or the fragment offset (bytes 20-21,
        bits 12:0) is not zero
      - PUNT
-   * - 5
+   * - 6
      - UDP destination port (bytes 36-37) is not 2152
      - BYPASS
-   * - 6
+   * - 7
      - GTP-U flags (byte 42): version (bits 7:5) is not 1, or PT (bit 4)
        is 0
      - PUNT
-   * - 7
+   * - 8
      - Message type (byte 43) is not 255 (G-PDU)
      - PUNT
-   * - 8
+   * - 9
      - The header chain is malformed, holds an unknown
        comprehension-required extension, or ends beyond the parse window
        (below)
      - PUNT
-   * - 9
+   * - 10
      - The inner version (first nibble of the inner packet) is neither 4
        nor 6, or the inner length L (below) is under the inner base header
        (20 bytes for IPv4, 40 for IPv6, a negative L counting as under) or
        over 65,485
      - PUNT
-   * - 10
+   * - 11
      - The frame ends before the inner base header is complete (at byte
        42 + H + 20 for IPv4, 42 + H + 40 for IPv6)
      - PUNT
-   * - 11
+   * - 12
      - The tunnel lookup misses
      - PUNT
-   * - 12
+   * - 13
      - Otherwise
      - FORWARD
 
 The local endpoint index is the lowest ``i`` for which ``LEP_VALID[i]`` is
-set and ``LEP_ADDR[i]`` equals the destination address. Fragments (step 4)
+set and ``LEP_ADDR[i]`` equals the destination address. Fragments (step 5)
 are punted because the slice can't reassemble them: the first fragment would
 otherwise end short of its GTP-U length and the others carry no UDP header.
 Echo, error indication and end marker messages to a local endpoint are punted
-(step 7), so that they reach the control processor.
+(step 8), so that they reach the control processor. ICMP to a local endpoint
+is punted (step 2) for the same reason, so that pings to an endpoint address
+and the messages of path MTU discovery reach it too. The step comes before
+the IHL and fragment steps, so an ICMP frame with options or a fragment is
+punted as well. Step 2 is the release 1.2 change, made in the metal layers
+alone (see Metal-only change below); the frozen RTL and release 1.1 go from
+step 1 straight to step 3. Like every byte of beat 0, byte 23 reads as zero
+beyond the end of a short frame, so a 20-byte frame never counts as ICMP.
 
 A FORWARD frame whose data ends before the inner packet does (the frame is
 shorter than 42 + H + L bytes) leaves as ERROR, with the inner bytes that were
@@ -132,7 +142,7 @@ Inner fields
 
 With the inner packet at byte ``s = 42 + H`` the parser takes these fields.
 Fields that lie beyond the end of the frame read as zero, which can only
-happen to the ports, since step 10 punts shorter frames.
+happen to the ports, since step 11 punts shorter frames.
 
 .. list-table::
    :header-rows: 1
@@ -1016,14 +1026,110 @@ functional loads, so the checksum sees the same byte as the header. The 21
 new registers are scan flops linked into the nearest ``clk`` chains, and the
 ECO neither uses nor moves a spare cell.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 punts ICMP to a local endpoint (step 2 of the recognition
+table). Release 1.1's routed ECO database is taken as made, so the change
+rewires spare cells alone: no cell is added, removed, moved or resized, and
+fill and taps stay as they were. ``eco/icmp.patch`` is applied to the copy
+after the two patches of the late change, and ``make metal`` builds the
+level ``arboga_iwf_metal`` from that copy and the rebuilt 1.1 database.
+
+The rebuilt start must be the released database, because the routed
+databases are rebuilt and never kept. ``eco/release-1.1.digest`` records every
+instance of the 1.1 ECO database with its master, place and orientation, fill
+and taps included, and a hash of each GDS layer. It was written from a clean
+rebuild of commit fed06a6 and holds the same content as a digest of this
+machine's earlier build of the same inputs. The metal stage starts only once
+the rebuilt start matches it.
+
+In the released netlist, ``first_disp[0]`` (BYPASS) is driven by a NAND2 of
+step 1's result and a term that holds steps 3 to 8 of the new table, and
+``first_disp[1]`` (PUNT) by an AND3 of the same two and a PUNT term of its
+own. ``scripts/trace_disposition.py`` simulates the fan-in of ``first_disp``
+against the RTL and finds exactly one net equal to step 1's result, the
+output of the last gate before both drivers, so the endpoint compare need
+not be rebuilt. It also finds a net that holds six of byte 23's eight bits
+(the bits that 1 and 17 share) and the net of byte 23's end-of-frame mask.
+The new flop inputs are
+
+- ``first_disp[0]`` = NAND2(step 1, later steps | ICMP), and
+- ``first_disp[1]`` = NOR2(~step 1, ~(later steps & PUNT term) & ~ICMP),
+
+and the old drivers are left without a load. Step 1's result arrives last
+(86.5 ps of setup slack at SS in the released database), so it stays one
+gate from ``first_disp[0]`` and two from ``first_disp[1]``, and those gates
+take the spares nearest to it. The change is eleven gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``spare_c21_nand2_1``
+     - bits 4 and 7 of byte 23 are zero, inverted
+   * - ``spare_c11_nand2_0``
+     - the six shared bits and the end-of-frame mask, inverted
+   * - ``spare_c11_nor2_0``
+     - protocol is 1 after the mask
+   * - ``spare_c11_inv_0``
+     - its complement, which crosses to the disposition flops
+   * - ``spare_c13_inv_0``
+     - later steps, inverted
+   * - ``spare_c13_nand2_1``
+     - later steps or ICMP
+   * - ``spare_c13_nand2_0``
+     - later steps and the PUNT term, inverted
+   * - ``spare_c13_and2_0``
+     - neither the PUNT terms nor ICMP
+   * - ``spare_c23_nand2_1``
+     - ``first_disp[0]``
+   * - ``spare_c23_inv_1``
+     - step 1 failed
+   * - ``spare_c23_nor2_1``
+     - ``first_disp[1]``
+
+Each gate takes the free spare nearest to the pins that it joins. Every
+cluster holds a single AND2, OR2, XOR2, AOI22 and OAI22, and 40 of the 50
+clusters are the only cover within 25 um for some logic cells, so a spare
+that is the last of its kind in its cluster is passed over where a logic
+cell would then have no spare of that kind within reach. The change
+therefore uses NAND2, NOR2 and inverters, and one AND2 from cluster c13,
+whose cells other clusters cover. No constant 1 is needed.
+
+The first wiring put the ICMP decision after the old drivers
+(``first_disp[0]`` = AND2(old, ~(step 1 & ICMP)) and the like for
+``first_disp[1]``). It placed the compare's gates in two clusters 31 um
+apart and two gates behind step 1's result, and sign-off's timing read
+-48.7 ps at ``first_disp[0]`` and -31.4 ps at ``first_disp[1]``. The gates of
+that wiring are x1 cells, and each hop between clusters costs 50 to 150 ps
+at SS. The wiring above keeps the compare in one cluster, crosses to the
+flops from an inverter, and takes the later-step terms where the old
+drivers' inputs already lie, which the flow's timer on extracted wires read
+as +12.8 and +21.2 ps before sign-off.
+
+The new wires are routed on M2 to M4 in a session in which every other net
+is a fixed special net with its released wiring, and then spliced into the
+database (``scripts/metal_route_def.py``). The seven existing nets that gain
+a load keep every released shape and gain a branch from their pin nearest
+to the new loads. The two old disposition nets and the tie nets of the four
+clusters used lose pins and lie on M1 to M4 alone, so their wires are
+removed and the ties are routed again whole. ``scripts/compare_wiring.py``
+stops the stage if any shape above M4 changes or a net outside the change
+changes at all. The masks that change are M2, M3, M4, V1, V2 and V3, six in
+all, which the layer XOR against the 1.1 GDS confirms.
+
 Status
 ------
 
-This is release 1.1, a new freeze of the base on the RTL frozen at 9916d56.
-The whole sign-off of commit fed06a6, rebuilt from an empty build folder in
-run 012, gave SIGNOFF PASS for the frozen design and for the ECO database,
-whose equivalence now passes, so nothing is pending. The hand-off views come
-from the ECO database and pass every acceptance check of :doc:`integration`.
-Timing through the SRAMs, SRAM power and the rule deck's sampled windows are
-estimates. The review rows H1 to H6 and N1 to N4 of :doc:`design_review`
-cover what readings of the landed design and the 1.1 runs found.
+This is release 1.2, the ICMP punt as a metal-only change on the release 1.1
+database. The frozen design and the 1.1 ECO database are those of release
+1.1, rebuilt from the same commit and held to the committed digest. The
+level ``arboga_iwf_metal`` rewires eleven spare gates, changes six masks and
+keeps every cell, fill and tap where it was; its sign-off result and the
+run that made it are given in the README and in run record 013. The
+hand-off views come from this level's database. Timing through the SRAMs,
+SRAM power and the rule deck's sampled windows are estimates. The review
+rows H1 to H6, N1 to N4 and M1 to M6 of :doc:`design_review` cover what
+readings of the landed design and the runs found.
