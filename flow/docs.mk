@@ -1,18 +1,18 @@
-# Pictures and tables of the documents, from the routed ECO database, included after eco/eco.mk
+# Pictures and tables of the documents, from the routed metal-only database, included after eco/metal.mk
 
-DOC_DEF ?= $(ECO_LAYOUT_DIR)/7_eco.def
-DOC_SOURCE := the routed ECO database of run 012
+DOC_DEF ?= $(METAL_LAYOUT_DIR)/7_metal.def
+DOC_SOURCE := the routed metal-only database of run 013
 
 .PHONY: placement-image pin-table check-pin-table check-pin-table-bad spare-table
 
 # Placement picture of the README and the specification
 placement-image: $(DOC_DEF) scripts/placement_image.py scripts/pin_table.py
-	$(PYTHON_EXE) scripts/placement_image.py $(DOC_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
+	$(PYTHON_EXE) scripts/placement_image.py $(DOC_DEF) $(addprefix --lef ,$(GDS_LEFS)) --used $(METAL_USED_SPARES) \
 	  --source "Placement in $(DOC_SOURCE)" --out doc/images/placement.png
 
 # Spare-cluster list of the integration notes
 spare-table: $(DOC_DEF) scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py $< --page doc/spares.rst --source "$(notdir $<), $(DOC_SOURCE)"
+	$(PYTHON) scripts/check_spares.py $< --used $(METAL_USED_SPARES) --page doc/spares.rst --source "$(notdir $<), $(DOC_SOURCE)"
 
 # Outline and pin table of the integration notes
 PIN_TABLE_DOC ?= doc/pins.rst

@@ -16,9 +16,9 @@ UNITS = ["u_parser", "u_lookup", "u_profile", "u_fifo", "u_realign", "u_builder"
 COLOURS = {
     "u_parser": 0x4E79A7, "u_lookup": 0xF28E2B, "u_profile": 0xE15759, "u_fifo": 0x76B7B2,
     "u_realign": 0x59A14F, "u_builder": 0xEDC948, "u_mgmt": 0xB07AA1, "u_regs": 0xFF9DA7,
-    "other": 0xA0A0A0, "spare": 0x000000,
+    "other": 0xA0A0A0, "spare": 0x000000, "used": 0xFF1010,
 }
-LEGEND = {unit: unit for unit in UNITS} | {"other": "clock tree, other", "spare": "spare cells"}
+LEGEND = {unit: unit for unit in UNITS} | {"other": "clock tree, other", "spare": "spare cells", "used": "spare cells used"}
 SKIPPED_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_CELLS = re.compile(r"^(clkbuf|clkload|sram_clkbuf)")
 SPARE_CELLS = re.compile(r"^spare_")
@@ -28,6 +28,7 @@ SPARE_CELLS = re.compile(r"^spare_")
 # clusters are about 3.5 x 0.5 um and get more, so that each shows as a mark.
 CELL_BLOAT = 0.12
 SPARE_BLOAT = 0.8
+USED_BLOAT = 1.6
 
 # Nets with more pins than this (scan enable, resets) say nothing about which
 # unit a cell belongs to, so they are left out of the unit propagation.
@@ -107,17 +108,19 @@ def unit_of(name):
     return None
 
 
-def assign_units(components, nets):
+def assign_units(components, nets, used=()):
     """Units by name prefix, then for unnamed logic by the units of the cells it is wired to."""
     units = {}
     for name, master, x, y, orientation in components:
-        if SPARE_CELLS.match(name):
+        if name in used:
+            units[name] = "used"
+        elif SPARE_CELLS.match(name):
             units[name] = "spare"
         elif CLOCK_CELLS.match(name):
             units[name] = "other"
         else:
             units[name] = unit_of(name)
-    open_cells = vote_units(units, nets, WIDE_NET, votes=lambda unit: unit not in (None, "other", "spare"))
+    open_cells = vote_units(units, nets, WIDE_NET, votes=lambda unit: unit not in (None, "other", "spare", "used"))
     for name in open_cells:
         units[name] = "other"
     return units
@@ -142,13 +145,21 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1100, help="picture width in pixels")
     parser.add_argument("--oversampling", type=int, default=2)
+    parser.add_argument("--used", help="list of the spare cells that a change uses, drawn in red")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     header, pin_text, components, nets = read_def(args.def_file)
     scale, die, core, _, _ = read_outline(header)
     pins = read_pins(pin_text)
-    units = assign_units(components, nets)
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    units = assign_units(components, nets, used)
+    missing = used - set(units)
+    if missing:
+        fail(f"used spares not in the DEF: {', '.join(sorted(missing))}")
 
     layout = db.Layout()
     layout.dbu = 1.0 / scale
@@ -180,7 +191,7 @@ def main():
         if master.startswith(("fakeram", "fakeregfile")):
             macros.append((name, box))
             continue
-        bloat = SPARE_BLOAT if units[name] == "spare" else CELL_BLOAT
+        bloat = {"spare": SPARE_BLOAT, "used": USED_BLOAT}.get(units[name], CELL_BLOAT)
         top.shapes(layers[units[name]]).insert(box.enlarged(bloat, bloat))
         drawn[units[name]] += 1
     if not macros:
@@ -231,7 +242,7 @@ def main():
     step = 9.0
     top_y = height_um - 4.0
     # A database without spares gets no spare entry.
-    entries = [unit for unit in COLOURS if unit != "spare" or drawn[unit]]
+    entries = [unit for unit in COLOURS if unit not in ("spare", "used") or drawn[unit]]
     for index, unit in enumerate(entries):
         y = top_y - index * step
         top.shapes(layers[unit]).insert(db.DBox(legend_x, y - 2.5, legend_x + 5.0, y + 2.5))
