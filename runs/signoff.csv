@@ -34,3 +34,20 @@ arboga_iwf_eco,setup_slack_ns,0.041249
 arboga_iwf_eco,synth_cells,37025
 arboga_iwf_eco,timed_endpoints,54914
 arboga_iwf_eco,wire_length_um,668737
+arboga_iwf_metal,bench_egress_beats_per_cycle,1
+arboga_iwf_metal,bench_ingress_beats_per_cycle,1
+arboga_iwf_metal,bench_packets_per_cycle,0.5
+arboga_iwf_metal,bench_sop_latency_cycles,11
+arboga_iwf_metal,cell_area_um2,7804.11
+arboga_iwf_metal,core_area_um2,51160.1
+arboga_iwf_metal,die_area_um2,52162
+arboga_iwf_metal,excepted_endpoints,748
+arboga_iwf_metal,exceptions,9
+arboga_iwf_metal,hold_slack_ns,0.002094
+arboga_iwf_metal,max_delays_ns,0.833
+arboga_iwf_metal,period_ns,0.833
+arboga_iwf_metal,power_mw,163.652
+arboga_iwf_metal,setup_slack_ns,0.040334
+arboga_iwf_metal,synth_cells,37068
+arboga_iwf_metal,timed_endpoints,54914
+arboga_iwf_metal,wire_length_um,669063
