@@ -9,14 +9,15 @@ at the SS corner, with 20 SRAM macros.
 
 ![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
-The picture is the placement of the routed ECO database of run 012, drawn by
-`scripts/placement_image.py` (`make placement-image`), with the 50 spare-cell
-clusters in black. It shows what the routed picture in the
+The picture is the placement of the routed metal-only database of run 013,
+drawn by `scripts/placement_image.py` (`make placement-image`), with the 50
+spare-cell clusters in black and the eleven spare cells that release 1.2
+uses in red. It shows what the routed picture in the
 [specification](doc/plan.rst) hides: the eight FIFO macros in the middle of
 the south band and where each unit's cells lie.
 
-The figures below come from run 012, the whole `make signoff` in a clean
-clone of commit fed06a6 ([runs/012](runs/012-release-1.1.rst)).
+The figures below come from run 013, the whole `make signoff` in a clean
+clone of commit 6d6e161 ([runs/013](runs/013-release-1.2.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +43,7 @@ clone of commit fed06a6 ([runs/012](runs/012-release-1.1.rst)).
 
 The late change, the outer DSCP from the inner packet when a profile's spare
 copy flag is set, is an ECO on the frozen routed database. It uses no spare
-cell.
+cell. Its figures come from run 012.
 
 | ECO target | Limit | Measured | Source |
 |---|---|---|---|
@@ -53,29 +54,50 @@ cell.
 | Setup and hold | met | +41.2 ps and +4.6 ps | sign-off `slack` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | run 012 |
 | Reserved M7 tracks | clear | clear | `make eco-floorplan` |
-| Hand-off views | complete and accepted | complete, every acceptance check passes | `make handoff` |
+| Hand-off views (release 1.1) | complete and accepted | complete, every acceptance check passed in run 012 | `make handoff` of 1.1 |
+
+The metal-only change of release 1.2, ICMP to a local endpoint punted, is
+made on the released 1.1 database by rewiring spare cells alone.
+
+| Metal-only target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added, removed, moved or resized | none | none (base layers, fill and taps as released) | sign-off `frozen` and `goals` |
+| Start is the released database | digest of 1.1 matches | matches (789,330 instances, 46 GDS layers) | `make metal-digest` |
+| Masks changed | as few as the fix allows | 6: M2, M3, M4, V1, V2, V3 (M1, V0 and V4 up unchanged) | `make metal-xor`, sign-off `frozen` with M5 to M9 and V4 to V8 held |
+| Spare cells used | from the nearest clusters, what is left still covers every logic cell | 11 of 800: 5 NAND2, 2 NOR2, 3 inverters, 1 AND2 (c13 gave up its only AND2) | `make metal-spares` |
+| Nets with new wiring | only the change's | 24: 11 new, 7 grown by a branch, 2 emptied, 4 ties | `scripts/compare_wiring.py` |
+| Units outside `u_parser` | synthesized as in 1.1 | identical, cell for cell and net for net | `make metal-units` |
+| Setup at `first_disp` | met | +40.3 ps and +48.1 ps (func, SS) | sign-off `slack` |
+| Setup and hold, every mode and corner | met | +40.3 ps (func, SS) and +2.1 ps (FF) | sign-off `slack` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | sign-off with `--record`, 6d6e161 |
+| Hand-off views | complete and accepted | see Status | `make handoff` |
 
 ## Status
 
-**Release 1.1.** The release figures come from run 012 on commit fed06a6,
-whose design, flow and checks are those of the release. The commits after it
-add its record and documents, and let the spare check and the placement
-picture share one helper (commit 1551ea1), which no build stage reads and
-which regenerates their outputs byte for byte; CI covers those commits.
+**Release 1.2.** The metal-only level's figures come from its whole sign-off
+with `--record` on commit 6d6e161 in the working build, whose figures
+`runs/signoff.csv` holds (commit ad837c9). The whole `make signoff` of the
+release in a clean clone is run 013 ([runs/013](runs/013-release-1.2.rst)),
+which gave SIGNOFF PASS for the frozen design; the first table above is
+the frozen design's, from run 012, which run 013 repeats.
 
-Release 1.1 is a new freeze of the base. The RTL is the one frozen at
-9916d56. Synthesis now builds the eight units apart and sweeps logic that no
-unit reads, layout adds spare-cell clusters, and the late change is applied
-again as an ECO on that base. 1.1's views replace 1.0's in chip assembly.
+Release 1.2 punts ICMP to a local endpoint (recognition step 2) as a
+metal-only change on the release 1.1 database. The RTL, model, bench and
+cases change by `eco/icmp.patch`, applied after the two patches of the late
+change, and `make metal` rewires eleven spare gates on the rebuilt 1.1
+database once it matches the committed digest. 1.2's views replace 1.1's in
+chip assembly.
 
-- The frozen design is **signed off**: SIGNOFF PASS (29 checks passed, 5 not
-  applicable), and our own checks pass.
-- The ECO database, which the hand-off views come from, is **signed off**:
-  SIGNOFF PASS (30 checks passed, 4 not applicable). Its equivalence, open in
-  release 1.0, passes, since the patched synthesis now leaves every unit
-  outside the change as it was. `signoff/pending` is empty.
-- The hand-off views are complete, and every acceptance check of
-  [integration notes](doc/integration.rst) passes on them.
+- The frozen design is **signed off**: SIGNOFF PASS in run 013, as in
+  release 1.1.
+- The 1.1 ECO database, the start of the change, is rebuilt from the same
+  commit and matches the committed digest of release 1.1.
+- The metal-only level `arboga_iwf_metal` is **signed off**: SIGNOFF PASS
+  (29 checks passed, 5 not applicable), with `base_layers` kept and M5 to
+  M9 and V4 to V8 held, and our own checks pass (digest, layer XOR, spares,
+  units, wiring compare, bench, scan shift, reset from X, each failing on
+  its bad input). `signoff/pending` is empty.
+- The hand-off views come from the metal-only database.
 
 These figures are estimates: timing through the SRAMs and the timing models
 (the kit's SRAM views are typical-only, derated 10%), SRAM power and so the IR
@@ -84,6 +106,30 @@ drop (Liberty figure plus the specification's figure a macro), and DRC
 
 Known weaknesses:
 
+- The metal-only change leaves 40.3 ps of setup at `first_disp[0]` and
+  48.1 ps at `first_disp[1]` (func, SS), now the block's worst setup path by
+  0.9 ps. The first wiring, seven gates behind the old drivers, missed by
+  48.7 ps, because x1 spares in clusters 20 to 60 um apart cost 50 to 150 ps
+  a hop at SS; the pre-routing estimate had left that wire out
+  ([runs/013](runs/013-release-1.2.rst)).
+- Hold at FF on the metal-only database is +2.1 ps (+4.6 ps on the 1.1 ECO
+  database), on the same `in_data[260]` path as below; the new wires run
+  through the parser's input registers. It passes with less room.
+- The old disposition drivers (a NAND2 and an AND3) stay in place without a
+  load, as a metal-only change must leave them.
+- The spare check's cover rule keeps single-kind spares (AND2, OR2, XOR2,
+  AOI22, OAI22) in 40 of the 50 clusters, since those clusters are the only
+  cover of some logic cells, so a later metal-only change has mostly NAND2,
+  NOR2, inverters and buffers to work with.
+- The routing session sees each grown net's held wires and its new branch as
+  two nets and reports 14 shorts and minimum areas between them at their
+  shared pin; the stage counts those apart, and the router's check of the
+  spliced database and sign-off's DRC and LVS see the nets whole and pass.
+- The digest's GDS layer hashes and the layer XOR depend on how KLayout
+  prints shapes, so another KLayout version may need the digest written
+  again from a rebuild of release 1.1.
+- Eleven spare gates mean eleven instances whose names say `spare` but carry
+  function; the used list `eco/metal_spares.txt` names them.
 - Hold at FF is +3.2 ps on the frozen design (+7.0 ps in 1.0), and the `clk`
   port registers lie 27.1 ps from the mean arrival against our own report's
   30 ps (12.6 ps in 1.0). Both pass with less room, and they are one effect:
@@ -135,11 +181,13 @@ product and can be a link to a larger disk.
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
-| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO, and the hand-off |
+| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO and the metal-only change, and the hand-off |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
 | `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
+| `make metal` | The metal-only ICMP punt: three-patch copy, its synthesis, digest check of the rebuilt 1.1 database, the spare wiring, routing and splice, GDS, layer XOR and our checks |
+| `make metal-signoff` | Sign-off of the level `arboga_iwf_metal` |
 | `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
-| `make handoff` | The hand-off views from the ECO database, with the integrator's acceptance checks |
+| `make handoff` | The hand-off views from the metal-only database, with the integrator's acceptance checks and the layer XOR against 1.1 |
 | `make placement-image`, `make pin-table`, `make spare-table` | The README's placement picture and the integration notes' pin and spare-cluster tables, from the routed ECO database |
 | `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
