@@ -340,7 +340,7 @@ wire_spare $gate [list A $both_terms_n B $icmp_n Y $punt_term_n]
 # The old disposition nets lose their flop and keep only their driver, and
 # the ties lose the used inputs. They lie on M1 to M4 alone, so their wires
 # go and the ties are routed again whole. Every grown net keeps its wires and
-# gains a branch from its driver pin.
+# gains a branch from one of its pins.
 foreach inst $used_spares {
     regexp {^spare_c(\d+)_} [$inst getName] -> cluster
     set tie [$block findNet spare_c${cluster}_tie]
@@ -357,7 +357,7 @@ puts "ECO nets: [llength $new_nets] new, [llength $grown_nets] grown, [llength $
 
 set layout_dir [setting LAYOUT_DIR build/${design}_metal/layout]
 set handle [open $layout_dir/changes.txt w]
-puts $handle "# Written by eco/metal.tcl: nets routed whole, and branches from a driver pin to new loads"
+puts $handle "# Written by eco/metal.tcl: nets routed whole, and branches from a pin of a grown net to its new loads"
 foreach net [concat $new_nets $rerouted] {
     if {[llength [$net getITerms]] > 1} {
         puts $handle "route [$net getName]"

@@ -3,7 +3,7 @@
 
 scratch: every net outside the change becomes a special net with its wires
 as they are, so that the router can move none of them; each grown net lends
-its driver pin to a branch net, which joins it to the new loads.
+one of its pins to a branch net, which joins it to the new loads.
 splice: the routed nets and branches go back into the patched DEF.
 """
 
@@ -150,15 +150,15 @@ def scratch(args):
             continue
         net_head, routing = pins_and_routing(statement)
         if name in branches:
-            driver_inst, driver_pin, loads = branches[name]
-            driver = f"( {driver_inst} {driver_pin} )"
-            if driver not in net_head:
-                raise SystemExit(f"branch of {name}: no pin {driver}")
-            net_head = net_head.replace(driver, "", 1)
+            source_inst, source_pin, loads = branches[name]
+            source = f"( {source_inst} {source_pin} )"
+            if source not in net_head:
+                raise SystemExit(f"branch of {name}: no pin {source}")
+            net_head = net_head.replace(source, "", 1)
             for inst, pin in loads:
                 net_head = net_head.replace(f"( {inst} {pin} )", "", 1)
             pins = " ".join(f"( {inst} {pin} )" for inst, pin in loads)
-            regular.append(f"    - metal_branch.{name} {driver} {pins} + USE SIGNAL ;\n")
+            regular.append(f"    - metal_branch.{name} {source} {pins} + USE SIGNAL ;\n")
         paths = special_paths(routing_elements(routing), widths, dbu) if routing else []
         text = "    " + net_head.strip()
         for index, path in enumerate(paths):
