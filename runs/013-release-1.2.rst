@@ -105,18 +105,34 @@ Whole sign-off
 --------------
 
 ``make signoff SIGNOFF_CORES=8`` ran in a fresh clone of commit 6d6e161 with
-an empty build folder. Its first sign-off, of the frozen design, gave SIGNOFF
-PASS (28 passed; ``lock`` is not applicable in a clone outside the working
-tree). Before the run reached the metal-only level, the clone was moved
-forward to ad837c9, whose only changes since 6d6e161 are documents and the
-new rows of ``runs/signoff.csv``, so that the level's ``record`` check had
-its rows. The rest of the run is given below once it ends.
+an empty build folder and exited 0 after 154 minutes. Before the run reached
+the metal-only level, the clone was moved forward to ad837c9, whose only
+changes since 6d6e161 are documents and the level's new rows of
+``runs/signoff.csv``, so that its ``record`` check had them.
+
+::
+
+    SIGNOFF PASS arboga_iwf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arboga_iwf_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arboga_iwf_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone outside the working tree. The frozen
+design's and the ECO's figures equal run 012's (setup +41.2 ps, hold +3.2
+and +4.6 ps, 7,788.1 and 7,804.1 um2, 163.6 mW, IR 1.45%), and the rebuilt
+ECO database matched the digest. The metal level's figures equal those of
+the ``--record`` run, and its ``record`` check passed on them. Our own checks
+of all three levels passed, each bad case failing as it should, and the
+hand-off views from the metal-only database passed every acceptance check,
+the netlist and GDS checks with their bad cases among them. ``6_final.def``,
+``7_eco.def`` and ``7_metal.def`` are byte for byte those of the working
+build. CI passed 25 of 25 steps in a clean clone of ad837c9 with an empty
+HOME.
 
 Before and after
 ----------------
 
 Run 012 is the 1.1 ECO level in the whole sign-off of fed06a6; the metal-only
-level is from the ``--record`` sign-off above.
+level is from run 013, whose figures equal the ``--record`` sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +142,7 @@ level is from the ``--record`` sign-off above.
      - Metal-only level (1.2)
    * - Verdict
      - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 29 passed (``record`` not applicable while recording)
+     - SIGNOFF PASS, 29 passed
    * - Setup, func at SS
      - +41.2 ps (border path)
      - +40.3 ps (``first_disp[0]``)

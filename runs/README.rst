@@ -127,7 +127,7 @@ area in um2. The record of each run gives its cause and what followed.
      - 7,788.1 and 7,804.1
    * - :doc:`013-release-1.2`
      - 6d6e161
-     - metal-only ICMP punt: first wiring FAIL (slack -48.7), release wiring SIGNOFF PASS with ``--record``; make signoff, clean checkout
+     - metal-only ICMP punt: first wiring FAIL (slack -48.7); make signoff, clean checkout: PASS at all three levels, views accepted
      - +40.3
      - 0
      - +2.1

@@ -69,17 +69,17 @@ made on the released 1.1 database by rewiring spare cells alone.
 | Units outside `u_parser` | synthesized as in 1.1 | identical, cell for cell and net for net | `make metal-units` |
 | Setup at `first_disp` | met | +40.3 ps and +48.1 ps (func, SS) | sign-off `slack` |
 | Setup and hold, every mode and corner | met | +40.3 ps (func, SS) and +2.1 ps (FF) | sign-off `slack` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | sign-off with `--record`, 6d6e161 |
-| Hand-off views | complete and accepted | see Status | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, `record` among them) | run 013 |
+| Hand-off views | complete and accepted | complete, every acceptance check passes, layer XOR beside them | `make handoff`, run 013 |
 
 ## Status
 
-**Release 1.2.** The metal-only level's figures come from its whole sign-off
-with `--record` on commit 6d6e161 in the working build, whose figures
-`runs/signoff.csv` holds (commit ad837c9). The whole `make signoff` of the
-release in a clean clone is run 013 ([runs/013](runs/013-release-1.2.rst)),
-which gave SIGNOFF PASS for the frozen design; the first table above is
-the frozen design's, from run 012, which run 013 repeats.
+**Release 1.2.** The release figures come from run 013, the whole `make
+signoff` in a clean clone of commit 6d6e161 ([runs/013](runs/013-release-1.2.rst)),
+154 minutes, exit 0. Before the run reached the metal-only level, the clone
+was moved forward to ad837c9, whose changes are documents and the level's
+rows of `runs/signoff.csv`. The first two tables above are those of run 012,
+which run 013 repeats figure for figure. CI passed 25 of 25 on ad837c9.
 
 Release 1.2 punts ICMP to a local endpoint (recognition step 2) as a
 metal-only change on the release 1.1 database. The RTL, model, bench and
@@ -88,16 +88,20 @@ change, and `make metal` rewires eleven spare gates on the rebuilt 1.1
 database once it matches the committed digest. 1.2's views replace 1.1's in
 chip assembly.
 
-- The frozen design is **signed off**: SIGNOFF PASS in run 013, as in
-  release 1.1.
-- The 1.1 ECO database, the start of the change, is rebuilt from the same
-  commit and matches the committed digest of release 1.1.
+- The frozen design is **signed off**: SIGNOFF PASS (28 checks passed;
+  `lock` is not applicable in a clone outside the working tree).
+- The 1.1 ECO database, the start of the change, is **signed off** again
+  (SIGNOFF PASS, 29 passed) and matches the committed digest of release 1.1.
 - The metal-only level `arboga_iwf_metal` is **signed off**: SIGNOFF PASS
-  (29 checks passed, 5 not applicable), with `base_layers` kept and M5 to
-  M9 and V4 to V8 held, and our own checks pass (digest, layer XOR, spares,
-  units, wiring compare, bench, scan shift, reset from X, each failing on
-  its bad input). `signoff/pending` is empty.
-- The hand-off views come from the metal-only database.
+  (29 checks passed, `record` among them), with `base_layers` kept and M5
+  to M9 and V4 to V8 held, and our own checks pass (digest, layer XOR,
+  spares, units, wiring compare, floorplan, bench, scan shift, reset from
+  X, each failing on its bad input). `signoff/pending` is empty.
+- The hand-off views come from the metal-only database, and every
+  acceptance check of the [integration notes](doc/integration.rst) passes
+  on them. `arboga_iwf_layers_against_1.1.txt` goes beside them.
+- The frozen, ECO and metal-only DEFs of run 013 are identical, byte for
+  byte, to those of the working build.
 
 These figures are estimates: timing through the SRAMs and the timing models
 (the kit's SRAM views are typical-only, derated 10%), SRAM power and so the IR
