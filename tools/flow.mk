@@ -29,7 +29,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 # Synthesis
 SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.3
-SYNTH_SETTINGS = top=$(DESIGN) files=$(RTL_FILES) include=$(RTL_INCLUDE) parse_window=$(PARSE_WINDOW_BYTES) effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE) threads=$(SYNTH_THREADS) tools=$(TOOL_VERSIONS)
+SYNTH_SETTINGS = top=$(DESIGN) files=$(SYNTH_RTL_FILES) include=$(RTL_INCLUDE) parse_window=$(PARSE_WINDOW_BYTES) effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE) threads=$(SYNTH_THREADS) tools=$(TOOL_VERSIONS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 $(SYNTH_DIR)/synth.inputs: FORCE | check-files
 	$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -53,17 +53,17 @@ define synthesize
 endef
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),)
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL_FILES),)
 
 # Layout stages
 # Each stage reads the database that the one before it left in LAYOUT_DIR.
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_DIR)/synth.v FLOW_SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PNR_THREADS=$(PNR_THREADS)
-LAYOUT_SETTINGS = threads=$(PNR_THREADS) tools=$(TOOL_VERSIONS)
+LAYOUT_SETTINGS = threads=$(PNR_THREADS) tools=$(TOOL_VERSIONS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 # $(call layout_stage,SCRIPT,OUTPUT STAGE,INPUT FILE)
 define layout_stage
 $(LAYOUT_DIR)/$(2).inputs: FORCE $(3)
-	$$(call update_stamp,$$@,$(3) flow/$(1).tcl flow/settings.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
+	$$(call update_stamp,$$@,$(3) flow/$(1).tcl flow/settings.tcl $(GRADE_TCL) $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/$(2).inputs
 	@echo "layout: $(1) -> $(2)"
@@ -115,7 +115,7 @@ $(EQ_PASS): $(EQ_DIR)/eqcheck.inputs
 	@mkdir -p $(EQ_REAL)/in
 	@$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  $(if $(PARSE_WINDOW_BYTES),-G PARSE_WINDOW_BYTES=$(PARSE_WINDOW_BYTES)) $(addprefix -I ,$(RTL_INCLUDE)) \
-	  --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
+	  --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(SYNTH_RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_REAL)/ref.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages
 	@$(PYTHON) tools/eqcheck.py --synth $(SYNTH_DIR)/synth.v --netlist $(EQ_NETLIST) --out $(EQ_REAL) --top $(DESIGN) \
