@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
-SDC_INCLUDES := constraints/common.sdc constraints/interface.sdc
+SDC_INCLUDES := constraints/period.sdc constraints/common.sdc constraints/interface.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) $(SDC_INCLUDES) constraints/func.sdc constraints/shift.sdc flow/corners.tcl
 
 # Empty keeps the RTL's default. Trials pass another value here, never in the RTL.
@@ -24,7 +24,18 @@ PARSE_WINDOW_BYTES ?=
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(SYNTH_SDC) $(SDC_INCLUDES)
+# The files that synthesis reads: the RTL, or a grade's patched copy of it
+SYNTH_RTL_FILES = $(RTL_FILES)
+SYNTH_INPUTS = $(SYNTH_RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(SYNTH_SDC) $(SDC_INCLUDES)
+
+# Speed grade: empty for the 1.2 GHz part, fast for the 1.3 GHz grade, which
+# builds the same stages in a folder of its own (fast/grade.mk).
+GRADE ?=
+ifeq ($(GRADE),fast)
+include fast/grade.mk
+else ifneq ($(GRADE),)
+$(error GRADE is empty or fast, not $(GRADE))
+endif
 
 # Stages rerun on content, not on time: each keeps a stamp of its inputs'
 # hashes and settings, rewritten only when that text changes.
@@ -48,6 +59,13 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
 include flow/docs.mk
+
+# The 1.3 GHz grade's stages and checks, from the patched copy:
+# make fast-synth, fast-place, fast-gds and so on
+ifeq ($(GRADE),)
+fast-%: metal-source
+	$(MAKE) GRADE=fast $*
+endif
 
 synth: $(SYNTH_DIR)/synth.v
 

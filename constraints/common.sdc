@@ -30,9 +30,9 @@ set register_port_registers [all_registers -clock mgmt_clk]
 # synchronizers, and the held address, data, row and read data are sampled only
 # under a synchronized level, so each direction is bounded to one core period.
 # The bounds name registers, not clocks, so that scan_en stays a plain port.
-set_max_delay -ignore_clock_latency 833 -from $core_registers -to $register_port_registers
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $register_port_registers
 # Same bound from the register port side into the core
-set_max_delay -ignore_clock_latency 833 -from $register_port_registers -to $core_registers
+set_max_delay -ignore_clock_latency $core_period -from $register_port_registers -to $core_registers
 # No hold relation between asynchronous clocks, core to register port
 set_false_path -hold -from $core_registers -to $register_port_registers
 # No hold relation between asynchronous clocks, register port to core
@@ -41,6 +41,6 @@ set_false_path -hold -from $register_port_registers -to $core_registers
 # Asynchronous resets
 # rst_n and mgmt_rst_n have no clock at the pin and only feed their domains'
 # reset synchronizers, so they get the crossing bound in place of a port delay.
-set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n mgmt_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n mgmt_rst_n}]
 # Asynchronous resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]

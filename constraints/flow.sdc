@@ -1,7 +1,8 @@
 # Layout constraints: the functional clocks with scan_en left free
 
 # Clocks
-create_clock -name clk -period 833 [get_ports clk]
+source constraints/period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
 
 source constraints/common.sdc
@@ -41,7 +42,8 @@ set_input_delay {*}$mgmt -min 0 -add_delay [get_ports scan_en]
 
 # Shift paths at the core clock
 # scan_en and the core chains' ports change only at the 10 ns shift rate, so
-# their setup gets twelve core periods (9,996 ps) and hold stays at the launch
+# their setup gets twelve core periods (9,996 ps at 833 ps, 9,228 ps at 769 ps,
+# both inside the 10 ns shift period) and hold stays at the launch
 # edge. Internal scan paths keep a single cycle, which is where hold repair acts.
 set_multicycle_path -setup 12 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk]
 # Hold back at the launch edge for the shift inputs above

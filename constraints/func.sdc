@@ -1,7 +1,8 @@
 # Functional mode
 
 # Clocks
-create_clock -name clk -period 833 [get_ports clk]
+source constraints/period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
 
 source constraints/common.sdc
@@ -21,6 +22,6 @@ source constraints/interface.sdc
 # scan_in reaches only the scan inputs of flops, which carry no data while
 # scan_en is low, and the specification gives it no functional budget. We bound
 # it like the asynchronous inputs instead of leaving it untimed.
-set_max_delay -ignore_clock_latency 833 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
 # Scan data has no hold relation in this mode
 set_false_path -hold -from [get_ports {scan_in[*]}]

@@ -1,6 +1,8 @@
 # Scan shift mode at 100 MHz
 
 # Clocks
+# The core period still bounds the crossings (constraints/common.sdc).
+source constraints/period.sdc
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 

@@ -133,6 +133,14 @@ set async_inputs {rst_n mgmt_rst_n}
 set clk_chains 15
 set mgmt_chain 15
 
+# Speed grade
+# A grade's own settings, such as the 1.3 GHz grade's flow/grade_fast.tcl,
+# are read last and override the ones above.
+set grade_settings [setting GRADE_TCL ""]
+if {$grade_settings ne ""} {
+    source $grade_settings
+}
+
 proc read_libraries {} {
     global platform vt_flavours macro_libs
     foreach flavour $vt_flavours {

@@ -1,0 +1,26 @@
+# Layout settings of the 1.3 GHz speed grade (769 ps core clock), read after
+# flow/settings.tcl when GRADE_TCL names this file
+
+# Threshold voltages
+# Placement, the tree and routing repair with RVT and LVT only. SLVT comes in
+# afterwards, in the targeted pass on the cones of the endpoints that still
+# fail (flow/slvt_pass.tcl), so that its share stays well inside the limit.
+lappend dont_use_cells *_ASAP7_75t_SL
+
+# Spare cells
+# The same kinds, counts and reach as the 1.2 GHz part, in LVT and at x2 drive
+# where the kit has one (AOI22 and OAI22 stop at x1). A change on a grade that
+# closes near zero slack can afford no x1 RVT hop.
+set spare_cells {
+    inv   INVx2    2
+    buf   BUFx2    2
+    nand2 NAND2x2  2
+    nor2  NOR2x2   2
+    and2  AND2x2   1
+    or2   OR2x2    1
+    xor2  XOR2x2   1
+    aoi22 AOI22x1  1
+    oai22 OAI22x1  1
+    dff   DFFHQNx2 2
+}
+set spare_flavour L
