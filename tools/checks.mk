@@ -11,6 +11,8 @@ CHECKS_DB ?= $(LAYOUT_DIR)/3_repair.odb
 CHECKS_DEF ?= $(CHECKS_DB:.odb=.def)
 CHECKS_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECKS_DB:.odb=.v))
 CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
+# Testbenches and their scripts; a grade built from a patched copy uses the copy's
+CHECKS_TESTS ?= tests
 
 .PHONY: scan-shift scan-shift-bad scan-chains-bad reset-x reset-x-bad check-netlist check-netlist-bad turnaround turnaround-bad
 
@@ -46,42 +48,42 @@ define expect_check_failure
 endef
 
 # Scan shift
-$(CHECKS_DIR)/chains.f: $(CHECKS_NETLIST) $(CHAIN_REPORT) tests/scan/chains.py
-	$(PYTHON) tests/scan/chains.py describe $(CHECKS_NETLIST) --report $(CHAIN_REPORT) --plusargs $@
+$(CHECKS_DIR)/chains.f: $(CHECKS_NETLIST) $(CHAIN_REPORT) $(CHECKS_TESTS)/scan/chains.py
+	$(PYTHON) $(CHECKS_TESTS)/scan/chains.py describe $(CHECKS_NETLIST) --report $(CHAIN_REPORT) --plusargs $@
 
-SCAN_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/scan_shift_tb.sv -f $(CHECKS_DIR)/chains.f --top scan_shift_tb
+SCAN_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_TESTS)/scan/scan_shift_tb.sv -f $(CHECKS_DIR)/chains.f --top scan_shift_tb
 
 scan-shift: $(CHECKS_DIR)/chains.f $(CELL_MODELS)
 	$(SCAN_RUN) $(CHECKS_NETLIST) > $(CHECKS_DIR)/scan_shift.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_shift.log; exit 1; }
 	@grep "^scan shift:" $(CHECKS_DIR)/scan_shift.log
 
-$(CHECKS_DIR)/scan_broken.v: $(CHECKS_NETLIST) tests/scan/chains.py
-	$(PYTHON) tests/scan/chains.py break $< --chain 5 --output $@
+$(CHECKS_DIR)/scan_broken.v: $(CHECKS_NETLIST) $(CHECKS_TESTS)/scan/chains.py
+	$(PYTHON) $(CHECKS_TESTS)/scan/chains.py break $< --chain 5 --output $@
 
 # The chains are described by the intact netlist; the broken copy must fail against them.
 scan-shift-bad: $(CHECKS_DIR)/chains.f $(CHECKS_DIR)/scan_broken.v $(CELL_MODELS)
 	$(call expect_check_failure,$(SCAN_RUN) $(CHECKS_DIR)/scan_broken.v,$(CHECKS_DIR)/scan_shift_bad.log,chain 5 failed)
 
 # The same broken copy, described, must show flops that no chain reaches.
-scan-chains-bad: $(CHECKS_DIR)/scan_broken.v $(CHAIN_REPORT) tests/scan/chains.py
-	$(call expect_check_failure,$(PYTHON) tests/scan/chains.py describe $(CHECKS_DIR)/scan_broken.v --report $(CHAIN_REPORT) \
+scan-chains-bad: $(CHECKS_DIR)/scan_broken.v $(CHAIN_REPORT) $(CHECKS_TESTS)/scan/chains.py
+	$(call expect_check_failure,$(PYTHON) $(CHECKS_TESTS)/scan/chains.py describe $(CHECKS_DIR)/scan_broken.v --report $(CHAIN_REPORT) \
 	  --plusargs $(CHECKS_DIR)/chains_broken.f,$(CHECKS_DIR)/scan_chains_bad.log,flops outside the chains)
 
 # Reset from X
-RESET_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv --top reset_x_tb
+RESET_RUN = $(SIMULATE) $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_TESTS)/reset_x/reset_x_tb.sv --top reset_x_tb
 
 reset-x: $(CHECKS_NETLIST) $(CELL_MODELS)
 	$(RESET_RUN) $(CHECKS_NETLIST) > $(CHECKS_DIR)/reset_x.log 2>&1 || { tail -20 $(CHECKS_DIR)/reset_x.log; exit 1; }
 	@grep "^reset from X:" $(CHECKS_DIR)/reset_x.log
 
-$(CHECKS_DIR)/reset_cut.v: $(CHECKS_NETLIST) tests/reset_x/cut_reset.py
-	$(PYTHON) tests/reset_x/cut_reset.py $< --output $@
+$(CHECKS_DIR)/reset_cut.v: $(CHECKS_NETLIST) $(CHECKS_TESTS)/reset_x/cut_reset.py
+	$(PYTHON) $(CHECKS_TESTS)/reset_x/cut_reset.py $< --output $@
 
 reset-x-bad: $(CHECKS_DIR)/reset_cut.v $(CELL_MODELS)
 	$(call expect_check_failure,$(RESET_RUN) $(CHECKS_DIR)/reset_cut.v,$(CHECKS_DIR)/reset_x_bad.log,in_ready unknown after reset)
 
 # Vt share, utilization and counts
-CHECK_NETLIST_RUN = $(PYTHON) scripts/check_netlist.py --platform $(PLATFORM)
+CHECK_NETLIST_RUN = $(PYTHON) scripts/check_netlist.py --platform $(PLATFORM)$(if $(SLVT_LIMIT), --slvt-limit $(SLVT_LIMIT))
 
 check-netlist: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	$(CHECK_NETLIST_RUN) $(CHECKS_NETLIST) --def $(CHECKS_DEF) --synthesized $(SYNTH_DIR)/synth.v | tee $(CHECKS_DIR)/check_netlist.log
