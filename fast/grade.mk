@@ -16,6 +16,12 @@ CORE_PERIOD := 769
 # Synthesis maps to LVT and RVT only, LVT first for the flops.
 SYNTH_VT_FLAVOURS := L R
 GRADE_TCL := flow/grade_fast.tcl
+# SLVT and clock-buffer swaps on the routed database (flow/tune.tcl)
+ROUTE_TUNE := 1
 export CORE_PERIOD SYNTH_VT_FLAVOURS GRADE_TCL
 
-GRADE_SETTINGS := grade=fast period=$(CORE_PERIOD) synth_vt=$(SYNTH_VT_FLAVOURS)
+include tools/grade_fast.mk
+
+GRADE_SETTINGS := grade=fast period=$(CORE_PERIOD) synth_vt=$(SYNTH_VT_FLAVOURS) $(PNR_GRADE_SETTINGS)
+
+include fast/checks.mk

@@ -225,6 +225,179 @@ read_scenes
 set_wire_values
 estimate_parasitics -placement
 reread_constraints
+
+# SRAM clocks at the registers' mean arrival
+# Fed one level above their nearest leaf, the SRAMs are clocked about 70 ps
+# after the registers at 769 ps, which the map reads can't spare and which
+# puts hold buffers on the address paths. With sram_clock_feed set to mean,
+# each SRAM buffer moves up the tree to the net whose arrival, plus what the
+# buffer and its pins add now, lands nearest the mean of the core registers.
+if {$sram_clock_feed eq "mean"} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+        if {[get_property $pin is_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    set target [expr {$total / $count}]
+    puts [format "SRAM clocks: core registers' mean arrival %.1f ps over %d pins" $target $count]
+    for {set index 1} {$index <= $sram_buffer_count} {incr index} {
+        set buffer [$block findInst sram_clkbuf_$index]
+        set input [$buffer findITerm A]
+        set feed [$input getNet]
+        set loads [list]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [get_property [get_pins [$iterm getName]] arrival_max_rise]
+            }
+        }
+        set pin_arrival [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
+        set feed_arrival [get_property [get_pins [[net_driver $feed] getName]] arrival_max_rise]
+        set offset [expr {$pin_arrival - $feed_arrival}]
+        set best [list [expr {abs($pin_arrival - $target)}] $feed $pin_arrival]
+        set net $feed
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
+                break
+            }
+            set estimate [expr {[get_property [get_pins [[net_driver $net] getName]] arrival_max_rise] + $offset}]
+            if {abs($estimate - $target) < [lindex $best 0]} {
+                set best [list [expr {abs($estimate - $target)}] $net $estimate]
+            }
+        }
+        lassign $best -> chosen estimate
+        if {$chosen ne $feed} {
+            $input disconnect
+            $input connect $chosen
+        }
+        puts [format "SRAM clock buffer %d: %.1f ps from %s, about %.1f ps from %s" \
+            $index $pin_arrival [$feed getName] $estimate [$chosen getName]]
+    }
+    estimate_parasitics -placement
+    reread_constraints
+}
+# Port registers near the mean arrival
+# The chip's budgets count from the registers' mean arrival, so a port
+# register clocked far from it takes its gap out of a neighbour's budget.
+# Those beyond port_register_spread are hung on a nearby leaf of the same
+# gate whose registers arrive nearer the mean, a few to a leaf.
+if {$port_register_spread ne ""} {
+    set data_inputs [list]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [concat clk mgmt_clk $async_inputs scan_en]} {
+            lappend data_inputs $port
+        }
+    }
+    set port_registers [dict create]
+    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {![get_property $pin is_port]} {
+            dict set port_registers [get_full_name [$pin instance]] 1
+        }
+    }
+
+    # Leaf nets of clk with their registers' arrivals and places, and the gate
+    # or port above them
+    set leaves [dict create]
+    set total 0.0
+    set count 0
+    foreach cell [all_registers -clock clk -edge_triggered] {
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set arrival [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        incr count
+        lassign [$iterm getAvgXY] found x y
+        dict lappend leaves [[$iterm getNet] getName] [list $inst $arrival $x $y]
+    }
+    set mean [expr {$total / $count}]
+    set leaf_arrival [dict create]
+    set leaf_domain [dict create]
+    dict for {name sinks} $leaves {
+        set sum 0.0
+        foreach sink $sinks {
+            set sum [expr {$sum + [lindex $sink 1]}]
+        }
+        dict set leaf_arrival $name [expr {$sum / [llength $sinks]}]
+        set net [$block findNet $name]
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        dict set leaf_domain $name [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+    }
+
+    set limit [expr {$port_register_spread}]
+    set reach [expr {40.0 * $dbu_per_um}]
+    set added [dict create]
+    set moved 0
+    set left 0
+    dict for {name sinks} $leaves {
+        foreach sink $sinks {
+            lassign $sink inst arrival x y
+            if {![dict exists $port_registers [$inst getName]] || abs($arrival - $mean) <= $limit} {
+                continue
+            }
+            set best ""
+            dict for {other others} $leaves {
+                if {$other eq $name || [dict get $leaf_domain $other] ne [dict get $leaf_domain $name]
+                    || ([dict exists $added $other] && [dict get $added $other] >= 4)} {
+                    continue
+                }
+                set gap [expr {abs([dict get $leaf_arrival $other] - $mean)}]
+                if {$gap > $limit / 2.0} {
+                    continue
+                }
+                set distance ""
+                foreach candidate $others {
+                    set d [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]
+                    if {$distance eq "" || $d < $distance} {
+                        set distance $d
+                    }
+                }
+                if {$distance > $reach} {
+                    continue
+                }
+                set cost [expr {$gap + 0.3 * $distance / $dbu_per_um}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $other]
+                }
+            }
+            if {$best eq ""} {
+                incr left
+                puts [format "Port register %s at %+.1f ps from the mean: no leaf nearby" [$inst getName] [expr {$arrival - $mean}]]
+                continue
+            }
+            set target [lindex $best 1]
+            set iterm [$inst findITerm CLK]
+            $iterm disconnect
+            $iterm connect [$block findNet $target]
+            dict incr added $target
+            incr moved
+            puts [format "Port register %s at %+.1f ps from the mean moved to %s at %+.1f ps" [$inst getName] \
+                [expr {$arrival - $mean}] $target [expr {[dict get $leaf_arrival $target] - $mean}]]
+        }
+    }
+    puts [format "Port registers: mean arrival %.1f ps, %d moved, %d left beyond %.1f ps" $mean $moved $left $limit]
+    estimate_parasitics -placement
+    reread_constraints
+}
+
 report_clock_skew
 report_scene_timing tree
 

@@ -7,6 +7,12 @@
 # fail (flow/slvt_pass.tcl), so that its share stays well inside the limit.
 lappend dont_use_cells *_ASAP7_75t_SL
 
+# Clock gates
+# The DC gates need 30 to 40 ps more enable setup at the slow corner than the
+# plain ones of the same drive, which the egress gate, enabled from out_ready
+# and clocked well ahead of the registers, can't give.
+lappend dont_use_cells ICG*DC_ASAP7*
+
 # Spare cells
 # The same kinds, counts and reach as the 1.2 GHz part, in LVT and at x2 drive
 # where the kit has one (AOI22 and OAI22 stop at x1). A change on a grade that
@@ -24,3 +30,19 @@ set spare_cells {
     dff   DFFHQNx2 2
 }
 set spare_flavour L
+
+# Clock tree
+# The SRAMs are clocked at the registers' mean arrival, so that the map reads
+# get back the lateness of the leaf feed and their address paths lose the
+# hold buffers that the lateness needed.
+set sram_clock_feed mean
+
+# Port registers beyond 15 ps of the mean arrival move to a nearer leaf after
+# the tree, and the late branches that routing leaves get SLVT tree buffers.
+set port_register_spread 15
+
+# Flavour swaps on the routed database (flow/tune.tcl)
+# Paths under the target slack (ps, the flow's extraction) get SLVT cells,
+# unless a swap leaves less hold slack than the floor at the fast corner.
+set slvt_target_slack 10.0
+set slvt_hold_floor 3.0

@@ -19,13 +19,14 @@ layout-image: $(LAYOUT_DIR)/3_repair.def
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/logs/layout_image.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/layout_image.log; exit 1; }
 
+# A speed grade adds its own settings and limits in FLOORPLAN_CHECK_OPTIONS and SPARES_CHECK_OPTIONS.
 check-floorplan: $(LAYOUT_DIR)/3_repair.def
-	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def $(FLOORPLAN_CHECK_OPTIONS)
 
 # The check must reject the deliberately bad layout, for the reasons it holds.
 check-floorplan-bad:
 	@status=0; output=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def \
-	  --floorplan tests/cases/floorplan_bad.def) || status=$$?; \
+	  --floorplan tests/cases/floorplan_bad.def $(FLOORPLAN_CHECK_OPTIONS)) || status=$$?; \
 	 if [ $$status -eq 0 ]; then echo "check_floorplan.py passed a bad layout"; exit 1; fi; \
 	 for reason in "reserved M7 tracks are defined" "supply shapes on M7 lie on reserved tracks" \
 	   "signal wires or vias on reserved M7 tracks" "in_data\[511\] is on the south edge"; do \
@@ -37,7 +38,7 @@ check-floorplan-bad:
 SPARES_DEF ?= $(LAYOUT_DIR)/3_repair.def
 
 check-spares: $(SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py $<
+	$(PYTHON) scripts/check_spares.py $< $(SPARES_CHECK_OPTIONS)
 
 # A copy with the cluster that alone serves the most cells deleted, and one
 # spare input moved onto a logic net, must fail for both.
@@ -47,7 +48,7 @@ $(SPARES_BAD_DEF): $(LAYOUT_DIR)/3_repair.def tests/spares/break_spares.py scrip
 	$(PYTHON) tests/spares/break_spares.py $< --output $@
 
 check-spares-bad: $(SPARES_BAD_DEF)
-	@status=0; output=$$($(PYTHON) scripts/check_spares.py $<) || status=$$?; \
+	@status=0; output=$$($(PYTHON) scripts/check_spares.py $< $(SPARES_CHECK_OPTIONS)) || status=$$?; \
 	 if [ $$status -eq 0 ]; then echo "check_spares.py passed a bad layout"; exit 1; fi; \
 	 for reason in "logic cells farther than 25.0 um from every spare cluster" "is not tied to its cluster's tie cell"; do \
 	   echo "$$output" | grep -q "$$reason" || { echo "check_spares.py missed: $$reason"; echo "$$output" | tail -5; exit 1; }; \
@@ -79,7 +80,14 @@ check-flow-guards: $(LAYOUT_DIR)/2_floorplan.odb
 
 $(eval $(call layout_stage,cts,4_cts,$(LAYOUT_DIR)/3_repair.odb))
 $(eval $(call layout_stage,route,5_route,$(LAYOUT_DIR)/4_cts.odb))
-$(eval $(call layout_stage,finish,6_final,$(LAYOUT_DIR)/5_route.odb))
+# A grade may swap flavours on the routed database ahead of the fillers.
+ifeq ($(ROUTE_TUNE),1)
+$(eval $(call layout_stage,tune,5_tune,$(LAYOUT_DIR)/5_route.odb))
+FINISH_INPUT := $(LAYOUT_DIR)/5_tune.odb
+else
+FINISH_INPUT := $(LAYOUT_DIR)/5_route.odb
+endif
+$(eval $(call layout_stage,finish,6_final,$(FINISH_INPUT)))
 
 # Both timing stages also read the scenes' file and the sign-off modes' constraints.
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb: flow/corners.tcl constraints/func.sdc constraints/shift.sdc

@@ -126,6 +126,14 @@ set spare_margin 3.0
 # usual move to a free spot
 set spare_lattice_reach 18.0
 
+# Clock tree
+# SRAM clock buffers hang one level above their nearest register leaf (leaf),
+# or where they arrive nearest the registers' mean (mean).
+set sram_clock_feed leaf
+# Port registers further than this from the mean arrival (ps) move to a
+# nearer leaf of their own gate; empty leaves them where the tree put them.
+set port_register_spread ""
+
 # Constraints
 set async_inputs {rst_n mgmt_rst_n}
 

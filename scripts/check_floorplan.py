@@ -95,21 +95,57 @@ def statements(lines, section):
             current = []
 
 
+def outline_line(design, words):
+    """Units, die and rows from one header line of a DEF; False for any other line."""
+    if words[0] == "UNITS":
+        design["units"] = float(words[3])
+    elif words[0] == "DIEAREA":
+        numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
+        design["die"] = tuple(numbers[:4])
+    elif words[0] == "ROW":
+        design["rows"].append(words)
+    else:
+        return False
+    return True
+
+
+def read_outline(path):
+    """Units, die and rows of a DEF, which all come before its components."""
+    design = {"units": 1000.0, "die": None, "rows": []}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "COMPONENTS":
+                break
+            if words:
+                outline_line(design, words)
+    return design
+
+
+def row_span(design, row_height):
+    """Corners of the box around every row in microns, or why the rows cannot give one."""
+    units = design["units"]
+    boxes = []
+    for words in design["rows"]:
+        if len(words) < 13 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
+            return None, f"row {words[1] if len(words) > 1 else ''} is not read"
+        x, y, across, up, step_x, step_y = (int(words[index]) for index in (3, 4, 7, 9, 11, 12))
+        boxes.append((x / units, y / units, (x + across * step_x) / units, (y + (up - 1) * step_y) / units + row_height))
+    if not boxes:
+        return None, "no rows"
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)), None
+
+
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    design = {"units": 1000.0, "die": None, "tracks": defaultdict(list), "components": {}, "pins": {},
+    design = {"units": 1000.0, "die": None, "rows": [], "tracks": defaultdict(list), "components": {}, "pins": {},
               "nets": {}, "net_layers": set(), "wiring": [], "special": [], "vias": {}}
     for line in lines:
         words = line.split()
-        if not words:
+        if not words or outline_line(design, words):
             continue
-        if words[0] == "UNITS":
-            design["units"] = float(words[3])
-        elif words[0] == "DIEAREA":
-            numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
-            design["die"] = tuple(numbers[:4])
-        elif words[0] == "TRACKS":
+        if words[0] == "TRACKS":
             design["tracks"][(words[-2], words[1])].append((int(words[2]), int(words[4]), int(words[6])))
     for words in statements(lines, "VIAS"):
         design["vias"][words[1]] = words
@@ -278,16 +314,23 @@ def main():
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF (default: 2_floorplan.def beside the placed DEF)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--grade", help="a speed grade's settings, read after --settings")
+    parser.add_argument("--max-utilization", type=float, metavar="PERCENT",
+                        help="starting utilization at most this, in place of the settings' target")
+    parser.add_argument("--die-from", metavar="DEF", help="DEF whose die and rows the layout must match exactly")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
     floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.placed), "2_floorplan.def")
 
-    for path in (arguments.placed, floorplan_path, arguments.settings, arguments.platform):
+    extra = [path for path in (arguments.grade, arguments.die_from) if path]
+    for path in [arguments.placed, floorplan_path, arguments.settings, arguments.platform] + extra:
         if not os.path.exists(path):
             print(f"FAIL: {path} not found")
             return 1
 
     settings = read_settings(arguments.settings)
+    if arguments.grade:
+        settings.update(read_settings(arguments.grade))
     lef_dir = os.path.join(arguments.platform, "lef")
     lef_paths = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     lef_paths += [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
@@ -315,6 +358,31 @@ def main():
     failures.check("aspect", abs(ratio - settings["width_over_height"]) < 0.01,
                    f"core {core_width:.2f} x {core_height:.2f} um is {ratio:.3f}:1, not 3:2")
 
+    # Die and rows of another part, to the database unit
+    outline_note = None
+    if arguments.die_from:
+        reference = read_outline(arguments.die_from)
+        name = arguments.die_from
+        if failures.check("outline", reference["die"], f"no DIEAREA in {name}"):
+            reference_die = tuple(round(value * units / reference["units"]) for value in reference["die"])
+            reference_width = (reference_die[2] - reference_die[0]) / units
+            reference_height = (reference_die[3] - reference_die[1]) / units
+            failures.check("outline", tuple(round(value) for value in die) == reference_die,
+                           f"die {die_width:.3f} x {die_height:.3f} um at ({die[0] / units:.3f}, {die[1] / units:.3f}) differs "
+                           f"from the {reference_width:.3f} x {reference_height:.3f} um at "
+                           f"({reference_die[0] / units:.3f}, {reference_die[1] / units:.3f}) of {name}")
+        rows, problem = row_span(placed, settings["row_height"])
+        reference_rows, reference_problem = row_span(reference, settings["row_height"])
+        failures.check("outline", not problem, f"{problem} in {arguments.placed}")
+        failures.check("outline", not reference_problem, f"{reference_problem} in {name}")
+        if rows and reference_rows:
+            span = "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um"
+            failures.check("outline", all(abs(a - b) < 0.0005 for a, b in zip(rows, reference_rows)),
+                           f"rows span {span.format(*rows)}, not {span.format(*reference_rows)} as in {name}")
+        outline_note = (f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:,.0f} um2)"
+                        + (f", rows from ({rows[0]:.2f}, {rows[1]:.2f}) to ({rows[2]:.2f}, {rows[3]:.2f}) um" if rows else "")
+                        + f", held to {name}")
+
     # Utilization at the floorplan: every cell but taps, and the macros, over the core
     area = 0.0
     for entry in floorplan["components"].values():
@@ -323,8 +391,13 @@ def main():
         width, height = size(entry["master"])
         area += width * height
     utilization = area / (core_width * core_height)
-    failures.check("utilization", abs(utilization - settings["start_utilization"]) < 0.005,
-                   f"starting utilization {100 * utilization:.1f}%, not {100 * settings['start_utilization']:.0f}%")
+    cap = arguments.max_utilization
+    if cap is None:
+        failures.check("utilization", abs(utilization - settings["start_utilization"]) < 0.005,
+                       f"starting utilization {100 * utilization:.1f}%, not {100 * settings['start_utilization']:.0f}%")
+    else:
+        failures.check("utilization", 100 * utilization <= cap,
+                       f"starting utilization {100 * utilization:.2f}%, over {cap:g}%")
 
     # Macros
     def box(name):
@@ -676,7 +749,10 @@ def main():
     missing = [name for name in flops if name not in on_chain]
     failures.check("scan", not missing, f"{len(missing)} scan flops on no chain, first {[unescape(name) for name in missing[:3]]}")
 
-    print(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {100 * utilization:.1f}%, "
+    if outline_note:
+        print(outline_note)
+    print(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {100 * utilization:.1f}%"
+          f"{f' (at most {cap:g}%)' if cap is not None else ''}, "
           f"{len(macros)} macros, {len(flops)} scan flops on {chains} chains, {len(first_stages)} flops that must not end a chain, "
           f"{len(spare_flops)} spare flops")
     for item in failures.items[:40]:

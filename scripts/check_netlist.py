@@ -151,7 +151,7 @@ def main():
         ("ties", f"{counts['ties']}"),
         ("taps and other physical cells", f"{counts['physical']}"),
         ("macros", f"{counts['macros']}"),
-        ("SLVT cells", f"{counts['slvt']} ({slvt_percent:.1f}%, limit {arguments.slvt_limit:.0f}%)"),
+        ("SLVT cells", f"{counts['slvt']} ({slvt_percent:.1f}%, limit {arguments.slvt_limit:g}%)"),
         ("core area", f"{core_area:.1f} um2"),
         ("utilization (cells and macros over the core)", f"{100 * (cell_area + macro_area) / core_area:.1f}%"),
         ("standard-cell utilization (over the rows)", f"{100 * cell_area / row_area:.1f}%"),
@@ -165,7 +165,7 @@ def main():
         print(f"  {name:<{width}}  {value}")
 
     if slvt_percent > arguments.slvt_limit:
-        fail(f"SLVT share {slvt_percent:.1f}% is over the specification's {arguments.slvt_limit:.0f}%")
+        fail(f"SLVT share {slvt_percent:.1f}% is over the limit of {arguments.slvt_limit:g}%")
     print("check_netlist: passed")
 
 

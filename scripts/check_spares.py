@@ -34,6 +34,29 @@ def read_spare_kinds(path):
     return {words[index]: (words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)}
 
 
+def check_contents(clusters, kinds, tie, flavour):
+    """Failures of the clusters' cells against the list: counts of each kind, cells and flavour."""
+    failures = []
+    wanted = dict(kinds, tie=(tie, 1))
+    short = defaultdict(list)
+    wrong = defaultdict(list)
+    for cluster, members in sorted(clusters.items()):
+        present = Counter(kind for kind, _ in members.values())
+        for kind, (_, count) in wanted.items():
+            if present[kind] and present[kind] != count:
+                short[(kind, present[kind], count)].append(f"c{cluster}")
+        for name, (kind, entry) in sorted(members.items()):
+            if kind in wanted and entry["master"] != f"{wanted[kind][0]}_ASAP7_75t_{flavour}":
+                wrong[(entry["master"], f"{wanted[kind][0]}_ASAP7_75t_{flavour}")].append(name)
+    for (kind, present, count), names in sorted(short.items()):
+        failures.append(f"{present} {kind} in place of {count} in {len(names)} "
+                        f"{'cluster' if len(names) == 1 else 'clusters'}, first {names[0]}")
+    for (master, cell), names in sorted(wrong.items()):
+        failures.append(f"{master} in place of {cell} in {len(names)} "
+                        f"{'spare cell' if len(names) == 1 else 'spare cells'}, first {names[0]}")
+    return failures
+
+
 def read_def(path):
     """Units, placed components, port directions, and the pins on each net."""
     design = {"units": None, "components": {}, "ports": {}, "nets": {}}
@@ -352,6 +375,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--grade", help="a speed grade's settings, read after --settings; its spare list replaces the part's")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--page", help="also write the cluster list as a reStructuredText page")
     parser.add_argument("--source", default="", help="database named in the page's header")
@@ -363,15 +387,28 @@ def main():
     lef_dir = os.path.join(arguments.platform, "lef")
     lef_paths = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
     lef_paths += [os.path.join(lef_dir, f"{name}.lef") for name in ("fakeram_256x128", "fakeregfile_64x64")]
-    for path in [arguments.placed, arguments.settings] + lef_paths + ([arguments.used] if arguments.used else []):
+    optional = [path for path in (arguments.grade, arguments.used) if path]
+    for path in [arguments.placed, arguments.settings] + lef_paths + optional:
         if not os.path.exists(path):
             print(f"FAIL: {path} not found")
             return 1
     settings = read_settings(arguments.settings)
     kinds = read_spare_kinds(arguments.settings)
-    if not kinds or "spare_reach" not in settings or "spare_clock" not in settings:
-        print(f"FAIL: spare_cells, spare_reach or spare_clock not readable in {arguments.settings}")
+    list_source = arguments.settings
+    if arguments.grade:
+        settings.update(read_settings(arguments.grade))
+        with open(arguments.grade) as handle:
+            if re.search(r"^\s*set spare_cells\b", handle.read(), re.M):
+                kinds = read_spare_kinds(arguments.grade)
+                list_source = arguments.grade
+    readable = [name for name in ("spare_reach", "spare_clock", "spare_tie", "spare_flavour") if name in settings]
+    if not kinds or len(readable) < 4:
+        print(f"FAIL: spare_cells, spare_reach, spare_clock, spare_tie or spare_flavour not readable in "
+              f"{' or '.join(path for path in (arguments.settings, arguments.grade) if path)}")
         return 1
+    flavour = settings["spare_flavour"]
+    print(f"spare list of {list_source}: " + ", ".join(f"{count} {cell}" for cell, count in kinds.values())
+          + f" and one {settings['spare_tie']}, flavour {flavour}")
     reach = settings["spare_reach"]
     cells, _ = read_lef(lef_paths)
     try:
@@ -386,6 +423,8 @@ def main():
             print(f"FAIL: {problem}")
             return 1
     result = analyse(design, cells, kinds, reach, settings["spare_clock"], listed)
+    if "clusters" in result:
+        result["failures"] += check_contents(result["clusters"], kinds, settings["spare_tie"], flavour)
 
     if "clusters" in result:
         kind_names = list(kinds) + ["tie"]

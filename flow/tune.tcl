@@ -1,0 +1,271 @@
+# Flavour swaps on the routed database: the clock buffers above late port
+# registers, then SLVT in the cones of the endpoints that still miss
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+open_stage $layout_dir/5_route.odb
+read_constraints $flow_sdc
+read_scenes
+set_wire_values
+
+set block [ord::get_db_block]
+
+# LVT, RVT and SLVT cells of one drive share footprint and pins, so a swap
+# changes neither placement nor wiring. The extracted parasitics stay good.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname [setting OUT_DB $layout_dir/5_tune.odb]].spef
+write_spef $spef
+read_spef $spef
+reread_constraints
+report_scene_timing before_tune
+
+proc slvt_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> stem]} {
+        return ""
+    }
+    return ${stem}_ASAP7_75t_SL
+}
+
+proc swap_to_slvt {inst_name} {
+    set inst [$::block findInst $inst_name]
+    set twin [slvt_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+        return 0
+    }
+    replace_cell [get_cells -quiet [list $inst_name]] [get_lib_cells */$twin]
+    incr ::swapped
+    return 1
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set swapped 0
+
+# Late port registers
+# Routing leaves some branches of the tree later than the estimate that the
+# tree was built on. Where every register under a buffer is late, that buffer
+# goes to SLVT, from the top of the late branch down, until the port registers
+# lie within port_register_spread of the mean arrival.
+if {$port_register_spread ne ""} {
+    set data_inputs [list]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [concat clk mgmt_clk $async_inputs scan_en]} {
+            lappend data_inputs $port
+        }
+    }
+    set port_registers [dict create]
+    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {![get_property $pin is_port]} {
+            dict set port_registers [get_full_name [$pin instance]] 1
+        }
+    }
+
+    # Tree buffers above each register, from the leaf up to a gate or the port
+    set registers [list]
+    set above [dict create]
+    foreach cell [all_registers -clock clk -edge_triggered] {
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set iterm [[$block findInst $name] findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set chain [list]
+        set net [$iterm getNet]
+        while {1} {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            lappend chain [$driver getName]
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend registers $name
+        dict set above $name [lreverse $chain]
+    }
+    set below [dict create]
+    dict for {name chain} $above {
+        foreach buffer $chain {
+            dict lappend below $buffer $name
+        }
+    }
+
+    for {set round 1} {$round <= 8} {incr round} {
+        set total 0.0
+        set gaps [dict create]
+        foreach name $registers {
+            set arrival [get_property [get_pins [list $name/CLK]] arrival_max_rise]
+            dict set gaps $name $arrival
+            set total [expr {$total + $arrival}]
+        }
+        set mean [expr {$total / [llength $registers]}]
+        set late [list]
+        set worst 0.0
+        foreach name $registers {
+            dict set gaps $name [expr {[dict get $gaps $name] - $mean}]
+            if {[dict exists $port_registers $name]} {
+                set gap [dict get $gaps $name]
+                if {abs($gap) > abs($worst)} {
+                    set worst $gap
+                }
+                if {$gap > $port_register_spread} {
+                    lappend late $name
+                }
+            }
+        }
+        puts [format "Port registers, round %d: mean arrival %.1f ps, %d late beyond %.1f ps, worst %+.1f ps" \
+            $round $mean [llength $late] $port_register_spread $worst]
+        if {[llength $late] == 0} {
+            break
+        }
+        set chosen [dict create]
+        foreach name $late {
+            foreach buffer [dict get $above $name] {
+                if {[string match *_SL [[[$block findInst $buffer] getMaster] getName]]} {
+                    continue
+                }
+                set earliest ""
+                foreach sink [dict get $below $buffer] {
+                    set gap [dict get $gaps $sink]
+                    if {$earliest eq "" || $gap < $earliest} {
+                        set earliest $gap
+                    }
+                }
+                if {$earliest > 0.0} {
+                    dict set chosen $buffer 1
+                    break
+                }
+            }
+        }
+        if {[dict size $chosen] == 0} {
+            break
+        }
+        foreach buffer [dict keys $chosen] {
+            swap_to_slvt $buffer
+        }
+        puts "Port registers, round $round: [dict size $chosen] tree buffers to SLVT"
+    }
+    report_scene_timing clock_tune
+}
+
+# Endpoints that miss
+# Cells of each failing path go to SLVT one at a time, the slowest first,
+# until the path reaches slvt_target_slack. A swap that takes a hold slack at
+# the fast corner under slvt_hold_floor is undone.
+proc cell_delay {inst_name} {
+    set inst [$::block findInst $inst_name]
+    set input 0.0
+    set output 0.0
+    foreach iterm [$inst getITerms] {
+        set pin [get_pins -quiet [list $inst_name/[[$iterm getMTerm] getName]]]
+        if {$pin eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set output [expr {max($output, $arrival)}]
+        } elseif {![get_property $pin is_clock]} {
+            set input [expr {max($input, $arrival)}]
+        }
+    }
+    return [expr {$output - $input}]
+}
+
+proc path_cells {path_end} {
+    set cells [list]
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[get_property $pin is_clock]} {
+            break
+        }
+        set inst [file dirname $name]
+        if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc hold_slack {inst_name} {
+    set worst ""
+    foreach pin [get_pins -quiet [list $inst_name/*]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set paths_tuned 0
+set undone 0
+foreach scene {func_slow shift_slow} {
+    for {set pass 0} {$pass < 400} {incr pass} {
+        set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count 1 \
+            -endpoint_path_count 1 -slack_max [expr {$slvt_target_slack - 0.001}]]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set path_end [lindex $ends 0]
+        set endpoint [get_property $path_end endpoint]
+        set start_slack [get_property $path_end slack]
+        set cells [list]
+        foreach inst [path_cells $path_end] {
+            set master [[$block findInst $inst] getMaster]
+            if {[slvt_twin [$master getName]] ne "" && ![$master isBlock]} {
+                lappend cells $inst
+            }
+        }
+        if {[llength $cells] == 0} {
+            puts [format "Endpoint %s at %.1f ps has no cell left to swap" [get_full_name $endpoint] $start_slack]
+            break
+        }
+        set ranked [list]
+        foreach inst $cells {
+            lappend ranked [list $inst [cell_delay $inst]]
+        }
+        set progress 0
+        foreach entry [lsort -real -decreasing -index 1 $ranked] {
+            set inst [lindex $entry 0]
+            set old_master [[[$block findInst $inst] getMaster] getName]
+            swap_to_slvt $inst
+            set hold [hold_slack $inst]
+            if {$hold ne "" && $hold < $slvt_hold_floor} {
+                replace_cell [get_cells [list $inst]] [get_lib_cells */$old_master]
+                incr swapped -1
+                incr undone
+                continue
+            }
+            set progress 1
+            set recheck [find_timing_paths -path_delay max -scenes $scene -to $endpoint \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $recheck] == 0 || [get_property [lindex $recheck 0] slack] >= $slvt_target_slack} {
+                break
+            }
+        }
+        incr paths_tuned
+        if {!$progress} {
+            puts "No swap on [get_full_name $endpoint] keeps hold"
+            break
+        }
+    }
+}
+puts "SLVT pass: $swapped cells swapped, $undone undone for hold, $paths_tuned paths"
+report_scene_timing tuned
+report_scene_paths
+write_stage 5_tune
