@@ -17,7 +17,9 @@ CORNER=$(1) MODE_SDC=$(2) IN_DB=$(VIEWS_SOURCE).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_
 	  || { tail -20 $(3).log; exit 1; }
 endef
 
-# Each corner's hand-off constraints against the project's at that corner
+# Each corner's hand-off constraints against the project's at that corner.
+# The hand-off files are timed without the flow's CORE_PERIOD, as the chip
+# reads them, so a speed grade's files must carry their own period.
 SDC_CHECK_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 SDC_CHECK = $(PYTHON) scripts/check_handoff_sdc.py compare $(HANDOFF_CHECKS_DIR)
@@ -27,25 +29,35 @@ check-handoff-sdc: $(SDC_CHECK_INPUTS)
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  stem=$(HANDOFF_CHECKS_DIR)/$${corner}_$${mode}; \
 	  $(call port_slacks,$$corner,constraints/$$mode.sdc,$${stem}_project,$${stem}_project_arrivals.tsv); \
-	  $(call port_slacks,$$corner,$(VIEWS_DIR)/$${mode}_$${corner}.sdc,$${stem}_handoff,); \
+	  CORE_PERIOD= $(call port_slacks,$$corner,$(VIEWS_DIR)/$${mode}_$${corner}.sdc,$${stem}_handoff,); \
 	done; done
 	$(SDC_CHECK) --sdc-dir $(VIEWS_DIR) \
 	  --cases $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner):$(mode)))
 
 # The clock's budgets counted from the register farthest from the mean
-# arrival must fail, and so must the slow corner's file timed at TT.
+# arrival must fail, and so must the slow corner's file timed at TT. A
+# grade's func file without its CORE_PERIOD line falls back to the 1.2
+# part's period and must fail as well.
 MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
 SLOW_AT_TT_DIR = $(HANDOFF_CHECKS_DIR)/slow_at_TT
+NO_PERIOD_DIR = $(HANDOFF_CHECKS_DIR)/no_period
 
 check-handoff-sdc-bad: check-handoff-sdc
 	@mkdir -p $(MISPLACED_DIR) $(SLOW_AT_TT_DIR)
 	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func_SS.sdc --clock clk \
 	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func_SS.sdc
-	@$(call port_slacks,SS,$(MISPLACED_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
+	@CORE_PERIOD= $(call port_slacks,SS,$(MISPLACED_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than)
 	@ln -sfn $(CURDIR)/$(VIEWS_DIR)/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
-	@$(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
+	@CORE_PERIOD= $(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,differ by more than)
+ifneq ($(CORE_PERIOD),)
+	@mkdir -p $(NO_PERIOD_DIR)
+	@grep -q '^set CORE_PERIOD $(CORE_PERIOD)$$' $(VIEWS_DIR)/func_SS.sdc || { echo "$(VIEWS_DIR)/func_SS.sdc does not set CORE_PERIOD to $(CORE_PERIOD)"; exit 1; }
+	@grep -v '^set CORE_PERIOD ' $(VIEWS_DIR)/func_SS.sdc > $(NO_PERIOD_DIR)/func_SS.sdc
+	@CORE_PERIOD= $(call port_slacks,SS,$(NO_PERIOD_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_no_period,)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(NO_PERIOD_DIR) --tag no_period --cases SS:func,$(NO_PERIOD_DIR)/check.log,differ by more than)
+endif
 
 # Timing model against the routed block
 # The model is wrapped in a netlist that joins each of its pins to a port of
@@ -123,3 +135,46 @@ check-gds-cells: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
 check-gds-cells-bad: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).v
 	@mkdir -p $(HANDOFF_CHECKS_DIR)
 	$(call expect_check_failure,$(GDS_CELLS_CHECK) $^,$(HANDOFF_CHECKS_DIR)/gds_cells_bad.log,does not hold the netlist)
+
+# A speed grade's abstract against the 1.2 part's, whose slot it takes: the
+# same outline, pins and layers, and every free M7 track over the outline
+# blocked with the reserved ones clear. The tracks come from the DEF.
+# make compare-lef GRADE=fast, or with GRADE_LEF, RELEASED_LEF and TRACKS_DEF
+GRADE_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+RELEASED_LEF ?= $(METAL_DIR)/views/$(DESIGN).lef
+TRACKS_DEF ?= $(LAYOUT_DIR)/6_final.def
+LEF_CHECK_DIR ?= $(HANDOFF_CHECKS_DIR)/lef
+COMPARE_LEF = $(PYTHON) scripts/compare_lef.py
+LEF_TRACKS = --def $(TRACKS_DEF) --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: compare-lef compare-lef-bad
+
+compare-lef:
+	@for file in $(GRADE_LEF) $(RELEASED_LEF) $(TRACKS_DEF); do \
+	  test -s $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	$(COMPARE_LEF) compare $(GRADE_LEF) $(RELEASED_LEF) $(LEF_TRACKS)
+
+# Bad copies of the grade's abstract, each of which must fail for its own
+# reason: in_valid one track along its edge, in_valid left out, the strip
+# over the free M7 tracks nearest the middle taken out, a reserved M7 track
+# blocked, the outline 0.1 um wider and the LVTN obstruction left out.
+# $(call expect_lef_failure,NAME,MESSAGE)
+define expect_lef_failure
+	$(call expect_check_failure,$(COMPARE_LEF) compare $(LEF_CHECK_DIR)/$(1).lef $(RELEASED_LEF) $(LEF_TRACKS),$(LEF_CHECK_DIR)/$(1).log,$(2))
+endef
+
+compare-lef-bad: compare-lef
+	@mkdir -p $(LEF_CHECK_DIR)
+	$(COMPARE_LEF) move-pin $(GRADE_LEF) --pin in_valid $(LEF_TRACKS) --out $(LEF_CHECK_DIR)/moved_pin.lef
+	$(call expect_lef_failure,moved_pin,pin in_valid moved)
+	@sed '/^  PIN in_valid$$/,/^  END in_valid$$/d' $(GRADE_LEF) > $(LEF_CHECK_DIR)/missing_pin.lef
+	$(call expect_lef_failure,missing_pin,pin in_valid is missing)
+	$(COMPARE_LEF) uncover-track $(GRADE_LEF) $(LEF_TRACKS) --out $(LEF_CHECK_DIR)/uncovered_track.lef
+	$(call expect_lef_failure,uncovered_track,free M7 tracks are not blocked)
+	$(COMPARE_LEF) block-reserved $(GRADE_LEF) $(LEF_TRACKS) --out $(LEF_CHECK_DIR)/blocked_reserved.lef
+	$(call expect_lef_failure,blocked_reserved,reserved M7 tracks are blocked)
+	@awk '$$1 == "SIZE" { $$2 += 0.1; $$0 = "  " $$0 } 1' $(GRADE_LEF) > $(LEF_CHECK_DIR)/wider.lef
+	$(call expect_lef_failure,wider,outline differs)
+	@sed '/^    LAYER LVTN ;$$/,+1d' $(GRADE_LEF) > $(LEF_CHECK_DIR)/no_lvtn.lef
+	$(call expect_lef_failure,no_lvtn,layers differ)

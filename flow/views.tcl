@@ -101,6 +101,71 @@ proc check_reserved_tracks {layers} {
     }
 }
 
+proc format_um {value units} {
+    set digits [expr {int(ceil(log10($units) - 1e-9))}]
+    set text [string trimright [format %.${digits}f [expr {double($value) / $units}]] 0]
+    return [string trimright $text .]
+}
+
+# Free tracks blocked
+# One strip between each pair of reserved tracks, from the wire edge of the
+# first free track to that of the last, which leaves the reserved tracks'
+# wires exactly the layer's spacing. Drawn shapes that reach outside the
+# strips are kept, since the M7 straps lie half a track off the grid towards
+# the reserved tracks.
+proc track_obstructions {drawn} {
+    global reserved_layer reserved_every
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $reserved_layer]
+    set tracks [lsort -integer -unique [[$block findTrackGrid $layer] getGridX]]
+    set pitch [$layer getPitch]
+    set first [expr {[lindex $tracks 0] - $pitch}]
+    set step [expr {$reserved_every * $pitch}]
+    set half [expr {[$layer getWidth] / 2}]
+    set die [$block getDieArea]
+
+    set strips [dict create]
+    set index [expr {int(ceil(double([$die xMin] - $first) / $pitch))}]
+    for {set x [expr {$first + $index * $pitch}]} {$x <= [$die xMax]} {incr x $pitch} {
+        if {($x - $first) % $step == 0} {
+            continue
+        }
+        set gap [expr {($x - $first) / $step}]
+        set low [expr {max($x - $half, [$die xMin])}]
+        set high [expr {min($x + $half, [$die xMax])}]
+        if {[dict exists $strips $gap]} {
+            lassign [dict get $strips $gap] low
+        }
+        dict set strips $gap [list $low $high]
+    }
+
+    set shapes [list]
+    set bottom [format_um [$die yMin] $units]
+    set top [format_um [$die yMax] $units]
+    dict for {gap span} $strips {
+        lassign $span low high
+        lappend shapes "     RECT  [format_um $low $units] $bottom [format_um $high $units] $top ;"
+    }
+    set strip_count [llength $shapes]
+    foreach line $drawn {
+        if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            set x0 [expr {round($x0 * $units)}]
+            set x1 [expr {round($x1 * $units)}]
+            set gap [expr {int(floor(double($x0 - $first) / $step))}]
+            if {[dict exists $strips $gap]} {
+                lassign [dict get $strips $gap] low high
+                if {$low <= $x0 && $x1 <= $high} {
+                    continue
+                }
+            }
+        }
+        lappend shapes $line
+    }
+    puts "views: $reserved_layer blocked on its free tracks, $strip_count strips and [expr {[llength $shapes] - $strip_count}] drawn shapes outside them"
+    return $shapes
+}
+
 # The platform's rules hold one model, so the three corners share the
 # extracted RC and differ in their cells alone.
 proc extract_view_parasitics {spef} {
@@ -116,8 +181,17 @@ read_db [setting IN_DB $layout_dir/6_final.odb]
 # drawn shapes on M7 and M9. Bloated M7 shapes merge across the tracks that
 # the chip routes over the block, and M9 holds the straps where the chip
 # joins the supply.
+# A speed grade takes the 1.2 part's slot with M7 wiring of its own, so a
+# chip wire that the 1.2 abstract allows on a free M7 track could short to
+# it. A grade's abstract therefore blocks every free M7 track over the
+# outline (tracks), and the 1.2 part keeps its drawn shapes (drawn).
+# VIEW_M7_OBSTRUCTION overrides the choice.
 if {$abstract_lef ne ""} {
     set exact_layers [setting VIEW_EXACT_LAYERS {M7 M9}]
+    set m7_obstruction [setting VIEW_M7_OBSTRUCTION [expr {$grade_settings eq "" ? "drawn" : "tracks"}]]
+    if {$m7_obstruction ni {drawn tracks}} {
+        fail "VIEW_M7_OBSTRUCTION must be drawn or tracks, not $m7_obstruction"
+    }
     write_abstract_lef -bloat_occupied_layers $abstract_lef.occupied
     write_abstract_lef -bloat_factor 0 $abstract_lef.exact
     lassign [read_obstructions $abstract_lef.occupied] head occupied
@@ -129,7 +203,13 @@ if {$abstract_lef ne ""} {
         if {$layer in $exact_layers && [dict exists $exact $layer]} {
             set shapes [dict get $exact $layer]
         }
+        if {$layer eq $reserved_layer && $m7_obstruction eq "tracks"} {
+            set shapes [track_obstructions $shapes]
+        }
         dict set layers $layer $shapes
+    }
+    if {$m7_obstruction eq "tracks" && ![dict exists $layers $reserved_layer]} {
+        dict set layers $reserved_layer [track_obstructions {}]
     }
     check_reserved_tracks $layers
 
@@ -183,6 +263,17 @@ if {$mode ne ""} {
     dict for {clock pin} $pins {
         append header "# $clock budgets count from $pin, nearest the mean clock arrival at $corner\n"
         puts "views: $mode $corner $clock reference $pin"
+    }
+
+    # A speed grade's period came from the environment of its flow, which the
+    # chip does not have, so the file sets it before the inlined period.sdc.
+    set flow_period [setting CORE_PERIOD ""]
+    if {$flow_period ne ""} {
+        if {![string is double -strict $flow_period]} {
+            fail "CORE_PERIOD is '$flow_period', not a period in ps"
+        }
+        append header "set CORE_PERIOD $flow_period\n"
+        puts "views: $mode $corner core period $flow_period ps"
     }
     write_text $views_dir/$scenario.sdc $header$text
     exit
