@@ -356,15 +356,25 @@ set m7_step [expr {$reserved_every * $m7_pitch}]
 while {$m7_vdd_x < [dbu $core_lx] + [$m7 getWidth] / 2} {
     incr m7_vdd_x $m7_step
 }
-set m7_strap_offset [expr {[um $m7_vdd_x] - $m7_width / 2 - $core_lx}]
 set m7_strap_pitch [expr {$m7_strap_every * [um $m7_step]}]
+# The grid places a stripe's centre at the offset and spaces the pair edge to
+# edge. Set as released, each strap lies 16 nm off its track, toward a
+# reserved one, where a chip wire would stand 16 nm from it; m7_straps_on_tracks
+# puts them on the free tracks.
+if {$m7_straps_on_tracks} {
+    set m7_strap_offset [expr {[um $m7_vdd_x] - $core_lx}]
+    set m7_strap_spacing [expr {[um $m7_pitch] - $m7_width}]
+} else {
+    set m7_strap_offset [expr {[um $m7_vdd_x] - $m7_width / 2 - $core_lx}]
+    set m7_strap_spacing [um $m7_pitch]
+}
 
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [um $m7_pitch] -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_pair_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch [expr {2 * ($m9_strap_width + $m9_strap_spacing)}] -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -46,3 +46,8 @@ set port_register_spread 15
 # unless a swap leaves less hold slack than the floor at the fast corner.
 set slvt_target_slack 10.0
 set slvt_hold_floor 3.0
+
+# Power grid
+# M7 straps on the free tracks, a full spacing from the chip's wires on the
+# reserved ones
+set m7_straps_on_tracks 1

@@ -79,6 +79,8 @@ set m8_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_every 2
 set m7_strap_every 3
+# Straps centred on the free tracks (1) or as released (0)
+set m7_straps_on_tracks 0
 
 # Rail taps on M5, at half the kit's pitch for the cells in the FIFO channels
 set m5_strap_width 0.12
