@@ -25,3 +25,45 @@ include tools/grade_fast.mk
 GRADE_SETTINGS := grade=fast period=$(CORE_PERIOD) synth_vt=$(SYNTH_VT_FLAVOURS) $(PNR_GRADE_SETTINGS)
 
 include fast/checks.mk
+
+# Mean clk insertion at the registers, held to the 1.2 part's at each corner
+# (integration notes, mid-way arrivals) so that the chip keeps its tree
+INSERTION_TARGETS := SS:253.9 TT:185.2 FF:147.0
+INSERTION_TOLERANCE := 10.0
+
+# $(call clock_insertion,CORNER,TARGET,REPORT)
+define clock_insertion
+$(LAYOUT_ENV) CLOCK_CORNER=$(1) INSERTION_TARGET=$(2) INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) INSERTION_REPORT=$(3) \
+	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_insertion.tcl
+endef
+
+.PHONY: clock-insertion clock-insertion-bad release grade-handoff
+
+clock-insertion: $(LAYOUT_DIR)/6_final.odb
+	@for entry in $(INSERTION_TARGETS); do \
+	  corner=$${entry%%:*}; target=$${entry##*:}; report=$(LAYOUT_DIR)/clock_insertion_$$corner.txt; \
+	  $(call clock_insertion,$$corner,$$target,$$report) > $${report%.txt}.log 2>&1 || { tail -5 $${report%.txt}.log; exit 1; }; \
+	  cat $$report; \
+	done
+
+# A target 40 ps off the SS figure must fail.
+clock-insertion-bad: $(LAYOUT_DIR)/6_final.odb
+	$(call expect_check_failure,$(call clock_insertion,SS,293.9,$(LAYOUT_DIR)/clock_insertion_bad.txt),$(LAYOUT_DIR)/clock_insertion_bad.log,more than $(INSERTION_TOLERANCE) ps from)
+
+# The grade's views against sign-off's netlist of the grade, the 1.2 part's
+# must fail against them, and its abstract against the 1.2 part's.
+HANDOFF_SIGNOFF_NETLIST := $(SIGNOFF_OUT)/layout/final.v
+FROZEN_SIGNOFF_NETLIST := build/signoff/$(DESIGN)_metal/layout/final.v
+
+grade-handoff: views
+	$(MAKE) check-views handoff-acceptance compare-lef compare-lef-bad
+
+# The grade's whole sign-off, after the 1.2 part's metal-only level, whose
+# database its outline and pins are held to: layout to GDS, the sign-off
+# command, the checks of our own, the hand-off views and their acceptance.
+release: gds views power-sources
+	@test -s build/$(DESIGN)_metal/layout/7_metal.def || { echo "the 1.2 metal-only database is missing: run make metal first"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	@git diff --quiet -- signoff/$(DESIGN).power.toml || { echo "the grade's supply feed points differ from signoff/$(DESIGN).power.toml"; exit 1; }
+	$(MAKE) grade-own-checks clock-report clock-insertion clock-insertion-bad
+	$(MAKE) grade-handoff
