@@ -6,7 +6,10 @@ FAST_MAX_UTILIZATION := 52
 
 # The grade keeps the 1.2 part's die and rows to the database unit.
 FLOORPLAN_REFERENCE := build/$(DESIGN)/layout/2_floorplan.def
-FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(FAST_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE)
+# M7's spacing rule between the supply straps and the chip's wires on the
+# reserved tracks
+FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(FAST_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE) \
+	--reserved-spacing 32
 SPARES_CHECK_OPTIONS = --grade $(GRADE_TCL)
 
 # Testbenches of the patched copy, which the metal-only change simulates too
@@ -98,7 +101,8 @@ check-floorplan-grade:
 
 # The grade's floorplan with the die 1 um wider, and with three more
 # fakeram_256x128 (8% of the core), must fail on the outline and the
-# utilization cap.
+# utilization cap, and the 1.2 part's floorplan, whose M7 straps stand 16 nm
+# from the reserved tracks' wires, on the spacing.
 FLOORPLAN_WIDE_DEF = $(CHECKS_DIR)/floorplan_wide.def
 FLOORPLAN_FULL_DEF = $(CHECKS_DIR)/floorplan_full.def
 
@@ -115,6 +119,8 @@ check-floorplan-grade-bad:
 	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_wide.log,outline: die .* differs from the .* of $(FLOORPLAN_REFERENCE))
 	$(call expect_check_failure,$(PYTHON) scripts/check_floorplan.py $(CHECKS_DEF) --floorplan $(FLOORPLAN_FULL_DEF) \
 	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_full.log,starting utilization .* over $(FAST_MAX_UTILIZATION)%)
+	$(call expect_check_failure,$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_REFERENCE) --floorplan $(FLOORPLAN_REFERENCE) \
+	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_straps.log,supply shapes on M7 stand closer than 32 nm)
 	@rm -f $(FLOORPLAN_WIDE_DEF) $(FLOORPLAN_FULL_DEF)
 
 # Spares

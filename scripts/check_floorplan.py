@@ -317,6 +317,8 @@ def main():
     parser.add_argument("--grade", help="a speed grade's settings, read after --settings")
     parser.add_argument("--max-utilization", type=float, metavar="PERCENT",
                         help="starting utilization at most this, in place of the settings' target")
+    parser.add_argument("--reserved-spacing", type=int, metavar="NM",
+                        help="least gap between M7 supply shapes and a wire on a reserved track")
     parser.add_argument("--die-from", metavar="DEF", help="DEF whose die and rows the layout must match exactly")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -593,12 +595,20 @@ def main():
         unknown = [shape for shape in shapes if isinstance(shape[1], str)]
         failures.check("tracks", not unknown, f"{len(unknown)} supply vias could not be read, first {unknown[:1]}")
         blocked = 0
+        crowded = []
         for net, x0, x1, y0, y1 in (shape for shape in shapes if not isinstance(shape[1], str)):
             k = math.ceil((x0 - half_width - first) / (pitch * every))
             track = first + k * pitch * every
             if track < x1 + half_width:
                 blocked += 1
+            elif arguments.reserved_spacing is not None:
+                gap = min(track - half_width - x1, x0 - (track - pitch * every + half_width))
+                if gap < arguments.reserved_spacing:
+                    crowded.append(gap)
         failures.check("tracks", not blocked, f"{blocked} supply shapes on M7 lie on reserved tracks")
+        if arguments.reserved_spacing is not None:
+            failures.check("tracks", not crowded, f"{len(crowded)} supply shapes on M7 stand closer than "
+                           f"{arguments.reserved_spacing} nm to a reserved track's wire, the closest {min(crowded or [0])} nm")
 
         # Signal wires and via landings on M7, once the design is routed
         landings = []
