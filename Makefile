@@ -2,7 +2,9 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# Synthesis and the layout scripts read the kit's path from the environment.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 
 DESIGN := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
@@ -46,7 +48,8 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place equivalence early ci signoff own-checks handoff signoff-ci check-files check-cases clean FORCE
+.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-fast ci signoff own-checks handoff
+.PHONY: release-digests release-digests-bad fast-signoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
 all: place
@@ -65,6 +68,11 @@ include flow/docs.mk
 ifeq ($(GRADE),)
 fast-%: metal-source
 	$(MAKE) GRADE=fast $*
+
+# The grade's level in the whole sign-off. Its stages, sign-off and checks
+# are the target release of fast/grade.mk.
+fast-signoff:
+	$(MAKE) fast-release
 endif
 
 synth: $(SYNTH_DIR)/synth.v
@@ -77,8 +85,26 @@ equivalence: $(EQ_PASS)
 
 SIGNOFF_CORES ?= 4
 
+# $(call early_signoff,CONFIG,DATABASE,OUT)
+early_signoff = signoff run $(1) --early $(2) -j $(SIGNOFF_CORES) --out $(3).early
+
 early: $(LAYOUT_DIR)/3_repair.def
-	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).early
+	$(call early_signoff,$(SIGNOFF_CONFIG),$<,$(SIGNOFF_OUT))
+
+# Early checks of the levels that CI does not place, on their synthesized
+# netlists. Scan flops and chains come only with layout, so the netlist's
+# scan_in ports drive nothing yet.
+early-synth: $(SYNTH_DIR)/synth.v
+	$(call early_signoff,$(SIGNOFF_CONFIG),$<,$(SIGNOFF_OUT))
+
+early-eco: $(ECO_SYNTH_DIR)/synth.v
+	$(call early_signoff,$(ECO_SIGNOFF_CONFIG),$<,$(ECO_SIGNOFF_OUT))
+
+early-metal: $(METAL_SYNTH_DIR)/synth.v
+	$(call early_signoff,$(METAL_SIGNOFF_CONFIG),$<,$(METAL_SIGNOFF_OUT))
+
+# The grade is placed in CI, so its early checks take its placed DEF, taps and chains.
+early-fast: fast-early
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -86,18 +112,48 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early check-floorplan check-floorplan-bad check-spares check-spares-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-fast check-floorplan check-floorplan-bad check-spares check-spares-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top
-# of it and for the metal-only change on top of that. SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
-# renews runs/signoff.csv.
+# of it and for the metal-only change on top of that. The rebuilt 1.1 and 1.2
+# databases are then held to their release digests, and last comes the
+# 1.3 GHz grade, whose [frozen] start is the metal-only DEF. SIGNOFF OPEN
+# (every miss listed in signoff/pending) passes; RECORD=1 renews
+# runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
 signoff: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff metal-signoff handoff
+	$(MAKE) release-digests release-digests-bad
+	$(MAKE) fast-signoff
+
+# Release digests
+# The 1.1 check is the metal stage's start (metal-digest), which make signoff
+# reaches through metal-signoff before the metal stage runs. The 1.2 check
+# reads the metal-only database that make signoff has just rebuilt.
+RELEASE_12_DIGEST := eco/release-1.2.digest
+METAL_FINAL := $(METAL_LAYOUT_DIR)/7_metal
+
+release-digests: metal-digest $(METAL_FINAL).def $(METAL_FINAL).gds
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@tail -1 $(METAL_DIR)/start_digest.log
+	$(LAYOUT_DIGEST) --def $(METAL_FINAL).def --gds $(METAL_FINAL).gds --check $(RELEASE_12_DIGEST) > $(METAL_CHECKS_DIR)/release_digest.log 2>&1 \
+	  || { cat $(METAL_CHECKS_DIR)/release_digest.log; echo "the rebuilt metal-only database differs from the released 1.2 database"; exit 1; }
+	@tail -1 $(METAL_CHECKS_DIR)/release_digest.log
+
+# One filler moved a site in the DEF, and one M3 shape moved in the GDS,
+# must each fail against the 1.2 digest. M3 is one of the masks that 1.2
+# changed, so the second case shows that the digest holds the new wiring.
+release-digests-bad: $(METAL_FINAL).def $(METAL_FINAL).gds
+	@mkdir -p $(METAL_CHECKS_DIR)
+	$(PYTHON) tests/layout/move_instance.py $(METAL_FINAL).def --master FILLER_ASAP7_75t_R --output $(METAL_CHECKS_DIR)/release_filler_moved.def
+	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(METAL_CHECKS_DIR)/release_filler_moved.def --gds $(METAL_FINAL).gds --check $(RELEASE_12_DIGEST),$(METAL_CHECKS_DIR)/release_digest_filler.log,placement differs (1): FILLER_ASAP7_75t_R)
+	$(PYTHON_EXE) tests/layout/move_shape.py $(METAL_FINAL).gds --layer M3 --output $(METAL_CHECKS_DIR)/release_m3_moved.gds
+	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(METAL_FINAL).def --gds $(METAL_CHECKS_DIR)/release_m3_moved.gds --check $(RELEASE_12_DIGEST),$(METAL_CHECKS_DIR)/release_digest_m3.log,layer M3 (30/0) shapes differ)
+	@rm -f $(METAL_CHECKS_DIR)/release_filler_moved.def $(METAL_CHECKS_DIR)/release_m3_moved.gds
 
 # Hand-off views from the metal-only change's database, the last one signed
 # off, with the layer comparison against the released GDS
