@@ -34,6 +34,23 @@ arboga_iwf_eco,setup_slack_ns,0.041249
 arboga_iwf_eco,synth_cells,37025
 arboga_iwf_eco,timed_endpoints,54914
 arboga_iwf_eco,wire_length_um,668737
+arboga_iwf_fast,bench_egress_beats_per_cycle,1
+arboga_iwf_fast,bench_ingress_beats_per_cycle,1
+arboga_iwf_fast,bench_packets_per_cycle,0.5
+arboga_iwf_fast,bench_sop_latency_cycles,11
+arboga_iwf_fast,cell_area_um2,7926.9
+arboga_iwf_fast,core_area_um2,51160.1
+arboga_iwf_fast,die_area_um2,52162
+arboga_iwf_fast,excepted_endpoints,748
+arboga_iwf_fast,exceptions,9
+arboga_iwf_fast,hold_slack_ns,0.008214
+arboga_iwf_fast,max_delays_ns,0.769
+arboga_iwf_fast,period_ns,0.769
+arboga_iwf_fast,power_mw,176.531
+arboga_iwf_fast,setup_slack_ns,0.03813
+arboga_iwf_fast,synth_cells,37644
+arboga_iwf_fast,timed_endpoints,54914
+arboga_iwf_fast,wire_length_um,671133
 arboga_iwf_metal,bench_egress_beats_per_cycle,1
 arboga_iwf_metal,bench_ingress_beats_per_cycle,1
 arboga_iwf_metal,bench_packets_per_cycle,0.5
