@@ -37,7 +37,7 @@ $(LAYOUT_ENV) CLOCK_CORNER=$(1) INSERTION_TARGET=$(2) INSERTION_TOLERANCE=$(INSE
 	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_insertion.tcl
 endef
 
-.PHONY: clock-insertion clock-insertion-bad release grade-handoff
+.PHONY: clock-insertion clock-insertion-bad release grade-handoff grade-power-sources grade-power-sources-bad
 
 clock-insertion: $(LAYOUT_DIR)/6_final.odb
 	@for entry in $(INSERTION_TARGETS); do \
@@ -54,6 +54,7 @@ clock-insertion-bad: $(LAYOUT_DIR)/6_final.odb
 # must fail against them, and its abstract against the 1.2 part's.
 HANDOFF_SIGNOFF_NETLIST := $(SIGNOFF_OUT)/layout/final.v
 FROZEN_SIGNOFF_NETLIST := build/signoff/$(DESIGN)_metal/layout/final.v
+OTHER_GDS := build/$(DESIGN)_metal/layout/7_metal.gds
 
 grade-handoff: views
 	$(MAKE) check-views handoff-acceptance compare-lef compare-lef-bad
@@ -61,9 +62,28 @@ grade-handoff: views
 # The grade's whole sign-off, after the 1.2 part's metal-only level, whose
 # database its outline and pins are held to: layout to GDS, the sign-off
 # command, the checks of our own, the hand-off views and their acceptance.
-release: gds views power-sources
+# The grade shares the 1.2 part's feed points file, so its own must match it
+# but for the header line that names the DEF.
+GRADE_POWER_SOURCES := $(LAYOUT_DIR)/power_sources.toml
+
+$(GRADE_POWER_SOURCES): $(LAYOUT_DIR)/6_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< --out $@
+
+grade-power-sources: $(GRADE_POWER_SOURCES)
+	@diff <(grep -v '^# Generated' $<) <(grep -v '^# Generated' signoff/$(DESIGN).power.toml) > /dev/null \
+	  || { echo "the grade's supply feed points differ from signoff/$(DESIGN).power.toml"; exit 1; }
+	@echo "the grade's supply feed points are those of signoff/$(DESIGN).power.toml"
+
+# A copy with its first VDD point moved 1 um must fail.
+grade-power-sources-bad: $(GRADE_POWER_SOURCES)
+	@sed '0,/\["M9", 7.540,/s//["M9", 8.540,/' $< > $<.bad
+	@! cmp -s $< $<.bad || { echo "no feed point at x 7.540 um in $<"; exit 1; }
+	@if diff <(grep -v '^# Generated' $<.bad) <(grep -v '^# Generated' signoff/$(DESIGN).power.toml) > /dev/null; then \
+	  echo "a moved feed point passed"; exit 1; fi
+	@echo "a moved feed point fails as it should"
+
+release: gds views grade-power-sources grade-power-sources-bad
 	@test -s build/$(DESIGN)_metal/layout/7_metal.def || { echo "the 1.2 metal-only database is missing: run make metal first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
-	@git diff --quiet -- signoff/$(DESIGN).power.toml || { echo "the grade's supply feed points differ from signoff/$(DESIGN).power.toml"; exit 1; }
 	$(MAKE) grade-own-checks clock-report clock-insertion clock-insertion-bad
 	$(MAKE) grade-handoff

@@ -35,7 +35,9 @@ check-handoff-sdc: $(SDC_CHECK_INPUTS)
 	  --cases $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner):$(mode)))
 
 # The clock's budgets counted from the register farthest from the mean
-# arrival must fail, and so must the slow corner's file timed at TT. A
+# arrival must fail, and so must the slow corner's file timed at TT, by its
+# slacks or, where the corners' reference registers lie within 0.5 ps of
+# each other (the 1.3 GHz grade), by its reference registers. A
 # grade's func file without its CORE_PERIOD line falls back to the 1.2
 # part's period and must fail as well.
 MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
@@ -50,7 +52,7 @@ check-handoff-sdc-bad: check-handoff-sdc
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than)
 	@ln -sfn $(CURDIR)/$(VIEWS_DIR)/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
 	@CORE_PERIOD= $(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
-	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,differ by more than)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,port slacks differ from the project's)
 ifneq ($(CORE_PERIOD),)
 	@mkdir -p $(NO_PERIOD_DIR)
 	@grep -q '^set CORE_PERIOD $(CORE_PERIOD)$$' $(VIEWS_DIR)/func_SS.sdc || { echo "$(VIEWS_DIR)/func_SS.sdc does not set CORE_PERIOD to $(CORE_PERIOD)"; exit 1; }
@@ -132,9 +134,14 @@ GDS_CELLS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --design $(DESIGN) --
 check-gds-cells: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
 	$(GDS_CELLS_CHECK) $^
 
-check-gds-cells-bad: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).v
+# The hand-off's own GDS against another database's; the grade takes the
+# 1.2 part's metal-only GDS.
+OTHER_GDS ?= $(LAYOUT_DIR)/6_final.gds
+
+check-gds-cells-bad: $(VIEWS_DIR)/$(DESIGN).v
+	@test -s $(OTHER_GDS) || { echo "$(OTHER_GDS) is missing"; exit 1; }
 	@mkdir -p $(HANDOFF_CHECKS_DIR)
-	$(call expect_check_failure,$(GDS_CELLS_CHECK) $^,$(HANDOFF_CHECKS_DIR)/gds_cells_bad.log,does not hold the netlist)
+	$(call expect_check_failure,$(GDS_CELLS_CHECK) $(OTHER_GDS) $<,$(HANDOFF_CHECKS_DIR)/gds_cells_bad.log,does not hold the netlist)
 
 # A speed grade's abstract against the 1.2 part's, whose slot it takes: the
 # same outline, pins and layers, and every free M7 track over the outline
