@@ -26,9 +26,9 @@ $(CHECKS_TESTS)/scan/% $(CHECKS_TESTS)/reset_x/%: $(FAST_SOURCE)/patched ;
 # SLVT share after each stage
 # Every stage up to SLVT_UP_TO must be there: the synthesized netlist (counted
 # with the floorplan's rows) and each later stage's DEF, spares included. The
-# targeted SLVT pass joins the list once its stage is named in SLVT_PASS_STAGE.
-SLVT_PASS_STAGE ?=
-SLVT_STAGES ?= synth 3_repair 4_cts 5_route 6_final $(SLVT_PASS_STAGE)
+# targeted SLVT pass (the tune stage) is checked between routing and the fillers.
+SLVT_PASS_STAGE ?= 5_tune
+SLVT_STAGES ?= synth 3_repair 4_cts 5_route $(SLVT_PASS_STAGE) 6_final
 SLVT_UP_TO ?= $(basename $(notdir $(CHECKS_DB)))
 
 slvt-stages:
