@@ -372,3 +372,83 @@ changes and budgets of a spare-cell change with no cell added.
      - No constant 1 is used. The change takes NAND2, NOR2, one AND2 and
        three inverters, each of which serves as logic.
      - ``make metal-spares`` (the used list)
+
+Release 1.3
+-----------
+
+The plan for the 1.3 GHz speed grade, the 1.2 function laid out afresh for a
+769 ps core clock in the 1.2 part's slot, was read for faults against its
+budgets, at its limits and at the swap of one part for the other in a chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Swapping the views is not a drop-in. The 1.2 abstract's M7 is the
+       block's own drawn shapes, so a chip wire on a free non-reserved M7
+       track over the slot would short to the grade's new wiring. A tree
+       built for about 180 ps would clock the slice about 74 ps before 1.2's
+       253.9 ps mean, and the neighbours' ingress setup and egress hold would
+       lose as much. Netlist, SPEF and chain lengths change too.
+     - serious
+     - The grade's abstract blocks every non-reserved M7 track over the
+       outline and keeps the reserved ones clear. The mean ``clk`` insertion
+       is held to 1.2's at each corner. The integration notes list every
+       view that changes, with the grade's chain table. The grade's M7
+       straps also sit on their tracks, 32 nm from the reserved tracks'
+       wires, where 1.2's stand 16 nm from them.
+     - ``make fast-compare-lef`` and ``fast-compare-lef-bad`` (moved and
+       missing pin, uncovered free track, blocked reserved track, wider
+       outline, missing layer); ``make fast-clock-insertion`` and its bad
+       case; sign-off's ``frozen`` (ports, pins, pin order, outline of the
+       1.2 metal-only database); the grade's floorplan check with its strap
+       spacing bad case
+   * - G2
+     - The 769 ps budgets left out the derated clock cost. The map read
+       keeps about 430 ps after the SRAM access and the clock, not 480, and
+       the 1.0 logic takes 420 to 443 ps.
+     - serious
+     - The map read was timed with the clock cost in. Fed from one level
+       above their leaf, as in 1.2, the map macros' clock pins arrived 60 to
+       76 ps after the registers' mean, and the reads missed by up to 34 ps
+       after the tree (the flow's estimate). Each SRAM clock buffer now hangs where it arrives
+       nearest the registers' mean, and the paths into the macros were timed
+       again.
+     - Sign-off's ``slack`` on the grade; ``make fast-clock-report`` (SRAM
+       clock pins against the mean)
+   * - G3
+     - Spare clusters as kept can't carry a metal-only change at 769 ps:
+       1.2's change would leave -23.7 ps at ``first_disp[0]``, and one x1
+       RVT hop costs 50 to 150 ps at SS.
+     - minor
+     - The grade's clusters hold the same kinds, counts and reach in LVT
+       and at x2 drive where the kit has one (AOI22 and OAI22 stop at x1).
+       The specification says that a metal-only change on the grade is
+       timed before it is wired and needs about 60 ps at its endpoint.
+     - ``make fast-check-spares`` and ``fast-check-spares-grade-bad`` (an
+       RVT x1 cell in a grade cluster)
+   * - G4
+     - Nothing confined SLVT to the failing cones: placement repair once
+       took it from 1.8% to 16.1% with every endpoint passing.
+     - minor
+     - Synthesis and every repair of the grade use LVT and RVT only. One
+       stage on the routed database swaps SLVT into the cells of paths under
+       the target and into the tree buffers of late branches. The netlist
+       check fails above 25% after every stage.
+     - ``make fast-slvt-stages`` and ``fast-slvt-stages-bad``,
+       ``fast-check-netlist-grade-bad``
+   * - G5
+     - The shared floorplan check held utilization to 48 +/- 0.5% in a
+       fixed outline, which leaves a 769 ps synthesis 4.4% of cell growth.
+     - minor
+     - The grade's check holds die and core to 1.2's exactly and caps the
+       starting utilization at 52%.
+     - ``make fast-check-floorplan-grade`` and
+       ``fast-check-floorplan-grade-bad`` (die 1 um wider, three more
+       macros)

@@ -21,10 +21,11 @@ pin-table``), and ``make handoff`` fails if it is stale.
 Views
 -----
 
-``make handoff`` builds the hand-off views from the ECO's routed database,
-the one that carries the late change, into ``build/arboga_iwf_eco/views/``,
+``make handoff`` builds the hand-off views of the 1.2 GHz part from the
+metal-only database of release 1.2 into ``build/arboga_iwf_metal/views/``,
 and runs the acceptance checks below on them. ``make views`` writes the same
-set from the frozen design into ``build/arboga_iwf/views/``.
+set from the frozen design into ``build/arboga_iwf/views/``. The 1.3 GHz
+speed grade has views of its own, described under Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +317,84 @@ and its views replace 1.1's. The chip owner receives:
   result and the two terms of the later steps).
 - No change to ports, pins, the outline, the timing model's arcs or the
   scan chains.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a second speed grade of the 1.2 function, timed for a
+769 ps core clock (1.3 GHz at SS), for a chip whose switching core runs at
+that rate. It takes the 1.2 part's slot in the floorplan. ``make
+fast-release``, the last step of ``make signoff``, builds it into
+``build/arboga_iwf_fast/`` and writes its views into
+``build/arboga_iwf_fast/views/``. The 1.2 part, its ECO and its metal-only
+change stay released as they are.
+
+What stays as in the 1.2 part:
+
+- Outline, pins, pin shapes, pin order and the abstract's layers, which
+  sign-off's ``frozen`` check holds to the 1.2 metal-only database and
+  ``make fast-compare-lef`` to the 1.2 abstract.
+- Ports, registers, function, latency in cycles and the port budgets in
+  time (375 ps in, 415 ps out, 2.0 ns on the register port).
+- The supply bumps and their feed points, and the reserved M7 tracks.
+- The mean ``clk`` insertion at the registers, so that the chip keeps its
+  tree and its neighbours' budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 1.2 part (mean)
+     - 1.3 GHz grade (mean)
+   * - SS
+     - 253.9 ps
+     - 253.0 ps
+   * - TT
+     - 185.2 ps
+     - 183.2 ps
+   * - FF
+     - 147.0 ps
+     - 144.1 ps
+
+These are mid-way arrivals with our own extraction of the routed database
+(``make fast-clock-insertion``, which fails beyond 10 ps). The ``mgmt_clk``
+tree is the grade's own, with a mean of 125.3 ps at SS against 144.3 ps.
+
+What the chip owner receives as changed:
+
+- Netlist, SPEF, Liberty at each corner and GDS, since the grade is
+  synthesized and laid out afresh.
+- Constraints at 769 ps. Each file sets ``CORE_PERIOD`` to 769 near its
+  top, which the shared period file reads.
+- The abstract's M7 obstruction. It covers every non-reserved M7 track over
+  the outline with strips between the reserved tracks, and keeps every
+  reserved track clear. A chip that routes over the slot on the reserved
+  tracks alone, as the requirements state, fits both grades.
+- The M7 supply straps, which lie on free tracks 32 nm from the wires of
+  the reserved tracks. The 1.2 part's straps stand 16 nm off their tracks,
+  16 nm from a wire on the next reserved track, which is under M7's 32 nm
+  spacing on those tracks.
+- Spare cells in LVT at x2 drive where the kit has one (AOI22 and OAI22 at
+  x1), in the same 50 clusters with the same kinds and reach. A metal-only
+  change on the grade is timed before it is wired and needs about 60 ps of
+  setup slack at its endpoint.
+- Scan chains of the grade's own stitching:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+     - Output
+   * - 0 to 14
+     - ``clk``
+     - 638
+     - as shifted in
+   * - 15
+     - ``mgmt_clk``
+     - 236
+     - as shifted in
 
 Estimates
 ---------
