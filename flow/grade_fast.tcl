@@ -41,6 +41,11 @@ set sram_clock_feed mean
 # the tree, and the late branches that routing leaves get SLVT tree buffers.
 set port_register_spread 15
 
+# Mean clk insertion at SS (ps, mid-way) that the tune stage trims to: the
+# 1.2 part's, as the integration notes give it
+set insertion_target 253.9
+set insertion_tolerance 3.0
+
 # Flavour swaps on the routed database (flow/tune.tcl)
 # Paths under the target slack (ps, the flow's extraction) get SLVT cells,
 # unless a swap leaves less hold slack than the floor at the fast corner.

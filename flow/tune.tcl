@@ -4,10 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 open_stage $layout_dir/5_route.odb
-read_constraints $flow_sdc
-read_scenes
-set_wire_values
-
 set block [ord::get_db_block]
 
 # LVT, RVT and SLVT cells of one drive share footprint and pins, so a swap
@@ -15,16 +11,122 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file rootname [setting OUT_DB $layout_dir/5_tune.odb]].spef
 write_spef $spef
+
+proc flavour_twin {master_name flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> stem]} {
+        return ""
+    }
+    return ${stem}_ASAP7_75t_$flavour
+}
+
+proc slvt_twin {master_name} {
+    if {[string match *_ASAP7_75t_SL $master_name]} {
+        return ""
+    }
+    return [flavour_twin $master_name SL]
+}
+
+# Mean clk insertion
+# The chip keeps the 1.2 part's tree, so the registers' mean mid-way arrival
+# at SS is held to insertion_target. The routed tree lands some 20 ps either
+# side of where it was built for, so whole levels of the tree from the root
+# down, which every register passes once, go to SLVT while the mean is late,
+# or to RVT while it is early. Timed as sign-off times it: one corner, the
+# functional constraints.
+if {$insertion_target ne ""} {
+    set ::clock_tree_built 1
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    set_wire_values
+    read_spef $spef
+
+    proc chain_from_root {inst} {
+        set chain [list]
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver "NULL"
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                set net [[$driver findITerm A] getNet]
+            } elseif {[string match ICG* $master]} {
+                set net [[$driver findITerm CLK] getNet]
+            } else {
+                break
+            }
+            lappend chain $driver
+        }
+        return [lreverse $chain]
+    }
+
+    set insertion_pins [list]
+    set chains [list]
+    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend insertion_pins $pin
+        lappend chains [chain_from_root $inst]
+    }
+
+    proc mean_insertion {pins} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        }
+        return [expr {$total / [llength $pins]}]
+    }
+
+    for {set level 0} {1} {incr level} {
+        set mean [mean_insertion $insertion_pins]
+        set offset [expr {$mean - $insertion_target}]
+        puts [format "Insertion: mean %.1f ps at SS, %+.1f ps from %.1f ps" $mean $offset $insertion_target]
+        if {abs($offset) <= $insertion_tolerance} {
+            break
+        }
+        set flavour [expr {$offset > 0 ? "SL" : "R"}]
+        set buffers [dict create]
+        set complete 1
+        foreach chain $chains {
+            set inst [lindex $chain $level]
+            if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+                set complete 0
+                break
+            }
+            dict set buffers [$inst getName] 1
+        }
+        if {!$complete} {
+            puts "Insertion: tree level $level is not shared by every register, so the trim stops"
+            break
+        }
+        set changed 0
+        foreach name [dict keys $buffers] {
+            set inst [$block findInst $name]
+            set twin [flavour_twin [[$inst getMaster] getName] $flavour]
+            if {$twin ne "" && $twin ne [[$inst getMaster] getName]} {
+                replace_cell [get_cells [list $name]] [get_lib_cells */$twin]
+                incr changed
+            }
+        }
+        puts "Insertion: tree level $level, [dict size $buffers] buffers, $changed to $flavour"
+    }
+}
+
+read_constraints $flow_sdc
+read_scenes
+set_wire_values
 read_spef $spef
 reread_constraints
 report_scene_timing before_tune
-
-proc slvt_twin {master_name} {
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> stem]} {
-        return ""
-    }
-    return ${stem}_ASAP7_75t_SL
-}
 
 proc swap_to_slvt {inst_name} {
     set inst [$::block findInst $inst_name]
