@@ -43,11 +43,11 @@ arboga_iwf_fast,core_area_um2,51160.1
 arboga_iwf_fast,die_area_um2,52162
 arboga_iwf_fast,excepted_endpoints,748
 arboga_iwf_fast,exceptions,9
-arboga_iwf_fast,hold_slack_ns,0.008214
+arboga_iwf_fast,hold_slack_ns,0.008059
 arboga_iwf_fast,max_delays_ns,0.769
 arboga_iwf_fast,period_ns,0.769
-arboga_iwf_fast,power_mw,176.531
-arboga_iwf_fast,setup_slack_ns,0.03813
+arboga_iwf_fast,power_mw,176.575
+arboga_iwf_fast,setup_slack_ns,0.041223
 arboga_iwf_fast,synth_cells,37644
 arboga_iwf_fast,timed_endpoints,54914
 arboga_iwf_fast,wire_length_um,671133
