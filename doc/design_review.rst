@@ -399,7 +399,9 @@ budgets, at its limits and at the swap of one part for the other in a chip.
      - serious
      - The grade's abstract blocks every non-reserved M7 track over the
        outline and keeps the reserved ones clear. The mean ``clk`` insertion
-       is held to 1.2's at each corner. The integration notes list every
+       is held to 1.2's at each corner: the tune stage trims the SS mean by
+       the flavour of the tree's top levels, after run 014 found the routed
+       tree 20 ps late. The integration notes list every
        view that changes, with the grade's chain table. The grade's M7
        straps also sit on their tracks, 32 nm from the reserved tracks'
        wires, where 1.2's stand 16 nm from them.
@@ -439,7 +441,8 @@ budgets, at its limits and at the swap of one part for the other in a chip.
      - minor
      - Synthesis and every repair of the grade use LVT and RVT only. One
        stage on the routed database swaps SLVT into the cells of paths under
-       the target and into the tree buffers of late branches. The netlist
+       the target, into the tree buffers of late branches and into the
+       tree's top levels for the insertion trim. The netlist
        check fails above 25% after every stage.
      - ``make fast-slvt-stages`` and ``fast-slvt-stages-bad``,
        ``fast-check-netlist-grade-bad``

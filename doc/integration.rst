@@ -348,16 +348,18 @@ What stays as in the 1.2 part:
      - 1.3 GHz grade (mean)
    * - SS
      - 253.9 ps
-     - 253.0 ps
+     - 252.8 ps
    * - TT
      - 185.2 ps
-     - 183.2 ps
+     - 188.8 ps
    * - FF
      - 147.0 ps
-     - 144.1 ps
+     - 154.3 ps
 
 These are mid-way arrivals with our own extraction of the routed database
-(``make fast-clock-insertion``, which fails beyond 10 ps). The ``mgmt_clk``
+(``make fast-clock-insertion``, which fails beyond 10 ps). The grade's
+layout trims its SS mean to 1.2's by the flavour of the tree's top levels,
+so TT and FF follow within 10 ps but not exactly. The ``mgmt_clk``
 tree is the grade's own, with a mean of 125.3 ps at SS against 144.3 ps.
 
 What the chip owner receives as changed:

@@ -1120,16 +1120,128 @@ stops the stage if any shape above M4 changes or a net outside the change
 changes at all. The masks that change are M2, M3, M4, V1, V2 and V3, six in
 all, which the layer XOR against the 1.1 GDS confirms.
 
+Speed grade
+~~~~~~~~~~~
+
+Release 1.3 adds a second speed grade: the function of release 1.2, laid out
+afresh for a 769 ps core clock at SS 0.63 V 100 C, in the 1.2 part's outline
+and pins, with the same mean ``clk`` insertion. It builds with ``make
+fast-STAGE`` (``GRADE=fast``, ``fast/grade.mk``) into
+``build/arboga_iwf_fast/`` from the three-patch copy, and signs off as the
+level ``arboga_iwf_fast``. No RTL changes. The constraints take the core
+period from ``constraints/period.sdc`` (833 ps, or ``CORE_PERIOD``), so both
+grades read the same files. The grade's layout settings are in
+``flow/grade_fast.tcl``, read after ``flow/settings.tcl``.
+
+Synthesis maps to LVT and RVT only, and every repair of the grade leaves
+SLVT out. At 769 ps it gives 37,644 cells and 5,923.9 um2, 1.4% more than at
+833 ps, for a starting utilization of 48.2%; the grade's floorplan check caps
+it at 52% and holds die and core to 1.2's exactly. Placement, the tree and
+routing repair then trade area for speed (laypnr's settings in
+``tools/grade_fast.mk``), which ends at 7,926.9 um2 of cells, 52.5% with the
+macros.
+
+Four changes to the 1.2 flow closed the clock and held the slot's insertion,
+each found in the slow corner's paths or the clock reports:
+
+- The SRAM clock pins, fed one level above their nearest leaf as in 1.2,
+  arrived 60 to 76 ps after the registers' mean at the map macros, and the
+  map reads missed by up to 34 ps. Each SRAM clock buffer is now hung where
+  its pins arrive nearest the registers' mean (``sram_clock_feed``).
+- The egress gate, whose enable comes from ``out_ready``, sits near the root
+  of its branch, about 137 ps ahead of the port budgets' reference register,
+  and the DC clock gates need 74 to 88 ps of enable setup at SS against 44
+  to 50 ps for the plain ones. The grade uses no DC gate.
+- Routing left the ``clk`` branch over the parser's input registers up to
+  38.5 ps after the mean, beyond our own 30 ps bar. A stage on the routed
+  database (``flow/tune.tcl``) swaps the tree buffers of a branch whose
+  registers are all late to SLVT until every port register lies within
+  15 ps, and would swap SLVT into the cells of any path under 10 ps of
+  setup slack at the flow's extraction.
+- The routed tree lands some 20 ps either side of where the tree builder
+  aimed: the release build read 273.6 ps of mean insertion at SS against the
+  1.2 part's 253.9 ps. The same stage first trims the mean to 253.9 ps
+  within 3 ps, timed on one corner as sign-off times it, by swapping whole
+  levels of the tree from the root, which every register passes once, to
+  SLVT (or to RVT if early). The release build took its top three levels,
+  13 buffers, to 253.8 ps.
+
+On the release database the stage swapped 15 tree buffers and no path
+needed its path swap, so 15 of about 50,700 cells are SLVT.
+
+The M7 supply straps lie on free tracks, 32 nm from the wires of the
+reserved tracks. The grid places a stripe's centre at its offset, so the
+1.2 part's straps, placed by their edge, stand 16 nm off their tracks.
+
+Spare clusters keep the reach and kinds, in LVT and at x2 drive where the
+kit has one (AOI22 and OAI22 stay x1). A metal-only change on this grade is
+timed before it is wired and needs about 60 ps of setup slack at its
+endpoint, or else it is a base-layer change.
+
+The grade's ``clk`` tree, from sign-off's parasitics of the release
+database (``make fast-clock-skew``, run 015): register late arrivals at SS
+run from 256.5 to 292.5 ps, mean 268.7, and the early and late gap is
+35.7 ps with the derates and 10.7 ps without. The mid-way mean is 252.8 ps
+at SS, 188.8 at TT and 154.3 at FF (our own extraction), against the 1.2
+part's 253.9, 185.2 and 147.0. The tree is the stock one from the south pin,
+6.5 buffers and gates deep on average, with its top three levels in SLVT
+from the trim; the longer common trunk that the plan counted on was not
+built. The common-path credit on the worst setup paths ranges from 5.9 to
+22.5 ps. The ``clk`` port registers lie within 13.7 ps of the mean
+(sign-off). The SRAM clock pins arrive from 38 ps before (map way 0, fed
+from high in the tree 300 um away) to 22 ps after the register mean at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path of the grade (func)
+     - Slack
+     - Launch
+     - Capture
+     - Skew
+     - Tree
+   * - Setup at SS, ``u_parser.pin_data[336]`` to ``u_chain.early_held[5]``
+     - +41.1
+     - 278.0
+     - 242.9
+     - -35.1
+     - +1.2
+   * - Setup at SS, map read of way 2 bank 0 to ``u_lookup.hit_profile[1]``
+     - +59.5
+     - 265.5
+     - 224.4
+     - -41.1
+     - -4.5
+   * - Setup at SS, ``u_parser.key_teid[8]`` to ``addr_in[3]`` of way 3 bank 0
+     - +62.9
+     - 257.3
+     - 231.7
+     - -25.6
+     - +6.3
+   * - Hold at FF, ``u_builder.out_data[428]`` to a scan input in ``u_fifo``
+     - +8.1
+     - 142.3
+     - 163.7
+     - -21.4
+     - -0.1
+
+.. figure:: images/routed_fast.png
+   :width: 100%
+
+   Routed layout of the 1.3 GHz grade, before the fillers, from the
+   working build of commit 994ea06, whose routed database run 015 rebuilt
+   (the same DEF)
+
 Status
 ------
 
-This is release 1.2, the ICMP punt as a metal-only change on the release 1.1
-database. The frozen design and the 1.1 ECO database are those of release
-1.1, rebuilt from the same commit and held to the committed digest. The
-level ``arboga_iwf_metal`` rewires eleven spare gates, changes six masks and
-keeps every cell, fill and tap where it was; its sign-off result and the
-run that made it are given in the README and in run record 013. The
-hand-off views come from this level's database. Timing through the SRAMs,
-SRAM power and the rule deck's sampled windows are estimates. The review
-rows H1 to H6, N1 to N4 and M1 to M6 of :doc:`design_review` cover what
-readings of the landed design and the runs found.
+This is release 1.3, which adds the 1.3 GHz speed grade ``arboga_iwf_fast``
+to the three levels of release 1.2. The frozen design, the 1.1 ECO database
+and the 1.2 metal-only database are rebuilt from the same scripts and held to
+the committed digests of releases 1.1 and 1.2. The grade's sign-off result
+and the runs that made it (014 and 015) are given in the README and in
+run record 014.
+Timing through the SRAMs, SRAM power and the rule deck's sampled windows are
+estimates. The review rows H1 to H6, N1 to N4, M1 to M6 and G1 to G5 of
+:doc:`design_review` cover what readings of the landed design and the runs
+found.

@@ -134,3 +134,21 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,804.1 (no cell added)
+   * - :doc:`014-release-1.3`
+     - 766023f
+     - make signoff, clean checkout: PASS at all four levels, 1.2 digests match; the grade's own insertion check FAIL (273.6 ps at SS against 253.9)
+     - +38.1 (grade)
+     - 0
+     - +8.2 (grade)
+     - 0
+     - pass
+     - 7,926.9 (grade)
+   * - :doc:`014-release-1.3` (run 015)
+     - 994ea06
+     - the grade's release step in the same clone: PASS, every own check and the hand-off accepted, insertion 252.8 ps
+     - +41.2
+     - 0
+     - +8.1
+     - 0
+     - pass
+     - 7,926.9

@@ -4,8 +4,9 @@ Arboga-IWF is the GTP-U to VXLAN interworking slice of a mobile-edge switch.
 It sits inline on a 400GbE port group, terminates GTP-U G-PDUs addressed to
 its local endpoints and sends the inner IPv4 or IPv6 packet on inside
 Ethernet, IPv4, UDP and VXLAN, at one 64-byte beat a cycle. Every other frame
-leaves unmodified with a disposition. The block is flat, in ASAP7, at 1.2 GHz
-at the SS corner, with 20 SRAM macros.
+leaves unmodified with a disposition. The block is flat, in ASAP7, with 20
+SRAM macros, and comes in two speed grades for the same slot of the chip's
+floorplan: 1.2 GHz and, from release 1.3, 1.3 GHz at the SS corner.
 
 ![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
@@ -16,8 +17,34 @@ uses in red. It shows what the routed picture in the
 [specification](doc/plan.rst) hides: the eight FIFO macros in the middle of
 the south band and where each unit's cells lie.
 
-The figures below come from run 013, the whole `make signoff` in a clean
-clone of commit 6d6e161 ([runs/013](runs/013-release-1.2.rst)).
+The 1.3 GHz grade's figures come from run 015, its release step (`make
+fast-release`) on commit 994ea06 in the clone of run 014, the whole `make
+signoff` of commit 766023f, which had built and signed off the other three
+levels ([runs/014](runs/014-release-1.3.rst)).
+
+| 1.3 GHz target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 769 ps at SS 0.63 V 100 C | 769 ps | sign-off `sdc` |
+| Setup, every mode and corner (estimate: SRAM views are typical-only) | met | +41.2 ps (func, SS, `u_parser.pin_data[336]` to `u_chain.early_held[5]`) | sign-off `slack` |
+| Hold, every mode and corner | met, aim +5 ps | +8.1 ps (FF, `u_builder.out_data[428]` to a scan input in `u_fifo`) | sign-off `slack` |
+| Mean `clk` insertion, mid-way | 1.2's (253.9, 185.2, 147.0 ps) within about 10 ps | 252.8 ps SS, 188.8 TT, 154.3 FF (sign-off's parasitics: 250.8, 187.7, 153.5 against 1.2's 251.6, 183.9, 146.3) | `make fast-clock-insertion` |
+| Port registers from the mean clock arrival | 38.45 ps (sign-off), 30 ps (own report) | 13.7 ps (sign-off), 14.2 ps (own report) | sign-off `clocks`, `make fast-clock-report` |
+| Outline, pins, pin order | as 1.2's | as 1.2's | sign-off `frozen`, `make fast-compare-lef` |
+| Die area | 52,162 um2 | 52,162 um2 (279.18 x 186.84 um) | sign-off goal |
+| Starting utilization | at most 52% | 48.2% | `make fast-check-floorplan-grade` |
+| SLVT share | at most 28% (25% planned) | 15 of 50,704 cells, all tree buffers | `make fast-slvt-stages` |
+| Cells | limit 75,000 (sign-off allows 112,500) | 37,644 synthesized, 7,926.9 um2 after layout | sign-off `size`, `placement` |
+| Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.58% VDD, 1.46% VSS | sign-off `ir` |
+| Power at TT (estimate) | | 176.6 mW | sign-off `power` |
+| Reserved M7 tracks | every third clear, abstract blocks the rest | clear; straps 32 nm from their wires | `make fast-check-floorplan-grade`, `make fast-compare-lef` |
+| Bench | 1.0, 1.0 and 0.5 per cycle, latency at most 16 | 1.000, 1.000, 0.500; 11 cycles | bench `test=workload` |
+| Line and branch coverage, mutants | 90%; 85% and 70% | 100%, 100%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| DRC, LVS, routing, equivalence, crossings, gate simulation | clean | clean | sign-off |
+| Scan | every chain shifts | 16 of 16 chains, 15 of 638 flops and one of 236 | `make fast-grade-own-checks` |
+
+The 1.2 GHz part's figures below come from run 013, the whole `make signoff`
+in a clean clone of commit 6d6e161 ([runs/013](runs/013-release-1.2.rst)),
+which run 014 rebuilt to the same databases.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,6 +100,67 @@ made on the released 1.1 database by rewiring spare cells alone.
 | Hand-off views | complete and accepted | complete, every acceptance check passes, layer XOR beside them | `make handoff`, run 013 |
 
 ## Status
+
+**Release 1.3.** Release 1.3 adds the 1.3 GHz speed grade `arboga_iwf_fast`:
+the function of release 1.2, synthesized and laid out afresh for a 769 ps
+core clock in the 1.2 part's outline, pins and mean clock insertion. Run 014,
+the whole `make signoff` in a clean clone of commit 766023f (117 minutes),
+signed off all four levels, but our own insertion check then failed on the
+grade: its mean `clk` insertion was 273.6 ps at SS against 253.9 ps. Commit
+994ea06 trims the insertion in the grade's tune stage, and run 015 ran the
+grade's release step again in the same clone, moved forward to that commit
+(33 minutes, exit 0). Later commits are records and documents. CI passed 28
+of 28 on 766023f.
+
+- The 1.3 GHz grade is **signed off**: SIGNOFF PASS (28 checks passed,
+  `record` writing the grade's rows), with `frozen` holding ports, pins, pin
+  order and outline to the 1.2 metal-only database. Our own checks pass on
+  it (scan shift, reset from X, netlist counts and SLVT after every stage,
+  floorplan, spares, feed points, mean insertion at three corners, clock
+  report, LEF compare, hand-off acceptance), each failing on its bad input.
+- The 1.2 part's three levels are rebuilt by run 014 and **signed off**
+  again (SIGNOFF PASS: 28, 29 and 29 checks passed), their DEFs identical
+  to run 013's, and the rebuilt 1.1 ECO and 1.2 metal-only databases match
+  the committed digests `eco/release-1.1.digest` and
+  `eco/release-1.2.digest`. The trim touches no script of theirs.
+- `signoff/pending` holds two rows, both for the early sign-off of the ECO
+  and metal-only netlists in CI: before layout swaps in the scan flops, the
+  `scan_in` bound and its hold false path match no path.
+
+Known weaknesses of release 1.3:
+
+- The longer common clock trunk that the plan counted on was not built. The
+  grade's tree is the stock one, and its worst setup path gets 6.8 ps of
+  common-path credit. The margin came instead from the SRAM clocks at the
+  registers' mean, plain clock gates in place of DC ones, and repair that
+  trades area for speed (specification, Speed grade).
+- The tune stage's SLVT swap of failing paths found no path under its 10 ps
+  target on the release database, so it has not been seen to act on a path;
+  only its insertion trim (13 buffers) and its swap of a late branch (two
+  buffers) ran.
+- The insertion trim holds SS alone. TT and FF follow within 10 ps (188.8
+  and 154.3 ps against 185.2 and 147.0), FF with 2.7 ps to spare.
+- The grade's release step was run again on the fix commit in the clone of
+  run 014, not as a second whole `make signoff`.
+- The port-register move after the tree works on the tree's estimate and
+  moved no register in the release build; the late branch that routing
+  leaves over the parser's input registers is mended only by the tune
+  stage's SLVT tree buffers.
+- The lookup compare logic is not held between the map macros by a region;
+  the map reads pass with 59 ps at SS as placed.
+- The grade's `mgmt_clk` tree has a mean of 125.3 ps at SS against 144.3 ps
+  in the 1.2 part. The plan held only `clk`; the register port's 2.0 ns
+  budgets leave room for it.
+- The 1.2 part's M7 straps stand 16 nm off their tracks, 16 nm from a chip
+  wire on the next reserved track, under M7's 32 nm spacing. Release 1.2
+  stays as released; the grade's straps lie on their tracks.
+- The insertion targets of `make fast-clock-insertion` are the 1.2 part's
+  figures from the integration notes, not measured again in the same run.
+- For the grade, the slow-at-TT bad case of the hand-off constraints fails
+  on its reference registers rather than on its slacks, which agree within
+  0.5 ps between the corners.
+- The layout stages' stamps still count the thread count, although the
+  grade's database came out the same at four and eight threads.
 
 **Release 1.2.** The release figures come from run 013, the whole `make
 signoff` in a clean clone of commit 6d6e161 ([runs/013](runs/013-release-1.2.rst)),
@@ -185,7 +273,7 @@ product and can be a link to a larger disk.
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
-| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO and the metal-only change, and the hand-off |
+| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO and the metal-only change, the hand-off, the release digests and the 1.3 GHz grade |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
 | `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
 | `make metal` | The metal-only ICMP punt: three-patch copy, its synthesis, digest check of the rebuilt 1.1 database, the spare wiring, routing and splice, GDS, layer XOR and our checks |
@@ -193,11 +281,23 @@ product and can be a link to a larger disk.
 | `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
 | `make handoff` | The hand-off views from the metal-only database, with the integrator's acceptance checks and the layer XOR against 1.1 |
 | `make placement-image`, `make pin-table`, `make spare-table` | The README's placement picture and the integration notes' pin and spare-cluster tables, from the routed ECO database |
+| `make fast-gds`, `make fast-STAGE` | The 1.3 GHz grade's stages (any target with `GRADE=fast`), into `build/arboga_iwf_fast/` |
+| `make fast-release` | The grade's layout, sign-off, own checks, views and their acceptance, LEF compare; the last step of `make signoff` |
+| `make release-digests` | The rebuilt 1.1 ECO and 1.2 metal-only databases against their committed digests |
 | `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes, and each saves its
 database under `build/arboga_iwf/`.
+
+CI (`.ci/run`) runs the model's self-test, the generated cases, sign-off's
+lock, design, bench, coverage and mutant checks, the flow through placement
+with its guards, equivalence of the placed netlist, the early sign-off of
+all four levels (the frozen design and the 1.3 GHz grade on their placed
+databases, the ECO and metal-only levels on their synthesized netlists), the
+floorplan, spare, netlist, scan and reset checks with their bad cases, and
+the turnaround test's bad case: 28 steps, 17 minutes on commit 766023f with
+an empty HOME.
 
 ## Contents
 
@@ -212,7 +312,8 @@ database under `build/arboga_iwf/`.
 | `flow/` | Layout stages, hand-off views and their acceptance checks |
 | `scripts/` | Floorplan, netlist, view and picture scripts |
 | `eco/` | The late change: RTL and test patches, the script on the routed database, make targets |
-| `signoff/` | Sign-off configurations of the frozen design and the ECO, the specification's limits, power feed points, open items |
+| `fast/` | The 1.3 GHz grade: its make include, design file and own checks |
+| `signoff/` | Sign-off configurations of the four levels, the specification's limits for each grade, power feed points, open items |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
 
