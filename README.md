@@ -110,7 +110,7 @@ grade: its mean `clk` insertion was 273.6 ps at SS against 253.9 ps. Commit
 994ea06 trims the insertion in the grade's tune stage, and run 015 ran the
 grade's release step again in the same clone, moved forward to that commit
 (33 minutes, exit 0). Later commits are records and documents. CI passed 28
-of 28 on 766023f.
+of 28 on 766023f and on dc6fa22 (14 minutes, empty HOME).
 
 - The 1.3 GHz grade is **signed off**: SIGNOFF PASS (28 checks passed,
   `record` writing the grade's rows), with `frozen` holding ports, pins, pin
@@ -296,8 +296,8 @@ with its guards, equivalence of the placed netlist, the early sign-off of
 all four levels (the frozen design and the 1.3 GHz grade on their placed
 databases, the ECO and metal-only levels on their synthesized netlists), the
 floorplan, spare, netlist, scan and reset checks with their bad cases, and
-the turnaround test's bad case: 28 steps, 17 minutes on commit 766023f with
-an empty HOME.
+the turnaround test's bad case: 28 steps, 14 to 17 minutes with an empty
+HOME (766023f and dc6fa22).
 
 ## Contents
 
