@@ -1137,7 +1137,7 @@ Synthesis maps to LVT and RVT only, and every repair of the grade leaves
 SLVT out. At 769 ps it gives 37,644 cells and 5,923.9 um2, 1.4% more than at
 833 ps, for a starting utilization of 48.2%; the grade's floorplan check caps
 it at 52% and holds die and core to 1.2's exactly. Placement, the tree and
-routing repair then trade area for speed (laypnr's settings in
+routing repair then trade area for speed (the layout tool's settings in
 ``tools/grade_fast.mk``), which ends at 7,926.9 um2 of cells, 52.5% with the
 macros.
 
