@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write or check the digest of a routed database: placement from its DEF, shapes by layer from its GDS."""
+"""Write or check the digest of a routed database: placement from its DEF, shapes by layer from its GDS, and its LEF abstract."""
 
 import argparse
 import hashlib
@@ -177,6 +177,48 @@ def shapes_digest(path, names):
     return entries
 
 
+def abstract_digest(path):
+    """Header, pins and each obstruction layer of a LEF abstract, comments left out."""
+    head, pins, obstructions = [], [], defaultdict(list)
+    section, layer, macro, size = "head", None, None, None
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            if words[0] == "MACRO":
+                if macro is not None:
+                    raise Unreadable(f"{path}: more than one MACRO")
+                macro = words[1]
+            elif words[0] == "SIZE" and section == "head" and macro:
+                size = " ".join(words[1:4])
+            if words[0] == "PIN" and section != "obs":
+                section = "pins"
+            elif words[0] == "OBS":
+                section, layer = "obs", None
+                continue
+            elif section == "obs" and words[0] == "LAYER":
+                layer = words[1]
+                obstructions[layer]
+                continue
+            elif section == "obs" and words[0] == "END":
+                section = "tail"
+            if section == "obs":
+                if layer is None:
+                    raise Unreadable(f"{path}: obstruction shape before a LAYER line")
+                obstructions[layer].append(text)
+            else:
+                (pins if section == "pins" else head).append(text)
+    if macro is None or size is None:
+        raise Unreadable(f"{path}: no MACRO with a SIZE")
+    pin_count = sum(1 for text in pins if text.split()[0] == "PIN")
+    entries = [("abstract macro", macro), ("abstract size", size),
+               ("abstract head", f"{len(head)} {digest(head)}"), ("abstract pins", f"{pin_count} {digest(pins)}")]
+    entries += [(f"abstract obs {layer}", f"{len(shapes)} {digest(sorted(shapes))}") for layer, shapes in sorted(obstructions.items())]
+    return entries
+
+
 def write_digest(path, entries, source):
     import klayout
 
@@ -189,7 +231,7 @@ def write_digest(path, entries, source):
         handle.write("\n".join(lines) + "\n")
 
 
-KEY_WORDS = {"master": 2, "layer": 2, "gds": 2, "at": 3}
+KEY_WORDS = {"master": 2, "layer": 2, "gds": 2, "at": 3, "abstract": 2}
 COUNTED = ("master", "at", "layer", "rows", "instances")
 
 
@@ -201,12 +243,16 @@ def read_digest(path):
             if not words or words[0].startswith("#"):
                 continue
             split = 2 if words[:2] == ["at", "unplaced"] else KEY_WORDS.get(words[0], 1)
+            if words[:2] == ["abstract", "obs"]:
+                split = 3
             key, value = " ".join(words[:split]), words[split:]
             understood = bool(value)
             if words[0] in COUNTED:
                 understood = len(value) >= 2 and value[-2].isdigit()
             if words[0] == "layer":
                 understood = understood and re.match(r"^\d+/\d+$", words[1])
+            if words[:2] in (["abstract", "head"], ["abstract", "pins"], ["abstract", "obs"]):
+                understood = len(value) == 2 and value[0].isdigit()
             if words[0] == "at" and split == 3:
                 understood = understood and all(re.match(r"^-?\d+$", word) for word in words[1:3])
             if not understood:
@@ -288,6 +334,28 @@ def compare(recorded, current, allowed):
     return report
 
 
+def compare_abstract(recorded, current, allowed):
+    """Differences of the abstract entries; obstruction layers in allowed may differ."""
+    report = []
+    keys = [key for key in list(recorded) + [key for key in current if key not in recorded] if key.startswith("abstract ")]
+    for key in keys:
+        before, after = recorded.get(key), current.get(key)
+        if before == after:
+            continue
+        layer = key.split()[2] if key.startswith("abstract obs ") else None
+        free = layer is not None and layer in allowed
+        label = f"abstract obstructions on {layer}" if layer else key
+        if before is None or after is None:
+            text = f"{label} {'are new' if before is None else 'are gone'}" if layer else f"{label}: recorded {before or 'none'}, now {after or 'none'}"
+        elif layer or key in ("abstract head", "abstract pins"):
+            counts = (before.split()[0], after.split()[0])
+            text = f"{label} differ, {counts[0]} recorded, {counts[1]} now" if counts[0] != counts[1] else f"{label} differ, {counts[1]} as recorded"
+        else:
+            text = f"{label}: recorded {before}, now {after}"
+        report.append((not free, text + (" (allowed)" if free else "")))
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -299,9 +367,11 @@ def main():
     parser.add_argument("--tile", type=int, default=TILE_UM, help="placement tile in um, when writing")
     parser.add_argument("--allow", default="", help="GDS layers that may differ when checking, as names or L/D")
     parser.add_argument("--source", help="database named in the digest's header")
+    parser.add_argument("--lef", help="the release's LEF abstract, hashed with the database")
+    parser.add_argument("--allow-abstract", default="", help="obstruction layers of the abstract that may differ when checking")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.gds, arguments.tech, arguments.check):
+    for path in (arguments.def_file, arguments.gds, arguments.tech, arguments.check, arguments.lef):
         if path and not os.path.isfile(path):
             print(f"FAIL: {path} not found")
             return 2
@@ -311,6 +381,11 @@ def main():
         recorded = read_digest(arguments.check) if arguments.check else None
         tile_um = int(recorded["tile"]) if recorded else arguments.tile
         entries = placement_digest(arguments.def_file, tile_um) + shapes_digest(arguments.gds, names)
+        if arguments.lef:
+            entries += abstract_digest(arguments.lef)
+        if recorded is not None and ("abstract macro" in recorded) != bool(arguments.lef):
+            raise Unreadable(f"{arguments.check} holds an abstract, give its LEF with --lef" if arguments.lef is None
+                             else f"{arguments.check} holds no abstract to check {arguments.lef} against")
     except (Unreadable, ValueError, OSError, ImportError) as error:
         print(f"FAIL: {error}")
         return 2
@@ -321,11 +396,14 @@ def main():
         masters = sum(1 for key, _ in entries if key.startswith("master "))
         tiles = sum(1 for key, _ in entries if key.startswith("at "))
         layers = sum(1 for key, _ in entries if key.startswith("layer "))
+        abstract = f", abstract with {sum(1 for key, _ in entries if key.startswith('abstract obs '))} obstruction layers" if arguments.lef else ""
         print(f"wrote {arguments.write}: {dict(entries)['instances'].split()[0]} instances, {masters} masters, "
-              f"{tiles} tiles of {tile_um} um, {layers} GDS layers")
+              f"{tiles} tiles of {tile_um} um, {layers} GDS layers{abstract}")
         return 0
 
     report = compare(recorded, dict(entries), allowed)
+    if arguments.lef:
+        report += compare_abstract(recorded, dict(entries), set(arguments.allow_abstract.replace(",", " ").split()))
     failures = [text for failing, text in report if failing]
     for failing, text in report:
         print(f"{'FAIL' if failing else 'note'} {text}")
@@ -333,7 +411,10 @@ def main():
         print(f"layout_digest: {len(failures)} difference{'s' if len(failures) > 1 else ''} from {arguments.check}")
         return 1
     allowance = f", with {arguments.allow} free to differ" if allowed else ""
-    print(f"layout_digest: {arguments.def_file} and {arguments.gds} match {arguments.check}{allowance}")
+    if arguments.allow_abstract:
+        allowance += f", abstract obstructions on {arguments.allow_abstract} free to differ"
+    inputs = f"{arguments.def_file}, {arguments.gds} and {arguments.lef}" if arguments.lef else f"{arguments.def_file} and {arguments.gds}"
+    print(f"layout_digest: {inputs} match {arguments.check}{allowance}")
     return 0
 
 
