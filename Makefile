@@ -61,6 +61,7 @@ include tools/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/grid.mk
 include flow/docs.mk
 
 # The 1.3 GHz grade's stages and checks, from the patched copy:
@@ -116,19 +117,22 @@ ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early ea
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top
-# of it and for the metal-only change on top of that. The rebuilt 1.1 and 1.2
-# databases are then held to their release digests, and last comes the
-# 1.3 GHz grade, whose [frozen] start is the metal-only DEF. SIGNOFF OPEN
-# (every miss listed in signoff/pending) passes; RECORD=1 renews
-# runs/signoff.csv.
+# of it, for the metal-only change on top of that, and for the strap move on
+# top of that. The rebuilt 1.1 and 1.2 databases are held to their release
+# digests before the strap move starts. Then comes the 1.3 GHz grade, whose
+# [frozen] start is the metal-only DEF, and last the 1.3 and 1.4 digests.
+# SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
+# renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
 signoff: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff metal-signoff handoff
+	$(MAKE) eco-signoff metal-signoff
 	$(MAKE) release-digests release-digests-bad
+	$(MAKE) grid-signoff handoff
 	$(MAKE) fast-signoff
+	$(MAKE) later-digests later-digests-bad
 
 # Release digests
 # The 1.1 check is the metal stage's start (metal-digest), which make signoff
@@ -155,13 +159,51 @@ release-digests-bad: $(METAL_FINAL).def $(METAL_FINAL).gds
 	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(METAL_FINAL).def --gds $(METAL_CHECKS_DIR)/release_m3_moved.gds --check $(RELEASE_12_DIGEST),$(METAL_CHECKS_DIR)/release_digest_m3.log,layer M3 (30/0) shapes differ)
 	@rm -f $(METAL_CHECKS_DIR)/release_filler_moved.def $(METAL_CHECKS_DIR)/release_m3_moved.gds
 
-# Hand-off views from the metal-only change's database, the last one signed
-# off, with the layer comparison against the released GDS
-HANDOFF_DIR := $(BUILD)_metal/views
+# The 1.3 grade rebuilt as released, with its abstract reissued in 1.4: only
+# the abstract's M7 obstructions may differ from the 1.3 digest. The 1.4
+# database and abstract are held to theirs exactly.
+RELEASE_13_DIGEST := eco/release-1.3.digest
+RELEASE_14_DIGEST := eco/release-1.4.digest
+FAST_FINAL := build/$(DESIGN)_fast/layout/6_final
+FAST_LEF := build/$(DESIGN)_fast/views/$(DESIGN).lef
+GRID_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+LATER_CHECKS_DIR := build/$(DESIGN)_fast/checks
 
-handoff: metal
-	$(MAKE) check-views handoff-acceptance VIEWS_SOURCE=$(METAL_LAYOUT_DIR)/7_metal VIEWS_DIR=$(HANDOFF_DIR)
-	cp $(METAL_XOR) $(HANDOFF_DIR)/$(DESIGN)_layers_against_1.1.txt
+.PHONY: later-digests later-digests-bad
+
+later-digests:
+	@mkdir -p $(LATER_CHECKS_DIR) $(GRID_CHECKS_DIR)
+	$(LAYOUT_DIGEST) --def $(FAST_FINAL).def --gds $(FAST_FINAL).gds --lef $(FAST_LEF) --check $(RELEASE_13_DIGEST) --allow-abstract M7 \
+	  > $(LATER_CHECKS_DIR)/release_digest.log 2>&1 \
+	  || { cat $(LATER_CHECKS_DIR)/release_digest.log; echo "the rebuilt grade differs from the released 1.3 database"; exit 1; }
+	@tail -2 $(LATER_CHECKS_DIR)/release_digest.log
+	$(LAYOUT_DIGEST) --def $(GRID_FINAL).def --gds $(GRID_FINAL).gds --lef $(GRID_LEF) --check $(RELEASE_14_DIGEST) \
+	  > $(GRID_CHECKS_DIR)/release_digest.log 2>&1 \
+	  || { cat $(GRID_CHECKS_DIR)/release_digest.log; echo "the rebuilt strap move differs from the released 1.4 database"; exit 1; }
+	@tail -1 $(GRID_CHECKS_DIR)/release_digest.log
+
+# One filler moved in the grade's DEF, one pin shape moved in its abstract,
+# and the 1.4 abstract with one M7 cover rectangle gone must each fail.
+later-digests-bad:
+	@mkdir -p $(LATER_CHECKS_DIR) $(GRID_CHECKS_DIR)
+	$(PYTHON) tests/layout/move_instance.py $(FAST_FINAL).def --master FILLER_ASAP7_75t_R --output $(LATER_CHECKS_DIR)/release_filler_moved.def
+	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(LATER_CHECKS_DIR)/release_filler_moved.def --gds $(FAST_FINAL).gds --lef $(FAST_LEF) --check $(RELEASE_13_DIGEST) --allow-abstract M7,$(LATER_CHECKS_DIR)/release_digest_filler.log,placement differs (1): FILLER_ASAP7_75t_R)
+	@sed '0,/^        RECT  0 /s/^        RECT  0 /        RECT  0.001 /' $(FAST_LEF) > $(LATER_CHECKS_DIR)/pin_moved.lef
+	@! cmp -s $(FAST_LEF) $(LATER_CHECKS_DIR)/pin_moved.lef || { echo "no west-edge pin shape found in $(FAST_LEF)"; exit 1; }
+	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(FAST_FINAL).def --gds $(FAST_FINAL).gds --lef $(LATER_CHECKS_DIR)/pin_moved.lef --check $(RELEASE_13_DIGEST) --allow-abstract M7,$(LATER_CHECKS_DIR)/release_digest_pin.log,abstract pins differ)
+	@awk '/^    LAYER M7 ;/ { cover = 1; print; next } cover && /RECT/ && !dropped { dropped = 1; next } /LAYER/ { cover = 0 } { print }' $(GRID_LEF) > $(GRID_CHECKS_DIR)/cover_gap.lef
+	@! cmp -s $(GRID_LEF) $(GRID_CHECKS_DIR)/cover_gap.lef || { echo "no M7 obstruction found in $(GRID_LEF)"; exit 1; }
+	$(call expect_check_failure,$(LAYOUT_DIGEST) --def $(GRID_FINAL).def --gds $(GRID_FINAL).gds --lef $(GRID_CHECKS_DIR)/cover_gap.lef --check $(RELEASE_14_DIGEST),$(GRID_CHECKS_DIR)/release_digest_cover.log,abstract obstructions on M7 differ)
+	@rm -f $(LATER_CHECKS_DIR)/release_filler_moved.def
+
+# Hand-off views of the 1.2 GHz slot from the strap move's database, the
+# last one signed off, with the layer comparison against the 1.2 GDS
+HANDOFF_DIR := $(GRID_DIR)/views
+
+handoff: grid
+	$(MAKE) check-views handoff-acceptance VIEWS_SOURCE=$(GRID_FINAL) VIEWS_DIR=$(HANDOFF_DIR) VIEW_M7_OBSTRUCTION=tracks \
+	  HANDOFF_SIGNOFF_NETLIST=$(GRID_SIGNOFF_OUT)/layout/final.v
+	cp $(GRID_XOR) $(HANDOFF_DIR)/$(DESIGN)_layers_against_1.2.txt
 	$(MAKE) check-pin-table
 
 own-checks: $(FINAL_DB)
