@@ -6,10 +6,7 @@ FAST_MAX_UTILIZATION := 52
 
 # The grade keeps the 1.2 part's die and rows to the database unit.
 FLOORPLAN_REFERENCE := build/$(DESIGN)/layout/2_floorplan.def
-# M7's spacing rule between the supply straps and the chip's wires on the
-# reserved tracks
-FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(FAST_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE) \
-	--reserved-spacing 32
+FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(FAST_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE)
 SPARES_CHECK_OPTIONS = --grade $(GRADE_TCL)
 
 # Testbenches of the patched copy, which the metal-only change simulates too
@@ -96,8 +93,11 @@ slvt-stages-bad:
 	@rm -rf $(SLVT_STAGES_BAD_DIR)
 
 # Floorplan
+# M7's spacing table between the supply straps and the chip's wires on the
+# reserved tracks, with no crowded shape allowed
 check-floorplan-grade:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_DEF) --floorplan $(LAYOUT_DIR)/2_floorplan.def $(FLOORPLAN_CHECK_OPTIONS)
+	$(PYTHON) scripts/check_reserved_tracks.py $(CHECKS_DEF)
 
 # The grade's floorplan with the die 1 um wider, and with three more
 # fakeram_256x128 (8% of the core), must fail on the outline and the
@@ -119,8 +119,7 @@ check-floorplan-grade-bad:
 	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_wide.log,outline: die .* differs from the .* of $(FLOORPLAN_REFERENCE))
 	$(call expect_check_failure,$(PYTHON) scripts/check_floorplan.py $(CHECKS_DEF) --floorplan $(FLOORPLAN_FULL_DEF) \
 	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_full.log,starting utilization .* over $(FAST_MAX_UTILIZATION)%)
-	$(call expect_check_failure,$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_REFERENCE) --floorplan $(FLOORPLAN_REFERENCE) \
-	  $(FLOORPLAN_CHECK_OPTIONS),$(CHECKS_DIR)/floorplan_straps.log,supply shapes on M7 stand closer than 32 nm)
+	$(call expect_check_failure,$(PYTHON) scripts/check_reserved_tracks.py $(FLOORPLAN_REFERENCE),$(CHECKS_DIR)/floorplan_straps.log,M7 shapes stand closer to a reserved track)
 	@rm -f $(FLOORPLAN_WIDE_DEF) $(FLOORPLAN_FULL_DEF)
 
 # Spares

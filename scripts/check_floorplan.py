@@ -2,11 +2,12 @@
 """Hold a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
-import math
 import os
 import re
 import sys
 from collections import defaultdict
+
+from reserved_tracks import ReservedTracks, read_spacing_rules
 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -317,8 +318,6 @@ def main():
     parser.add_argument("--grade", help="a speed grade's settings, read after --settings")
     parser.add_argument("--max-utilization", type=float, metavar="PERCENT",
                         help="starting utilization at most this, in place of the settings' target")
-    parser.add_argument("--reserved-spacing", type=int, metavar="NM",
-                        help="least gap between M7 supply shapes and a wire on a reserved track")
     parser.add_argument("--die-from", metavar="DEF", help="DEF whose die and rows the layout must match exactly")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -572,63 +571,48 @@ def main():
         failures.check("layers", layer in supply_layers, f"no supply straps on {layer}")
 
     # Reserved M7 tracks: every third from the first at the west die edge
-    make_tracks = os.path.join(arguments.platform, "openRoad", "make_tracks.tcl")
-    with open(make_tracks) as handle:
-        match = re.search(r"make_tracks\s+M7\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)", handle.read())
-    if failures.check("tracks", match, "the kit's M7 track pitch was not found"):
-        first, pitch = round(float(match.group(1)) * units), round(float(match.group(2)) * units)
-        every = int(settings["reserved_every"])
+    layer = settings["reserved_layer"]
+    try:
+        width = read_spacing_rules(lef_paths[0], layer, units).width
+        tracks = ReservedTracks.from_make_tracks(arguments.platform, units, int(settings["reserved_every"]),
+                                                 layer=layer, width=width, high=int(die[2]))
+    except (OSError, ValueError) as error:
+        tracks = None
+        failures.check("tracks", False, f"the kit's {layer} track pitch was not found: {error}")
+    if tracks:
         defined = set()
-        for start, count, step in placed["tracks"].get(("M7", "X"), []):
+        for start, count, step in placed["tracks"].get((layer, "X"), []):
             defined.update(start + step * index for index in range(count))
-        all_tracks = range(first, int(die[2]) + 1, pitch)
-        reserved = [x for k, x in enumerate(all_tracks) if k % every == 0]
-        kept = [x for k, x in enumerate(all_tracks) if k % every != 0]
-        used = [x for x in reserved if x in defined]
-        failures.check("tracks", not used, f"{len(used)} reserved M7 tracks are defined, first at {used[:1]}")
-        missing = [x for x in kept if x not in defined]
-        failures.check("tracks", not missing, f"{len(missing)} free M7 tracks are missing, first at {missing[:1]}")
-        off_grid = [x for x in defined if (x - first) % pitch]
-        failures.check("tracks", not off_grid, f"{len(off_grid)} M7 tracks are off the kit's grid")
-        half_width = 16
-        shapes = special_shapes(placed, lef_vias, "M7")
+        used = [x for x in tracks.all_tracks() if tracks.is_reserved(x) and x in defined]
+        failures.check("tracks", not used, f"{len(used)} reserved {layer} tracks are defined, first at {used[:1]}")
+        missing = [x for x in tracks.all_tracks() if not tracks.is_reserved(x) and x not in defined]
+        failures.check("tracks", not missing, f"{len(missing)} free {layer} tracks are missing, first at {missing[:1]}")
+        off_grid = [x for x in defined if not tracks.is_on_grid(x)]
+        failures.check("tracks", not off_grid, f"{len(off_grid)} {layer} tracks are off the kit's grid")
+        shapes = special_shapes(placed, lef_vias, layer)
         unknown = [shape for shape in shapes if isinstance(shape[1], str)]
         failures.check("tracks", not unknown, f"{len(unknown)} supply vias could not be read, first {unknown[:1]}")
-        blocked = 0
-        crowded = []
-        for net, x0, x1, y0, y1 in (shape for shape in shapes if not isinstance(shape[1], str)):
-            k = math.ceil((x0 - half_width - first) / (pitch * every))
-            track = first + k * pitch * every
-            if track < x1 + half_width:
-                blocked += 1
-            elif arguments.reserved_spacing is not None:
-                gap = min(track - half_width - x1, x0 - (track - pitch * every + half_width))
-                if gap < arguments.reserved_spacing:
-                    crowded.append(gap)
-        failures.check("tracks", not blocked, f"{blocked} supply shapes on M7 lie on reserved tracks")
-        if arguments.reserved_spacing is not None:
-            failures.check("tracks", not crowded, f"{len(crowded)} supply shapes on M7 stand closer than "
-                           f"{arguments.reserved_spacing} nm to a reserved track's wire, the closest {min(crowded or [0])} nm")
+        blocked = sum(1 for net, x0, x1, y0, y1 in shapes
+                      if not isinstance(x0, str) and tracks.gap_to_reserved_wire(x0, x1) < 0)
+        failures.check("tracks", not blocked, f"{blocked} supply shapes on {layer} lie on reserved tracks")
 
-        # Signal wires and via landings on M7, once the design is routed
+        # Signal wires and via landings, once the design is routed
+        half_width = tracks.width / 2
         landings = []
-        for net, layer, (points, via, patches) in placed["wiring"]:
+        for net, wire_layer, (points, via, patches) in placed["wiring"]:
             if via:
                 rects = via_rects(via, placed, lef_vias, units)
                 x, y = points[-1]
-                for rect in (rects or {}).get("M7", []):
+                for rect in (rects or {}).get(layer, []):
                     landings.append((net, x + rect[0], x + rect[2]))
-            if layer == "M7":
+            if wire_layer == layer:
                 for start, end in zip(points, points[1:] or points):
                     landings.append((net, min(start[0], end[0]) - half_width, max(start[0], end[0]) + half_width))
                 for x0, x1 in patches:
                     landings.append((net, x0, x1))
-        crossing = []
-        for net, x0, x1 in landings:
-            k = math.ceil((x0 - half_width - first) / (pitch * every))
-            if first + k * pitch * every < x1 + half_width:
-                crossing.append(unescape(net))
-        failures.check("tracks", not crossing, f"{len(crossing)} signal wires or vias on reserved M7 tracks, first on {crossing[:1]}")
+        crossing = [unescape(net) for net, x0, x1 in landings if tracks.gap_to_reserved_wire(x0, x1) < 0]
+        failures.check("tracks", not crossing,
+                       f"{len(crossing)} signal wires or vias on reserved {layer} tracks, first on {crossing[:1]}")
 
     # Scan chains
     components = placed["components"]
