@@ -1,5 +1,6 @@
 # Floorplan, pins, taps and power grid
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reserved_tracks.tcl]
 
 read_lefs
 read_libraries
@@ -51,16 +52,13 @@ source $platform/openRoad/make_tracks.tcl
 # Every third M7 track from the west die edge belongs to the parent's buses.
 # The grid is rebuilt with only the other two, so nothing can be routed there.
 set m7 [[ord::get_db_tech] findLayer $reserved_layer]
-set m7_grid [$block findTrackGrid $m7]
-set m7_first_x [lindex [$m7_grid getGridX] 0]
+set m7_tracks [reserved_grid $block kit]
+set m7_first_x [dict get $m7_tracks first]
 set m7_pitch [$m7 getPitch]
-odb::dbTrackGrid_destroy $m7_grid
+odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
 set m7_grid [odb::dbTrackGrid_create $block $m7]
-set die_width_dbu [dbu $die_ux]
-set step [expr {$reserved_every * $m7_pitch}]
-for {set kept 1} {$kept < $reserved_every} {incr kept} {
-    set origin [expr {$m7_first_x + $kept * $m7_pitch}]
-    $m7_grid addGridPatternX $origin [expr {($die_width_dbu - $origin) / $step + 1}] $step
+foreach pattern [reserved_free_patterns $m7_tracks $m7_first_x [dbu $die_ux]] {
+    $m7_grid addGridPatternX {*}$pattern
 }
 $m7_grid addGridPatternY $m7_first_x [expr {([dbu $die_uy] - $m7_first_x) / $m7_pitch + 1}] $m7_pitch
 
@@ -351,23 +349,16 @@ set m6_strap_pitch [expr {$m6_strap_every * $m8_pair_pitch}]
 # pair of reserved ones. The next width that the kit allows on M7 (0.16 um)
 # would reach over a reserved track.
 set m7_width [um [$m7 getWidth]]
-set m7_vdd_x [expr {$m7_first_x + $m7_pitch}]
-set m7_step [expr {$reserved_every * $m7_pitch}]
-while {$m7_vdd_x < [dbu $core_lx] + [$m7 getWidth] / 2} {
-    incr m7_vdd_x $m7_step
-}
-set m7_strap_pitch [expr {$m7_strap_every * [um $m7_step]}]
+set m7_vdd_x [reserved_gap_start $m7_tracks [expr {[dbu $core_lx] + [$m7 getWidth] / 2}]]
+set m7_strap_pitch [expr {$m7_strap_every * [um [dict get $m7_tracks step]]}]
 # The grid places a stripe's centre at the offset and spaces the pair edge to
 # edge. Set as released, each strap lies 16 nm off its track, toward a
 # reserved one, where a chip wire would stand 16 nm from it; m7_straps_on_tracks
 # puts them on the free tracks.
-if {$m7_straps_on_tracks} {
-    set m7_strap_offset [expr {[um $m7_vdd_x] - $core_lx}]
-    set m7_strap_spacing [expr {[um $m7_pitch] - $m7_width}]
-} else {
-    set m7_strap_offset [expr {[um $m7_vdd_x] - $m7_width / 2 - $core_lx}]
-    set m7_strap_spacing [um $m7_pitch]
-}
+set m7_vdd_strap [reserved_strap_x $m7_tracks $m7_vdd_x $m7_straps_on_tracks]
+set m7_vss_strap [reserved_strap_x $m7_tracks [expr {$m7_vdd_x + $m7_pitch}] $m7_straps_on_tracks]
+set m7_strap_offset [expr {[um $m7_vdd_strap] - $core_lx}]
+set m7_strap_spacing [expr {[um [expr {$m7_vss_strap - $m7_vdd_strap}]] - $m7_width}]
 
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -1,6 +1,7 @@
 # Hand-off views from the final database: the abstract, one mode's constraints at one corner, or one corner's model a session
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] view_libraries.tcl]
+source [file join [file dirname [info script]] reserved_tracks.tcl]
 
 set views_dir [setting VIEWS_DIR build/$design/views]
 set abstract_lef [setting VIEW_LEF ""]
@@ -75,24 +76,19 @@ proc read_obstructions {lef} {
 
 # The chip keeps every third M7 track free over the block.
 proc check_reserved_tracks {layers} {
-    global reserved_layer reserved_every
+    global reserved_layer
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set layer [[ord::get_db_tech] findLayer $reserved_layer]
-    set tracks [lsort -integer -unique [[$block findTrackGrid $layer] getGridX]]
-    set pitch [$layer getPitch]
-    set first [expr {[lindex $tracks 0] - $pitch}]
-    set step [expr {$reserved_every * $pitch}]
-    set half [expr {[$layer getWidth] / 2}]
+    set grid [reserved_grid $block flow]
+    set half [dict get $grid half]
     set blocked 0
     foreach line [dict get $layers $reserved_layer] {
         if {![regexp {RECT\s+(\S+)\s+\S+\s+(\S+)} $line -> low high]} {
-            continue
+            fail "unparsed $reserved_layer obstruction '[string trim $line]'"
         }
         set low [expr {round($low * $units)}]
         set high [expr {round($high * $units)}]
-        set index [expr {int(ceil(double($low - $half - $first) / $step))}]
-        if {$first + $index * $step < $high + $half} {
+        if {[llength [reserved_in $grid [expr {$low - $half + 1}] [expr {$high + $half - 1}]]] > 0} {
             incr blocked
         }
     }
@@ -108,61 +104,43 @@ proc format_um {value units} {
 }
 
 # Free tracks blocked
-# One strip between each pair of reserved tracks, from the wire edge of the
-# first free track to that of the last, which leaves the reserved tracks'
-# wires exactly the layer's spacing. Drawn shapes that reach outside the
-# strips are kept, since the M7 straps lie half a track off the grid towards
-# the reserved tracks.
+# One wire-wide rectangle on each free track over the outline height. A chip
+# wire on a reserved track then stands the layer's minimum spacing from the
+# rectangles beside it, which a wider cover would break, because the router
+# spaces to an obstruction by its drawn width. The cover replaces the drawn
+# shapes, so a drawn shape outside it stops the views.
 proc track_obstructions {drawn} {
-    global reserved_layer reserved_every
+    global reserved_layer
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set layer [[ord::get_db_tech] findLayer $reserved_layer]
-    set tracks [lsort -integer -unique [[$block findTrackGrid $layer] getGridX]]
-    set pitch [$layer getPitch]
-    set first [expr {[lindex $tracks 0] - $pitch}]
-    set step [expr {$reserved_every * $pitch}]
-    set half [expr {[$layer getWidth] / 2}]
+    set grid [reserved_grid $block flow]
+    set half [dict get $grid half]
     set die [$block getDieArea]
-
-    set strips [dict create]
-    set index [expr {int(ceil(double([$die xMin] - $first) / $pitch))}]
-    for {set x [expr {$first + $index * $pitch}]} {$x <= [$die xMax]} {incr x $pitch} {
-        if {($x - $first) % $step == 0} {
-            continue
-        }
-        set gap [expr {($x - $first) / $step}]
-        set low [expr {max($x - $half, [$die xMin])}]
-        set high [expr {min($x + $half, [$die xMax])}]
-        if {[dict exists $strips $gap]} {
-            lassign [dict get $strips $gap] low
-        }
-        dict set strips $gap [list $low $high]
-    }
 
     set shapes [list]
     set bottom [format_um [$die yMin] $units]
     set top [format_um [$die yMax] $units]
-    dict for {gap span} $strips {
-        lassign $span low high
+    foreach x [reserved_free_in $grid [$die xMin] [$die xMax]] {
+        set low [expr {max($x - $half, [$die xMin])}]
+        set high [expr {min($x + $half, [$die xMax])}]
         lappend shapes "     RECT  [format_um $low $units] $bottom [format_um $high $units] $top ;"
     }
-    set strip_count [llength $shapes]
+
+    set outside [list]
     foreach line $drawn {
-        if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-            set x0 [expr {round($x0 * $units)}]
-            set x1 [expr {round($x1 * $units)}]
-            set gap [expr {int(floor(double($x0 - $first) / $step))}]
-            if {[dict exists $strips $gap]} {
-                lassign [dict get $strips $gap] low high
-                if {$low <= $x0 && $x1 <= $high} {
-                    continue
-                }
-            }
+        if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            fail "unparsed $reserved_layer shape '[string trim $line]'"
         }
-        lappend shapes $line
+        if {[reserved_free_track_holding $grid [expr {round($x0 * $units)}] [expr {round($x1 * $units)}]] eq ""
+            || round($y0 * $units) < [$die yMin] || round($y1 * $units) > [$die yMax]} {
+            lappend outside "($x0 $y0 $x1 $y1)"
+        }
     }
-    puts "views: $reserved_layer blocked on its free tracks, $strip_count strips and [expr {[llength $shapes] - $strip_count}] drawn shapes outside them"
+    if {[llength $outside] > 0} {
+        fail "[llength $outside] of [llength $drawn] drawn $reserved_layer shapes lie outside the free tracks' wires,\
+            first [join [lrange $outside 0 2] {, }] um"
+    }
+    puts "views: $reserved_layer blocked by [llength $shapes] free-track rectangles holding [llength $drawn] drawn shapes"
     return $shapes
 }
 
@@ -184,8 +162,9 @@ read_db [setting IN_DB $layout_dir/6_final.odb]
 # A speed grade takes the 1.2 part's slot with M7 wiring of its own, so a
 # chip wire that the 1.2 abstract allows on a free M7 track could short to
 # it. A grade's abstract therefore blocks every free M7 track over the
-# outline (tracks), and the 1.2 part keeps its drawn shapes (drawn).
-# VIEW_M7_OBSTRUCTION overrides the choice.
+# outline (tracks), and the 1.2 part keeps its drawn shapes (drawn), whose
+# abstract is held to its release digest. VIEW_M7_OBSTRUCTION overrides the
+# choice; a database whose M7 straps stand off their tracks fails with tracks.
 if {$abstract_lef ne ""} {
     set exact_layers [setting VIEW_EXACT_LAYERS {M7 M9}]
     set m7_obstruction [setting VIEW_M7_OBSTRUCTION [expr {$grade_settings eq "" ? "drawn" : "tracks"}]]
@@ -226,7 +205,7 @@ if {$abstract_lef ne ""} {
 }
 
 # Constraints for the chip
-# The helper picks the reference register again at every corner loaded, and
+# at_mean_arrival picks the reference register again at every corner loaded, and
 # it picks another one at each of our corners. The chip times one corner a
 # session, so each mode gets a file a corner, resolved with that corner alone.
 if {$mode ne ""} {

@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+from compare_lef import Abstract, describe_wire_faults, reserved_wire_faults, setting
+from reserved_tracks import ReservedTracks, read_spacing_rules
+
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}}
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 POWER_LAYER = "M9"
@@ -213,6 +216,28 @@ def check_lef(path, design, ports, faults):
     return size, pins
 
 
+def check_reserved_wires(path, design, args, faults):
+    """A wire of the kit's width on every reserved track over the outline height, against the abstract's shapes."""
+    abstract = Abstract(path)
+    if abstract.name != design:
+        faults.add(path.name, f"first macro is {abstract.name}, not {design}")
+        return
+    layer = setting(args.settings, "reserved_layer")
+    every = int(setting(args.settings, "reserved_every"))
+    try:
+        rules = read_spacing_rules(args.tech_lef, layer, abstract.units)
+        grid = ReservedTracks.from_make_tracks(args.platform, abstract.units, every, layer=layer, width=rules.width,
+                                               high=abstract.width)
+    except (OSError, ValueError) as error:
+        faults.add(path.name, f"reserved tracks unchecked: {error}")
+        return
+    wire_faults, measured = reserved_wire_faults(abstract, grid, rules)
+    if wire_faults:
+        faults.add(path.name, describe_wire_faults(abstract, grid, rules, wire_faults, measured))
+    print(f"{path.name}: test wires on {len(grid.reserved_in(0, abstract.width))} reserved {layer} tracks "
+          f"against {measured} shapes, {len(wire_faults)} too close")
+
+
 def check_liberty(path, ports, untimed, faults):
     untimed = [re.escape(pattern).replace(r"\*", ".*") for pattern in untimed]
     pins = read_liberty(path)
@@ -339,7 +364,7 @@ def check_sdc(path, clocks, faults):
     if re.search(r"^\s*source\s", text, re.MULTILINE):
         faults.add(path.name, "sources another file, so it does not stand alone")
     if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", text):
-        faults.add(path.name, "calls the sign-off helper, which the chip's timing environment lacks")
+        faults.add(path.name, "calls the sign-off procedure at_mean_arrival, which the chip's timing environment lacks")
     for clock in clocks:
         if not re.search(rf"create_clock\s.*\[get_ports\s+{re.escape(clock)}\]", text):
             faults.add(path.name, f"no create_clock on {clock}")
@@ -353,7 +378,15 @@ def main():
     parser.add_argument("--tech", type=Path, required=True, help="the platform's KLayout technology (.lyt)")
     parser.add_argument("--untimed", nargs="*", default=[],
                         help="ports that have no arc in the timing model, where * matches any text")
+    parser.add_argument("--reserved-wires", action="store_true",
+                        help="place a wire on every reserved track and hold it to the abstract's spacing")
+    parser.add_argument("--platform", type=Path, help="the kit's folder, for its track grid")
+    parser.add_argument("--tech-lef", type=Path, help="the kit's technology LEF, for the spacing table")
+    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"),
+                        help="layout settings with reserved_layer and reserved_every")
     args = parser.parse_args()
+    if args.reserved_wires and (args.platform is None or args.tech_lef is None):
+        parser.error("--reserved-wires needs --platform and --tech-lef")
 
     faults = Faults()
     views = args.views
@@ -375,6 +408,8 @@ def main():
     print(f"{design}.v: {len(ports)} ports, {len(nets)} nets")
 
     abstract = check_lef(views / f"{design}.lef", design, ports, faults)
+    if args.reserved_wires:
+        check_reserved_wires(views / f"{design}.lef", design, args, faults)
     check_gds(views / f"{design}.gds", design, abstract, read_layer_map(args.tech), faults)
 
     clock_to_out = {}

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""A speed grade's abstract against the released part's, whose slot on the chip it takes."""
+"""An abstract against another of the same slot on the chip, and the chip's wires on the reserved tracks against it."""
 
 import argparse
 import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
+
+from reserved_tracks import ReservedTracks, read_spacing_rules
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 RECT = re.compile(rf"^RECT\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s*;$")
@@ -140,33 +143,34 @@ class Tracks:
         if (die[2] - die[0], die[3] - die[1]) != (abstract.width, abstract.height):
             raise SystemExit(f"{def_path}: die {abstract.um(die[2] - die[0])} x {abstract.um(die[3] - die[1])} um "
                              f"is not the outline of {abstract.path.name}")
-        pitch, width = layer_rules(tech_lef, self.layer)
-        self.pitch, self.half = round(pitch * units), round(width * units) // 2
-        self.step = self.every * self.pitch
+        self.rules = spacing_rules(tech_lef, self.layer, units)
+        self.pitch, self.half = self.rules.pitch, self.rules.width // 2
 
-        defined = sorted({start + step * index for axis, layer, start, count, step in self.patterns
-                          if axis == "X" and layer == self.layer for index in range(count)})
+        # The flow defines only the free tracks.
+        defined = [(start - die[0], count, step) for axis, layer, start, count, step in self.patterns
+                   if axis == "X" and layer == self.layer]
         if not defined:
             raise SystemExit(f"{def_path}: no {self.layer} tracks along x")
-        # The first track defined follows a reserved one, as the views stage takes it.
-        self.first = defined[0] - die[0] - self.pitch
-        stray = [x - die[0] for x in defined if (x - die[0] - self.first) % self.pitch or self.reserved(x - die[0])]
-        if stray:
-            raise SystemExit(f"{def_path}: {len(stray)} {self.layer} tracks are off the grid or on reserved tracks, "
-                             f"first at {abstract.um(stray[0])} um")
-        start = math.ceil(-self.first / self.pitch)
-        self.all = list(range(self.first + start * self.pitch, abstract.width + 1, self.pitch))
-        self.free = [x for x in self.all if not self.reserved(x)]
-        self.reserved_tracks = [x for x in self.all if self.reserved(x)]
-
-    def reserved(self, x):
-        return (x - self.first) % self.step == 0
+        try:
+            self.grid = ReservedTracks.from_def_tracks(defined, self.pitch, self.rules.width, self.every,
+                                                       high=abstract.width)
+        except ValueError as error:
+            raise SystemExit(f"{def_path}: {error}") from None
+        self.first = self.grid.first
+        self.free = self.grid.free_in(0, abstract.width)
+        self.reserved_tracks = self.grid.reserved_in(0, abstract.width)
 
     def blocked_reserved(self, rect):
         """The first reserved track whose wire a rectangle overlaps, or None."""
-        index = math.floor((rect[0] - self.half - self.first) / self.step) + 1
-        track = self.first + index * self.step
-        return track if track < rect[2] + self.half else None
+        tracks = self.grid.reserved_in(rect[0] - self.half + 1, rect[2] + self.half - 1)
+        return tracks[0] if tracks else None
+
+
+def spacing_rules(tech_lef, layer, units):
+    try:
+        return read_spacing_rules(tech_lef, layer, units)
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"{tech_lef}: {error}") from None
 
 
 def setting(path, name):
@@ -201,23 +205,6 @@ def read_def_header(path):
     if units is None or die is None:
         raise SystemExit(f"{path}: no UNITS or DIEAREA before COMPONENTS")
     return units, die, patterns
-
-
-def layer_rules(path, name):
-    """Pitch and width of a routing layer in the technology LEF, in microns."""
-    rules, inside = {}, False
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words == ["LAYER", name]:
-                inside = True
-            elif inside and words[:2] == ["END", name]:
-                break
-            elif inside and words and words[0] in ("PITCH", "WIDTH") and words[0] not in rules:
-                rules[words[0]] = float(words[1])
-    if "PITCH" not in rules or "WIDTH" not in rules:
-        raise SystemExit(f"{path}: no PITCH and WIDTH for layer {name}")
-    return rules["PITCH"], rules["WIDTH"]
 
 
 def union_length(intervals):
@@ -260,15 +247,20 @@ def first_gap(band, rects, height):
     return None
 
 
-def uncovered_tracks(abstract, tracks):
-    """Free tracks whose wire the obstructions leave open somewhere over the outline."""
-    rects = [rect for rect, _ in abstract.obstructions.get(tracks.layer, [])]
+def shapes_by_track(abstract, tracks):
+    """The reserved layer's obstructions by each track whose wire they overlap."""
     buckets = {}
-    for rect in rects:
+    for rect, _ in abstract.obstructions.get(tracks.layer, []):
         lowest = math.ceil((rect[0] - tracks.half - tracks.first + 1) / tracks.pitch)
         highest = math.floor((rect[2] + tracks.half - tracks.first - 1) / tracks.pitch)
         for index in range(lowest, highest + 1):
             buckets.setdefault(tracks.first + index * tracks.pitch, []).append(rect)
+    return buckets
+
+
+def uncovered_tracks(abstract, tracks):
+    """Free tracks whose wire the obstructions leave partly open somewhere over the outline."""
+    buckets = shapes_by_track(abstract, tracks)
     open_tracks = []
     for x in tracks.free:
         band = (max(x - tracks.half, 0), min(x + tracks.half, abstract.width))
@@ -278,83 +270,162 @@ def uncovered_tracks(abstract, tracks):
     return open_tracks
 
 
+def open_lengths(abstract, tracks):
+    """Length of each free track over which no obstruction overlaps its wire."""
+    buckets = shapes_by_track(abstract, tracks)
+    lengths = {}
+    for x in tracks.free:
+        spans = [(max(rect[1], 0), min(rect[3], abstract.height)) for rect in buckets.get(x, [])]
+        lengths[x] = abstract.height - union_length([span for span in spans if span[0] < span[1]])
+    return lengths
+
+
+def reserved_wire_faults(abstract, grid, rules):
+    """Reserved tracks on which a wire of the kit's width over the outline height stands too close to a shape.
+
+    Every obstruction and pin shape of the layer is held to the spacing table
+    for the wider of the two. With USEMINSPACING OBS OFF the router takes an
+    obstruction's drawn width, so a wide cover needs the wide spacing. Returns
+    the worst shape of each failing track as (gap, needed, what, rect), and
+    the count of shapes measured.
+    """
+    shapes = [("obstruction", rect) for rect, _ in abstract.obstructions.get(rules.layer, [])]
+    shapes += [(f"pin {name}", rect) for name, pin in sorted(abstract.pins.items())
+               for layer, rect in pin["shapes"] if layer == rules.layer]
+    faults = {}
+    for what, rect in shapes:
+        x0, y0, x1, y1 = rect
+        width = min(x1 - x0, y1 - y0)
+        if what == "obstruction" and rules.use_min_spacing_obs:
+            width = rules.width
+        run = max(min(y1, abstract.height) - max(y0, 0), 0)
+        needed = rules.required(grid.width, width, run)
+        for track in grid.neighbours(x0, x1):
+            gap = grid.gap_to_wire(x0, x1, track)
+            if gap < needed and (track not in faults or gap - needed < faults[track][0] - faults[track][1]):
+                faults[track] = (gap, needed, what, rect)
+    return faults, len(shapes)
+
+
+def describe_wire_faults(abstract, grid, rules, faults, count):
+    """One line on the reserved tracks that a test wire finds too close to a shape, or None."""
+    if not faults:
+        return None
+    reserved = grid.reserved_in(0, abstract.width)
+    track = min(faults)
+    gap, needed, what, rect = faults[track]
+    return (f"{len(faults)} of {len(reserved)} reserved {rules.layer} tracks cannot take a "
+            f"{abstract.um(grid.width)} um test wire over the outline height: first at x {abstract.um(track)} um, "
+            f"{abstract.um(gap)} um from {what} {abstract.rect_text(rect)} where {abstract.um(needed)} um are needed "
+            f"({count} shapes measured)")
+
+
 def shapes_text(shapes, abstract):
     return "; ".join(f"{layer} {abstract.rect_text(rect)}" for layer, rect in shapes[:2]) or "nothing else"
 
 
 def compare(args):
-    grade, released = Abstract(args.grade), Abstract(args.released)
-    ours, theirs = "the grade's abstract", "the released abstract"
+    new, reference = Abstract(args.lef), Abstract(args.reference)
+    ours, theirs = str(args.lef), str(args.reference)
     failures = []
 
     # Outline
-    if grade.name != released.name:
-        failures.append(f"outline differs: macro {grade.name} in {ours}, {released.name} in {theirs}")
-    for key in sorted(set(grade.outline) | set(released.outline)):
-        if grade.outline.get(key) != released.outline.get(key):
-            failures.append(f"outline differs: {key} {grade.outline.get(key, 'missing')} in {ours}, "
-                            f"{released.outline.get(key, 'missing')} in {theirs}")
+    if new.name != reference.name:
+        failures.append(f"outline differs: macro {new.name} in {ours}, {reference.name} in {theirs}")
+    for key in sorted(set(new.outline) | set(reference.outline)):
+        if new.outline.get(key) != reference.outline.get(key):
+            failures.append(f"outline differs: {key} {new.outline.get(key, 'missing')} in {ours}, "
+                            f"{reference.outline.get(key, 'missing')} in {theirs}")
 
     # Pins
-    for pin in sorted(set(released.pins) - set(grade.pins)):
+    for pin in sorted(set(reference.pins) - set(new.pins)):
         failures.append(f"pin {pin} is missing from {ours}")
-    for pin in sorted(set(grade.pins) - set(released.pins)):
+    for pin in sorted(set(new.pins) - set(reference.pins)):
         failures.append(f"pin {pin} is not in {theirs}")
-    for pin in sorted(set(grade.pins) & set(released.pins)):
-        new, old = grade.pins[pin], released.pins[pin]
-        for key in sorted(set(new["properties"]) | set(old["properties"])):
-            if new["properties"].get(key) != old["properties"].get(key):
-                failures.append(f"pin {pin} has {key} {new['properties'].get(key, 'missing')} in {ours}, "
-                                f"{old['properties'].get(key, 'missing')} in {theirs}")
-        if sorted(new["shapes"]) != sorted(old["shapes"]):
-            only_new = sorted(set(new["shapes"]) - set(old["shapes"]))
-            only_old = sorted(set(old["shapes"]) - set(new["shapes"]))
-            failures.append(f"pin {pin} moved: {shapes_text(only_new, grade)} in {ours}, "
-                            f"{shapes_text(only_old, released)} in {theirs}")
+    for pin in sorted(set(new.pins) & set(reference.pins)):
+        mine, other = new.pins[pin], reference.pins[pin]
+        for key in sorted(set(mine["properties"]) | set(other["properties"])):
+            if mine["properties"].get(key) != other["properties"].get(key):
+                failures.append(f"pin {pin} has {key} {mine['properties'].get(key, 'missing')} in {ours}, "
+                                f"{other['properties'].get(key, 'missing')} in {theirs}")
+        if sorted(mine["shapes"]) != sorted(other["shapes"]):
+            only_new = sorted(set(mine["shapes"]) - set(other["shapes"]))
+            only_old = sorted(set(other["shapes"]) - set(mine["shapes"]))
+            failures.append(f"pin {pin} moved: {shapes_text(only_new, new)} in {ours}, "
+                            f"{shapes_text(only_old, reference)} in {theirs}")
 
     # Layers
-    grade_layers, released_layers = grade.layers(), released.layers()
-    if grade_layers != released_layers:
-        failures.append(f"layers differ: {' '.join(sorted(grade_layers - released_layers)) or 'none'} only in {ours}, "
-                        f"{' '.join(sorted(released_layers - grade_layers)) or 'none'} only in {theirs}")
+    new_layers, reference_layers = new.layers(), reference.layers()
+    if new_layers != reference_layers:
+        failures.append(f"layers differ: {' '.join(sorted(new_layers - reference_layers)) or 'none'} only in {ours}, "
+                        f"{' '.join(sorted(reference_layers - new_layers)) or 'none'} only in {theirs}")
 
     # Tracks
-    # They can only be judged over the released outline.
+    # They can only be judged over the reference outline.
     if any(failure.startswith("outline differs") for failure in failures):
         return report(failures, args)
-    tracks = Tracks(args.def_file, args.tech_lef, args.settings, grade)
+    tracks = Tracks(args.def_file, args.tech_lef, args.settings, new)
     layer = tracks.layer
-    open_tracks = uncovered_tracks(grade, tracks)
+    open_tracks = uncovered_tracks(new, tracks)
     if open_tracks:
         x, (bottom, top) = open_tracks[0]
         failures.append(f"{len(open_tracks)} of {len(tracks.free)} free {layer} tracks are not blocked over the outline, "
-                        f"first at x {grade.um(x)} um from y {grade.um(bottom)} to {grade.um(top)} um")
-    rects = [rect for rect, _ in grade.obstructions.get(layer, [])]
+                        f"first at x {new.um(x)} um from y {new.um(bottom)} to {new.um(top)} um")
+    rects = [rect for rect, _ in new.obstructions.get(layer, [])]
     blocking = [(rect, tracks.blocked_reserved(rect)) for rect in rects]
     blocking = [(rect, track) for rect, track in blocking if track is not None]
     if blocking:
         rect, track = blocking[0]
         failures.append(f"reserved {layer} tracks are blocked by {len(blocking)} of the obstructions of {ours}, "
-                        f"first {grade.rect_text(rect)} over the track at x {grade.um(track)} um")
+                        f"first {new.rect_text(rect)} over the track at x {new.um(track)} um")
+    faults, measured = reserved_wire_faults(new, tracks.grid, tracks.rules)
+    if faults:
+        failures.append(describe_wire_faults(new, tracks.grid, tracks.rules, faults, measured))
 
-    released_rects = [rect for rect, _ in released.obstructions.get(layer, [])]
-    share = union_area(rects) / (grade.width * grade.height)
-    released_share = union_area(released_rects) / (released.width * released.height)
-    print(f"outline {grade.um(grade.width)} x {grade.um(grade.height)} um, {len(grade.pins)} pins, "
-          f"{len(grade_layers)} layers ({' '.join(sorted(grade_layers))})")
+    # Cover
+    reference_rects = [rect for rect, _ in reference.obstructions.get(layer, [])]
+    only_new = sorted((Counter(rects) - Counter(reference_rects)).elements())
+    only_old = sorted((Counter(reference_rects) - Counter(rects)).elements())
+    if args.same_cover and (only_new or only_old):
+        first = (f"first {new.rect_text(only_new[0])} in {ours}" if only_new
+                 else f"first {reference.rect_text(only_old[0])} in {theirs}")
+        failures.append(f"{layer} cover differs: {len(only_new)} obstructions only in {ours}, "
+                        f"{len(only_old)} only in {theirs}, {first}")
+
+    # Free tracks that the reference leaves open somewhere and this cover blocks
+    new_open = open_lengths(new, tracks)
+    reference_open = open_lengths(reference, tracks)
+    withdrawn = [x for x in tracks.free if reference_open[x] > 0 and new_open[x] == 0]
+    withdrawn_length = sum(reference_open[x] for x in withdrawn)
+    whole = sum(1 for x in withdrawn if reference_open[x] == new.height)
+    free_length = len(tracks.free) * new.height
+
+    share = union_area(rects) / (new.width * new.height)
+    reference_share = union_area(reference_rects) / (reference.width * reference.height)
+    print(f"outline {new.um(new.width)} x {new.um(new.height)} um, {len(new.pins)} pins, "
+          f"{len(new_layers)} layers ({' '.join(sorted(new_layers))})")
     print(f"{layer}: {len(tracks.free)} free and {len(tracks.reserved_tracks)} reserved tracks, "
           f"{len(rects)} obstructions over {100 * share:.1f}% of the outline "
-          f"({len(released_rects)} over {100 * released_share:.1f}% in {theirs})")
-    return report(failures, args, f"outline, pins and layers agree, every free {layer} track blocked, every reserved one clear")
+          f"({len(reference_rects)} over {100 * reference_share:.1f}% in {theirs})")
+    table = ", ".join(f"{new.um(spacing)} um from {new.um(width)} um wide" for width, spacing in tracks.rules.rows)
+    print(f"{layer}: test wires on {len(tracks.reserved_tracks)} reserved tracks against {measured} shapes, "
+          f"{len(faults)} too close (spacing {table}, USEMINSPACING OBS "
+          f"{'ON' if tracks.rules.use_min_spacing_obs else 'OFF'})")
+    print(f"{layer}: the cover withdraws {len(withdrawn)} of {len(tracks.free)} free tracks "
+          f"({100 * len(withdrawn) / len(tracks.free):.1f}%) that {theirs} leaves open somewhere along their length "
+          f"({whole} over the whole of it), {new.um(withdrawn_length)} of {new.um(free_length)} um of free track "
+          f"({100 * withdrawn_length / free_length:.1f}%)")
+    agreed = f"outline, pins, layers and {layer} cover agree" if args.same_cover else "outline, pins and layers agree"
+    return report(failures, args, f"{agreed}, every free {layer} track blocked, every reserved one takes a wire")
 
 
 def report(failures, args, verdict=""):
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if failures:
-        print(f"{args.grade} against {args.released}: {len(failures)} failed")
+        print(f"{args.lef} against {args.reference}: {len(failures)} failed")
         return 1
-    print(f"{args.grade} against {args.released}: {verdict}")
+    print(f"{args.lef} against {args.reference}: {verdict}")
     return 0
 
 
@@ -418,9 +489,11 @@ def main():
                         help="layout settings with reserved_layer and reserved_every")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    check = commands.add_parser("compare", parents=[common], help="compare the grade's abstract with the released one")
-    check.add_argument("grade", type=Path)
-    check.add_argument("released", type=Path)
+    check = commands.add_parser("compare", parents=[common], help="compare an abstract with one of the same slot")
+    check.add_argument("lef", type=Path)
+    check.add_argument("reference", type=Path)
+    check.add_argument("--same-cover", action="store_true",
+                       help="hold the reserved layer's obstructions to the reference's as well")
     check.set_defaults(run=compare)
 
     moved = commands.add_parser("move-pin", parents=[common], help="write a copy with a pin moved by one track")

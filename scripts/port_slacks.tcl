@@ -88,7 +88,7 @@ if {$count == 0} {
 }
 
 # Rising-edge arrival at every register clock pin, and the reference pins
-# that the helper chose, if the constraints used it. Clock gates and SRAMs
+# that at_mean_arrival chose, if the constraints used it. Clock gates and SRAMs
 # are no registers here.
 if {$arrivals_file ne ""} {
     set handle [open $arrivals_file w]
