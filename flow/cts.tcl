@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair at the slow and fast corners
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 open_stage $layout_dir/3_repair.odb
 read_constraints $flow_sdc
@@ -289,18 +290,7 @@ if {$sram_clock_feed eq "mean"} {
 # Those beyond port_register_spread are hung on a nearby leaf of the same
 # gate whose registers arrive nearer the mean, a few to a leaf.
 if {$port_register_spread ne ""} {
-    set data_inputs [list]
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni [concat clk mgmt_clk $async_inputs scan_en]} {
-            lappend data_inputs $port
-        }
-    }
-    set port_registers [dict create]
-    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-        if {![get_property $pin is_port]} {
-            dict set port_registers [get_full_name [$pin instance]] 1
-        }
-    }
+    set port_registers [port_registers]
 
     # Leaf nets of clk with their registers' arrivals and places, and the gate
     # or port above them

@@ -35,9 +35,10 @@ check-handoff-sdc: $(SDC_CHECK_INPUTS)
 	  --cases $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner):$(mode)))
 
 # The clock's budgets counted from the register farthest from the mean
-# arrival must fail, and so must the slow corner's file timed at TT, by its
-# slacks or, where the corners' reference registers lie within 0.5 ps of
-# each other (the 1.3 GHz grade), by its reference registers. A
+# arrival must fail on their slacks, and so must the slow corner's file timed
+# at TT. The corners' files differ only in their reference registers, and on
+# the 1.3 GHz grade's tree the SS and TT picks can arrive within half a
+# picosecond of each other at TT, which the check's 0.01 ps still sees. A
 # grade's func file without its CORE_PERIOD line falls back to the 1.2
 # part's period and must fail as well.
 MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
@@ -50,9 +51,9 @@ check-handoff-sdc-bad: check-handoff-sdc
 	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func_SS.sdc
 	@CORE_PERIOD= $(call port_slacks,SS,$(MISPLACED_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than)
-	@ln -sfn $(CURDIR)/$(VIEWS_DIR)/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
+	@ln -sfn $(abspath $(VIEWS_DIR))/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
 	@CORE_PERIOD= $(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
-	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,port slacks differ from the project's)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,differ by more than)
 ifneq ($(CORE_PERIOD),)
 	@mkdir -p $(NO_PERIOD_DIR)
 	@grep -q '^set CORE_PERIOD $(CORE_PERIOD)$$' $(VIEWS_DIR)/func_SS.sdc || { echo "$(VIEWS_DIR)/func_SS.sdc does not set CORE_PERIOD to $(CORE_PERIOD)"; exit 1; }
@@ -145,7 +146,9 @@ check-gds-cells-bad: $(VIEWS_DIR)/$(DESIGN).v
 
 # A speed grade's abstract against the 1.2 part's, whose slot it takes: the
 # same outline, pins and layers, and every free M7 track over the outline
-# blocked with the reserved ones clear. The tracks come from the DEF.
+# blocked with the reserved ones clear and wide enough for a chip wire at the
+# kit's spacing. The tracks come from the DEF. The log counts the free tracks
+# that the 1.2 abstract leaves open somewhere and the cover withdraws.
 # make compare-lef GRADE=fast, or with GRADE_LEF, RELEASED_LEF and TRACKS_DEF
 GRADE_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 RELEASED_LEF ?= $(METAL_DIR)/views/$(DESIGN).lef
@@ -154,7 +157,7 @@ LEF_CHECK_DIR ?= $(HANDOFF_CHECKS_DIR)/lef
 COMPARE_LEF = $(PYTHON) scripts/compare_lef.py
 LEF_TRACKS = --def $(TRACKS_DEF) --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: compare-lef compare-lef-bad
+.PHONY: compare-lef compare-lef-bad compare-lef-cover compare-lef-cover-bad
 
 compare-lef:
 	@for file in $(GRADE_LEF) $(RELEASED_LEF) $(TRACKS_DEF); do \
@@ -163,9 +166,10 @@ compare-lef:
 	$(COMPARE_LEF) compare $(GRADE_LEF) $(RELEASED_LEF) $(LEF_TRACKS)
 
 # Bad copies of the grade's abstract, each of which must fail for its own
-# reason: in_valid one track along its edge, in_valid left out, the strip
-# over the free M7 tracks nearest the middle taken out, a reserved M7 track
-# blocked, the outline 0.1 um wider and the LVTN obstruction left out.
+# reason: in_valid one track along its edge, in_valid left out, the cover
+# of the free M7 track nearest the middle taken out, a reserved M7 track
+# blocked, the outline 0.1 um wider, the LVTN obstruction left out, and the
+# free tracks of each gap joined into one strip as in release 1.3.
 # $(call expect_lef_failure,NAME,MESSAGE)
 define expect_lef_failure
 	$(call expect_check_failure,$(COMPARE_LEF) compare $(LEF_CHECK_DIR)/$(1).lef $(RELEASED_LEF) $(LEF_TRACKS),$(LEF_CHECK_DIR)/$(1).log,$(2))
@@ -185,3 +189,22 @@ compare-lef-bad: compare-lef
 	$(call expect_lef_failure,wider,outline differs)
 	@sed '/^    LAYER LVTN ;$$/,+1d' $(GRADE_LEF) > $(LEF_CHECK_DIR)/no_lvtn.lef
 	$(call expect_lef_failure,no_lvtn,layers differ)
+	$(PYTHON) tests/layout/join_cover.py $(GRADE_LEF) --platform $(PLATFORM) --out $(LEF_CHECK_DIR)/joined_cover.lef
+	$(call expect_lef_failure,joined_cover,reserved M7 tracks cannot take)
+
+# Two abstracts with a tracks cover, such as a later level's against the
+# grade's, held to the same outline, pins, layers and M7 cover. The reference
+# with its cover joined into strips must fail.
+# make compare-lef-cover with GRADE_LEF, COVER_LEF and TRACKS_DEF
+COVER_LEF ?= build/$(DESIGN)_fast/views/$(DESIGN).lef
+
+compare-lef-cover:
+	@for file in $(GRADE_LEF) $(COVER_LEF) $(TRACKS_DEF); do \
+	  test -s $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	$(COMPARE_LEF) compare $(GRADE_LEF) $(COVER_LEF) $(LEF_TRACKS) --same-cover
+
+compare-lef-cover-bad: compare-lef-cover
+	@mkdir -p $(LEF_CHECK_DIR)
+	$(PYTHON) tests/layout/join_cover.py $(COVER_LEF) --platform $(PLATFORM) --out $(LEF_CHECK_DIR)/joined_reference.lef
+	$(call expect_check_failure,$(COMPARE_LEF) compare $(GRADE_LEF) $(LEF_CHECK_DIR)/joined_reference.lef $(LEF_TRACKS) --same-cover,$(LEF_CHECK_DIR)/joined_reference.log,M7 cover differs)

@@ -2,6 +2,7 @@
 # registers, then SLVT in the cones of the endpoints that still miss
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 open_stage $layout_dir/5_route.odb
 set block [ord::get_db_block]
@@ -156,18 +157,7 @@ set swapped 0
 # goes to SLVT, from the top of the late branch down, until the port registers
 # lie within port_register_spread of the mean arrival.
 if {$port_register_spread ne ""} {
-    set data_inputs [list]
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni [concat clk mgmt_clk $async_inputs scan_en]} {
-            lappend data_inputs $port
-        }
-    }
-    set port_registers [dict create]
-    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-        if {![get_property $pin is_port]} {
-            dict set port_registers [get_full_name [$pin instance]] 1
-        }
-    }
+    set port_registers [port_registers]
 
     # Tree buffers above each register, from the leaf up to a gate or the port
     set registers [list]
@@ -327,9 +317,11 @@ foreach scene {func_slow shift_slow} {
         set endpoint [get_property $path_end endpoint]
         set start_slack [get_property $path_end slack]
         set cells [list]
+        # The tree stage's port buffers are dont_touch, and a swap of one
+        # would stop the stage.
         foreach inst [path_cells $path_end] {
             set master [[$block findInst $inst] getMaster]
-            if {[slvt_twin [$master getName]] ne "" && ![$master isBlock]} {
+            if {[slvt_twin [$master getName]] ne "" && ![$master isBlock] && ![[$block findInst $inst] isDoNotTouch]} {
                 lappend cells $inst
             }
         }

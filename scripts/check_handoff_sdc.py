@@ -29,7 +29,7 @@ def read_slacks(path):
 
 
 def read_arrivals(path):
-    """Register clock pin arrivals by clock and pin, and the helper's choice for each clock."""
+    """Register clock pin arrivals by clock and pin, and the reference pin chosen for each clock."""
     if not path.is_file() or path.stat().st_size == 0:
         raise SystemExit(f"{path}: missing or empty")
     registers, references = {}, {}
@@ -69,7 +69,7 @@ def compare(args):
         for clock in sorted(set(named) | set(chosen)):
             if named.get(clock) != chosen.get(clock):
                 print(f"{corner} {mode}: {sdc.name} counts {clock} from {named.get(clock, 'no pin')}, "
-                      f"the helper picks {chosen.get(clock, 'no pin')}")
+                      f"the project's constraints pick {chosen.get(clock, 'no pin')}")
                 failed = True
 
         missing = sorted(set(project) - set(handoff))
@@ -145,7 +145,11 @@ def main():
     check.add_argument("--cases", nargs="+", required=True, help="CORNER:MODE")
     check.add_argument("--sdc-dir", type=Path, required=True, help="folder of the hand-off MODE_CORNER.sdc")
     check.add_argument("--tag", default="handoff")
-    check.add_argument("--tolerance", type=float, default=0.5, help="ps")
+    # Both runs time the same database and parasitics from the same reference
+    # pins, so a right file matches the project's slacks to the last printed
+    # digit. A file for another corner names another register near the mean,
+    # which can move every slack by less than half a picosecond.
+    check.add_argument("--tolerance", type=float, default=0.01, help="ps")
 
     bad = commands.add_parser("misplace", help="write constraints with a far reference pin")
     bad.add_argument("sdc", type=Path)
