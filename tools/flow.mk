@@ -60,10 +60,13 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_DIR)/synth.v FLOW_SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PNR_THREADS=$(PNR_THREADS)
 LAYOUT_SETTINGS = threads=$(PNR_THREADS) tools=$(TOOL_VERSIONS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
+# Files that the stage scripts source, which every stage's stamp counts
+LAYOUT_SOURCED := flow/corners.tcl flow/port_registers.tcl flow/reserved_tracks.tcl
+
 # $(call layout_stage,SCRIPT,OUTPUT STAGE,INPUT FILE)
 define layout_stage
 $(LAYOUT_DIR)/$(2).inputs: FORCE $(3)
-	$$(call update_stamp,$$@,$(3) flow/$(1).tcl flow/settings.tcl $(GRADE_TCL) $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
+	$$(call update_stamp,$$@,$(3) flow/$(1).tcl flow/settings.tcl $(LAYOUT_SOURCED) $(GRADE_TCL) $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/$(2).inputs
 	@echo "layout: $(1) -> $(2)"
