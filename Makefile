@@ -48,7 +48,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-fast ci signoff own-checks handoff
+.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-fast ci signoff own-checks handoff
 .PHONY: release-digests release-digests-bad fast-signoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
@@ -58,6 +58,7 @@ include tools/flow.mk
 include flow/layout.mk
 include flow/views.mk
 include tools/checks.mk
+include flow/reserved.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
@@ -104,6 +105,10 @@ early-eco: $(ECO_SYNTH_DIR)/synth.v
 early-metal: $(METAL_SYNTH_DIR)/synth.v
 	$(call early_signoff,$(METAL_SIGNOFF_CONFIG),$<,$(METAL_SIGNOFF_OUT))
 
+# The strap move keeps 1.2's netlist.
+early-grid: $(METAL_SYNTH_DIR)/synth.v
+	$(call early_signoff,$(GRID_SIGNOFF_CONFIG),$<,$(GRID_SIGNOFF_OUT))
+
 # The grade is placed in CI, so its early checks take its placed DEF, taps and chains.
 early-fast: fast-early
 
@@ -113,7 +118,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-fast check-floorplan check-floorplan-bad check-spares check-spares-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-grid early-fast check-floorplan check-floorplan-bad reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # checks of our own on the final database, and the same for the ECO on top
@@ -130,9 +135,10 @@ signoff: gds power-sources views
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff metal-signoff
 	$(MAKE) release-digests release-digests-bad
-	$(MAKE) grid-signoff handoff
+	$(MAKE) metal-abstract grid-signoff handoff grid-compare-lef
 	$(MAKE) fast-signoff
-	$(MAKE) later-digests later-digests-bad
+	$(MAKE) later-digests later-digests-bad grid-compare-cover
+	$(MAKE) reserved-tracks-released check-reserved-tracks-bad
 
 # Release digests
 # The 1.1 check is the metal stage's start (metal-digest), which make signoff
@@ -166,7 +172,7 @@ RELEASE_13_DIGEST := eco/release-1.3.digest
 RELEASE_14_DIGEST := eco/release-1.4.digest
 FAST_FINAL := build/$(DESIGN)_fast/layout/6_final
 FAST_LEF := build/$(DESIGN)_fast/views/$(DESIGN).lef
-GRID_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+GRID_LEF = $(HANDOFF_DIR)/$(DESIGN).lef
 LATER_CHECKS_DIR := build/$(DESIGN)_fast/checks
 
 .PHONY: later-digests later-digests-bad
@@ -205,6 +211,25 @@ handoff: grid
 	  HANDOFF_SIGNOFF_NETLIST=$(GRID_SIGNOFF_OUT)/layout/final.v
 	cp $(GRID_XOR) $(HANDOFF_DIR)/$(DESIGN)_layers_against_1.2.txt
 	$(MAKE) check-pin-table
+
+# The 1.2 abstract, which the later ones are compared with
+METAL_VIEWS_DIR := $(METAL_DIR)/views
+
+.PHONY: metal-abstract grid-compare-lef grid-compare-cover
+
+metal-abstract:
+	$(MAKE) $(METAL_VIEWS_DIR)/$(DESIGN).lef VIEWS_SOURCE=$(METAL_FINAL) VIEWS_DIR=$(METAL_VIEWS_DIR)
+
+# The 1.4 abstract against 1.2's (outline, pins, layers, the free tracks
+# that the cover withdraws) and, once the grade is built, against the
+# grade's (the same M7 cover)
+GRID_COMPARE = VIEWS_DIR=$(HANDOFF_DIR) GRADE_LEF=$(HANDOFF_DIR)/$(DESIGN).lef TRACKS_DEF=$(GRID_FINAL).def
+
+grid-compare-lef:
+	$(MAKE) compare-lef compare-lef-bad $(GRID_COMPARE) RELEASED_LEF=$(METAL_VIEWS_DIR)/$(DESIGN).lef
+
+grid-compare-cover:
+	$(MAKE) compare-lef-cover compare-lef-cover-bad $(GRID_COMPARE) COVER_LEF=build/$(DESIGN)_fast/views/$(DESIGN).lef
 
 own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)

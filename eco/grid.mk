@@ -13,7 +13,7 @@ GRID_RELEASE_DIGEST := eco/release-1.2.digest
 # Masks that the move may alter
 GRID_CHANGED := M7,V6,V7
 
-.PHONY: grid grid-digest grid-xor grid-xor-bad grid-digest-after grid-netlist grid-netlist-bad grid-spares grid-floorplan grid-check grid-signoff
+.PHONY: grid grid-digest grid-xor grid-xor-bad grid-digest-after grid-netlist grid-netlist-bad grid-spares grid-floorplan grid-reserved grid-check grid-signoff
 
 grid: $(GRID_FINAL).gds grid-check
 
@@ -61,11 +61,13 @@ grid-xor-bad: $(GRID_FINAL).gds
 	$(call expect_check_failure,$(PYTHON_EXE) scripts/gds_xor.py $(GRID_START).gds $(GRID_CHECKS_DIR)/m8_moved.gds --allow $(GRID_CHANGED) --report $(GRID_CHECKS_DIR)/xor_bad.txt --jobs 4,$(GRID_CHECKS_DIR)/xor_bad.log,outside the allowed list (1): M8)
 	@rm -f $(GRID_CHECKS_DIR)/m8_moved.gds
 
-# Placement, fill and taps as released, and every layer but the three
-# changed ones, against the 1.2 digest
+# Placement, fill and taps as released, and every layer but the changed
+# ones, against the 1.2 digest. The digest hashes shapes, not masks, and the
+# moved arrays' M6 and M8 enclosures are shapes of their own inside the
+# straps, so M6 and M8 are left to the XOR above.
 grid-digest-after: $(GRID_FINAL).gds
 	@mkdir -p $(GRID_CHECKS_DIR)
-	$(LAYOUT_DIGEST) --def $(GRID_FINAL).def --gds $< --check $(GRID_RELEASE_DIGEST) --allow $(GRID_CHANGED) > $(GRID_CHECKS_DIR)/digest_after.log 2>&1 \
+	$(LAYOUT_DIGEST) --def $(GRID_FINAL).def --gds $< --check $(GRID_RELEASE_DIGEST) --allow $(GRID_CHANGED),M6,M8 > $(GRID_CHECKS_DIR)/digest_after.log 2>&1 \
 	  || { cat $(GRID_CHECKS_DIR)/digest_after.log; exit 1; }
 	@tail -4 $(GRID_CHECKS_DIR)/digest_after.log
 
@@ -89,7 +91,11 @@ grid-spares: $(GRID_FINAL).def
 grid-floorplan: $(GRID_FINAL).def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def
 
-grid-check: grid-digest grid-xor grid-xor-bad grid-digest-after grid-netlist grid-netlist-bad grid-spares grid-floorplan
+# Every M7 shape clear of a chip wire on each reserved track, with no exception
+grid-reserved: $(GRID_FINAL).def
+	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=$<
+
+grid-check: grid-digest grid-xor grid-xor-bad grid-digest-after grid-netlist grid-netlist-bad grid-spares grid-floorplan grid-reserved
 
 grid-signoff: grid
 	signoff run $(GRID_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(GRID_SIGNOFF_OUT) $(if $(RECORD),--record)

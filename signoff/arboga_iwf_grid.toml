@@ -9,11 +9,14 @@ gds = "build/arboga_iwf_grid/layout/8_grid.gds"
 
 # The M7 supply straps of the released 1.2 database move onto their free
 # tracks with the V6 and V7 arrays on them. Cells, signal wiring and every
-# other metal and via layer stay as released.
+# other metal and via layer stay as released. A moved array's M6 and M8
+# enclosures move with it inside the unchanged straps, and this check counts
+# them as M6 and M8 changes, so M6 and M8 are held by the layer XOR of the
+# merged masks (make grid-xor) instead.
 [frozen]
 start = "build/arboga_iwf_metal/layout/7_metal.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V8"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M9", "V1", "V2", "V3", "V4", "V5", "V8"]
 
 # No cell is added, removed, moved or resized, and no signal net is rerouted.
 [[goal]]
