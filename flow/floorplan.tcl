@@ -336,10 +336,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# M6 and M8 both run along x. Each M6 strap lies under an M8 strap of its own
-# net, so the M7 straps join the two by stacked cuts and carry no current along
-# their length (a 0.032 um M7 strap has 12.5 ohm/um). Offsets count from the
-# core's lower left corner.
+# M6 and M8 both run along x. M6 straps lie under every second M8 strap of
+# their own net, where the M7 straps join the two by stacked cuts. The other
+# M8 straps reach M6 through up to 1.12 um of M7 strap (12.5 ohm/um), so the
+# M7 straps carry current there. Offsets count from the core's lower left
+# corner.
 set m8_pair_pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}]
 set m6_strap_offset [expr {$m8_strap_offset + ($m8_strap_width - $m6_strap_width) / 2}]
 set m6_strap_spacing [expr {$m8_strap_width + $m8_strap_spacing - $m6_strap_width}]
