@@ -135,7 +135,7 @@ signoff: gds power-sources views
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff metal-signoff
 	$(MAKE) release-digests release-digests-bad
-	$(MAKE) metal-abstract grid-signoff handoff grid-compare-lef
+	$(MAKE) metal-abstract grid-signoff grid-clock handoff grid-compare-lef
 	$(MAKE) fast-signoff
 	$(MAKE) later-digests later-digests-bad grid-compare-cover
 	$(MAKE) reserved-tracks-released check-reserved-tracks-bad

@@ -5,7 +5,7 @@ set mode_sdc [setting MODE_SDC constraints/func.sdc]
 set spread_limit [setting PORT_SPREAD_LIMIT 30.0]
 set report [setting CLOCK_REPORT $layout_dir/clock_report.txt]
 
-open_stage $layout_dir/6_final.odb
+open_stage [setting IN_DB $layout_dir/6_final.odb]
 set ::clock_tree_built 1
 read_constraints $mode_sdc
 set_propagated_clock [all_clocks]
