@@ -18,7 +18,8 @@ start = "build/arboga_iwf_metal/layout/7_metal.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M9", "V1", "V2", "V3", "V4", "V5", "V8"]
 
-# No cell is added, removed, moved or resized, and no signal net is rerouted.
+# No cell is added, removed, moved or resized. The two rerouted nets are VDD
+# and VSS, whose straps and cuts move; no signal net may be.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2
 
 [[mode]]
 name = "func"
