@@ -455,3 +455,88 @@ budgets, at its limits and at the swap of one part for the other in a chip.
      - ``make fast-check-floorplan-grade`` and
        ``fast-check-floorplan-grade-bad`` (die 1 um wider, three more
        macros)
+
+Release 1.4
+-----------
+
+The plan for the strap move, with the released grid, abstract and
+reserved-track scripts, the integration notes and runs 013 and 014, was read
+for faults against the kit's M6 to M8 rules, at limits and across releases.
+Its statement of the move's direction was wrong: in each strap gap VSS
+stands 16 nm west of the west free track and VDD 16 nm east of the east one,
+so VSS moves east and VDD west. The reading also took the merged M6 and M8
+shapes to stay the same everywhere, which fails at the straps' ends (S6,
+found in the first run of the move).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The abstract's M7 cover leaves no reserved track usable. The kit sets
+       ``USEMINSPACING OBS OFF``, so a 96 nm strip over a gap's two free
+       tracks needs 72 nm to a chip wire and gets 32 nm. The released 1.3
+       abstract has this cover.
+     - serious
+     - The cover of both grades is one 32 nm rectangle on each free track,
+       and the views stage fails on a drawn M7 shape outside it. The 1.3
+       abstract is reissued with its layout unchanged.
+     - ``check-views-cover-bad`` and ``compare-lef-bad`` (the cover joined
+       into strips fails on all 1,454 reserved tracks); the same checks on
+       the released 1.3 abstract; ``later-digests`` (the grade's database
+       matches the 1.3 digest, its abstract differs on M7 alone)
+   * - S2
+     - A 32 nm check on every level would stop ``make signoff`` and CI on
+       the 962 crowded straps of the released grid, and run as an expected
+       failure it would hide other floorplan misses.
+     - serious
+     - The spacing measure is a check of its own,
+       ``scripts/check_reserved_tracks.py``. Releases 1.0 to 1.2 pass only
+       when what it finds equals ``eco/crowded_straps.txt``. The floorplan
+       check keeps its other items.
+     - ``reserved-tracks-released`` on all five levels,
+       ``check-reserved-tracks-bad`` (a list one entry short, a listed strap
+       moved, the 1.2 database without the list), ``reserved-tracks-placed``
+       in CI
+   * - S3
+     - No 1.3 digest existed, and no digest covered an abstract.
+     - moderate
+     - ``eco/release-1.3.digest`` from a clean rebuild of 994ea06, written
+       before any script of 1.4 changed, with its abstract. The layout digest
+       hashes a LEF's header, pins and each obstruction layer.
+       ``eco/release-1.4.digest`` covers the strap move with its abstract.
+     - ``later-digests`` and ``later-digests-bad`` (a filler moved, a pin
+       moved in the abstract, one cover rectangle gone)
+   * - S4
+     - The new cover takes free tracks from a chip that routed to the 1.2
+       abstract, which drew only the block's own M7 shapes.
+     - moderate
+     - The integration notes say that the cover withdraws the free tracks
+       (the requirements reserve only every third for the chip). The LEF
+       compare reports how many.
+     - ``grid-compare-lef``: 2,908 free tracks withdrawn, 388 of them open
+       over their whole length in 1.2, 58.4% of the free tracks' length
+   * - S5
+     - The M7 straps carry current: half the M8 straps reach M6 through up
+       to 1.12 um of M7.
+     - minor
+     - Statement corrected in the floorplan script and the specification. No
+       cut is left out without a new drop analysis.
+     - Sign-off's ``ir`` on the grid level, before and after table in the
+       run record
+   * - S6
+     - The grid generator ends each M6 and M8 strap at the edge of its last
+       cut array, so the end arrays, moved outward, lengthen M6 and M8 by
+       16 nm. One of them then broke M6 spacing to the pin wire of
+       ``in_data[70]`` (router check).
+     - moderate
+     - Arrays whose moved enclosure would leave their M6 or M8 strap are left
+       out (166 V6 and 165 V7 of about 239,000), and the VDD strap at
+       x 1.312 um, left with none, is taken out. M6 and M8 stay as released.
+     - ``grid-xor`` (M6 and M8 merged shapes unchanged), the router's check
+       in the grid stage, sign-off's ``ir`` and ``drc``

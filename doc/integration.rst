@@ -22,7 +22,7 @@ Views
 -----
 
 ``make handoff`` builds the hand-off views of the 1.2 GHz part from the
-metal-only database of release 1.2 into ``build/arboga_iwf_metal/views/``,
+strap move's database of release 1.4 into ``build/arboga_iwf_grid/views/``,
 and runs the acceptance checks below on them. ``make views`` writes the same
 set from the frozen design into ``build/arboga_iwf/views/``. The 1.3 GHz
 speed grade has views of its own, described under Release 1.3.
@@ -41,8 +41,9 @@ speed grade has views of its own, described under Release 1.3.
    * - Abstract
      - ``arboga_iwf.lef``
      - Signal pins on M4, M5 and M6, VDD and VSS on the M9 straps. M1 to M6
-       and M8 are blocked over the whole outline, and M7 and M9 carry the
-       drawn shapes, so the reserved M7 tracks stay open
+       and M8 are blocked over the whole outline, M7 by one 32 nm rectangle
+       on each free track, so every reserved M7 track takes a chip wire, and
+       M9 carries the drawn shapes
    * - Timing model
      - ``arboga_iwf_SS.lib``, ``arboga_iwf_TT.lib``, ``arboga_iwf_FF.lib``
      - Functional mode, one per corner, each written in a session of its own
@@ -197,10 +198,16 @@ Routing above and across the block
 ----------------------------------
 
 Signals use M1 to M7 inside the block. Every third M7 track, counted from the
-first M7 track at the block's west edge, is left free for the traffic
-manager's buses crossing the slice. The abstract keeps those tracks open, and
-the view stage fails if an obstruction covers one. M8 and M9 carry only
-power.
+first M7 track at the block's west edge (x = 0.016 + 0.192 k um), is left free
+for the traffic manager's buses crossing the slice. From release 1.4 every
+M7 shape of the block, supply straps included, stands at least 32 nm from a
+32 nm wire on any of those tracks, which is the kit's spacing, and the
+abstract says the same: its M7 cover is one 32 nm rectangle centred on each
+of the other tracks, over the whole outline. The views stage fails if a
+drawn M7 shape lies outside the cover, and both the views check and the LEF
+compare place a test wire on every reserved track and measure it against
+the kit's spacing table. A chip router may therefore use every reserved
+track over the block, and no other M7 track. M8 and M9 carry only power.
 
 Scan
 ----
@@ -368,14 +375,14 @@ What the chip owner receives as changed:
   synthesized and laid out afresh.
 - Constraints at 769 ps. Each file sets ``CORE_PERIOD`` to 769 near its
   top, which the shared period file reads.
-- The abstract's M7 obstruction. It covers every non-reserved M7 track over
-  the outline with strips between the reserved tracks, and keeps every
-  reserved track clear. A chip that routes over the slot on the reserved
-  tracks alone, as the requirements state, fits both grades.
+- The abstract's M7 obstruction, which covers every non-reserved M7 track
+  over the outline. As released in 1.3 it was one 96 nm strip over the two
+  free tracks of each gap, which a chip router must keep 72 nm from a wire,
+  so it left no reserved track usable (erratum under Release 1.4). Release
+  1.4 reissues the grade's abstract with one 32 nm rectangle on each free
+  track, the same cover as the 1.2 GHz part's from 1.4 on.
 - The M7 supply straps, which lie on free tracks 32 nm from the wires of
-  the reserved tracks. The 1.2 part's straps stand 16 nm off their tracks,
-  16 nm from a wire on the next reserved track, which is under M7's 32 nm
-  spacing on those tracks.
+  the reserved tracks.
 - Spare cells in LVT at x2 drive where the kit has one (AOI22 and OAI22 at
   x1), in the same 50 clusters with the same kinds and reach. A metal-only
   change on the grade is timed before it is wired and needs about 60 ps of
@@ -397,6 +404,80 @@ What the chip owner receives as changed:
      - ``mgmt_clk``
      - 236
      - as shifted in
+
+Release 1.4
+-----------
+
+Release 1.4 revises the 1.2 GHz part so that a chip wire fits on every
+reserved M7 track over it. The M7 supply straps move onto their free tracks
+on the released 1.2 database, a change of M7, V6 and V7 alone, and the
+abstracts of both speed grades get a cover that a chip router can work to.
+``make handoff`` writes the 1.4 views into ``build/arboga_iwf_grid/views/``,
+and they replace 1.2's for the 1.2 GHz slot. The 1.3 GHz grade keeps its
+layout, and only its abstract is reissued.
+
+Errata of releases 1.0, 1.1 and 1.2. The M7 straps of these releases stand
+16 nm off their tracks, so a 32 nm chip wire on the reserved track next to a
+strap would stand 16 nm from it, where the kit asks for 32 nm. The reserved
+tracks are numbered from the die's west edge, track k at x = 0.016 +
+0.192 k um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserved tracks
+     - Crowded by
+     - Gap to a 32 nm wire on the track
+   * - k = 6, 9, 12 and so on to 1446
+     - the VSS strap east of the track, centred 0.048 um from it
+     - 16 nm
+   * - k = 7, 10, 13 and so on to 1447
+     - the VDD strap west of the track, centred 0.048 um from it
+     - 16 nm
+   * - k = 8, 11, 14 and so on, and 0 to 5 and 1448 to 1453
+     - nothing
+     - 32 nm or more
+
+That is 962 of the 1,454 reserved tracks. No signal wire, via landing or
+patch crowds any of them. The full list is ``eco/crowded_straps.txt``.
+
+Erratum of the release 1.3 abstract. Its M7 cover is one 96 nm strip over
+the two free tracks of each gap. The kit's technology sets ``USEMINSPACING
+OBS OFF``, so a chip router spaces a wire from an obstruction by the
+obstruction's drawn width, and a 96 nm shape needs 72 nm where the strip
+leaves 32 nm. Read from that abstract, no reserved track is usable, although
+the grade's layout keeps 32 nm everywhere. The reissued abstract fixes this
+and holds the grade's layout as released (its database matches the 1.3
+digest).
+
+What 1.4 changes:
+
+- The GDS, on M7, V6 and V7 only. ``arboga_iwf_layers_against_1.2.txt``
+  beside the views gives the layer XOR against the 1.2 GDS.
+- The M7 straps: each of VSS moves 16 nm east and each of VDD 16 nm west,
+  onto its free track, with the V6 and V7 arrays on it. The cut arrays at
+  the ends of the M6 and M8 straps (the VDD straps' west end and the VSS M6
+  straps' east end) are left out rather than lengthen M6 and M8, and the VDD
+  strap at x 1.312 um, which they alone joined, is taken out.
+- The abstract's M7 cover: one 32 nm rectangle centred on every free track
+  over the outline, the same in both grades (``make grid-compare-cover``
+  holds the two abstracts to the same outline, pins, layers and cover). A
+  chip that routes over the slot on the reserved tracks alone fits both
+  grades.
+- DEF and SPEF.
+
+The cover withdraws free tracks. The 1.2 abstract drew only the block's own
+M7 shapes, so a chip router could use a free track wherever the block had no
+wire on it. The 1.4 abstract closes all 2,908 free tracks over the outline:
+388 of them were open over their whole length in the 1.2 abstract, and
+58.4% of the free tracks' length was open. The requirements reserve only
+every third track for the chip, so a chip that routed on other M7 tracks over
+the 1.2 slot must move those wires.
+
+What stays as in 1.2: the netlist (identical, line for line), pins, outline,
+cells and their places, the signal and clock wiring, the scan chain table,
+the constraints, the supply bumps and feed points, the spare cells, and the
+Liberty models within the extraction's noise.
 
 Estimates
 ---------

@@ -870,7 +870,9 @@ followpin rails, M5 straps that tap the rails every 2.7 um, M6 straps
 (0.288 um) under every second M8 strap of their own net, M8 horizontal and M9
 vertical straps (0.48 um wide, 0.08 um apart, alternating VDD and VSS at a
 1.12 um pitch), and one-track M7 straps on the free tracks between reserved
-ones, which join M6 to M8 by stacked cuts. Narrow straps are used on M8 and M9
+ones, which join M6 to M8 by stacked cuts. Only every second M8 strap has an
+M6 strap under it, so the other M8 straps reach M6 through up to 1.12 um of
+M7 strap (about 14 ohm), and the M7 straps carry current there. Narrow straps are used on M8 and M9
 because straps under 0.5 um need only 0.04 um of spacing, so they cover more
 of the layer. Over each SRAM a macro grid of M5 straps (0.12 um at 1.2 um)
 crosses every M4 power pin and meets the core grid's M6 straps. The cut arrays
@@ -1231,6 +1233,68 @@ from high in the tree 300 um away) to 22 ps after the register mean at SS.
    Routed layout of the 1.3 GHz grade, before the fillers, from the
    working build of commit 994ea06, whose routed database run 015 rebuilt
    (the same DEF)
+
+Strap move
+~~~~~~~~~~
+
+Releases 1.0 to 1.2 set every M7 supply strap 16 nm off its free track. In
+every third gap between reserved tracks the VSS strap takes the west free
+track and the VDD strap the east one, and the grid generator put VSS 16 nm
+west and VDD 16 nm east of their tracks, each toward the nearest reserved
+track. A 32 nm chip wire on that reserved track then stands 16 nm from the
+strap, where the kit asks for 32 nm, so two of every three reserved tracks
+over the slot can't take a chip wire: 962 straps in 481 gaps. The third
+reserved track of each period (x = 0.016 + 0.192 k um with k = 3 j + 2) and
+the six at each edge of the die stay clear. Release 1.4 moves the straps
+onto their tracks on the released 1.2 database, as a change of M7, V6 and
+V7, and its abstract leaves every reserved track usable.
+
+``make grid`` rebuilds the 1.2 metal-only database, checks it against
+``eco/release-1.2.digest``, and runs ``eco/grid.tcl`` on it. The script finds
+the VDD and VSS special wires on M7 and the V6 and V7 arrays that stand on
+them, moves each strap 16 nm onto its track (VSS east, VDD west) with its
+arrays, and runs the router's check on the whole database. Cells, signal
+wiring and the other layers are left as they are, and the netlist written
+afterwards equals 1.2's line for line. Each moved array keeps its cuts, and
+its M6 and M8 enclosures stay inside the M6 and M8 straps, whose merged
+shapes do not change.
+
+The grid generator ends each M6 and M8 strap at the far edge of its last cut
+array. At the west end of the VDD straps that array stands on the VDD M7
+strap at x 1.312 um, and at the east end of the VSS M6 straps on the VSS M7
+strap at x 277.696 um. Moved outward with their straps, these arrays would
+lengthen M6 and M8 by 16 nm, and one of them then stood too close to the M6
+wire of ``in_data[70]``'s pin (the router's check reported a spacing fault).
+The script leaves such arrays out instead: the 83 V6 and 165 V7 arrays of
+the VDD strap at 1.312 um, which then joins nothing and is taken out, and the
+83 V6 arrays of the VSS strap at 277.696 um, which still meets M8. That is
+166 V6 and 165 V7 arrays of about 239,000, and one strap of 962. Sign-off's
+drop analysis judges the grid without them.
+
+The level ``arboga_iwf_grid`` (``signoff/arboga_iwf_grid.toml``) starts from
+the 1.2 metal-only DEF and keeps ports, pins, pin order, outline and base
+layers. It holds M1 to M5, M9, V1 to V5 and V8. M6 and M8 are not held
+there, because sign-off counts a moved array's enclosures as changes of
+those layers although the merged masks stay the same; ``make grid-xor``
+holds them instead, as a layer XOR of the merged shapes against the 1.2 GDS,
+and fails on any layer but M7, V6 and V7. Sign-off counts two rerouted nets,
+VDD and VSS.
+
+The abstract of both grades draws the M7 cover as one 32 nm rectangle on each
+free track over the whole outline. The kit's technology sets
+``USEMINSPACING OBS OFF``, so a chip router spaces to an obstruction by its
+drawn width, and the 96 nm strip of release 1.3 needed 72 nm to a chip wire
+where it left 32 nm. A 32 nm rectangle needs 32 nm, which the reserved tracks
+have. The views stage fails if a drawn M7 shape of the block lies outside
+the cover. The cover also closes the free tracks that the 1.2 abstract left
+open where the block has no M7 wire; the requirements reserve only every
+third track for the chip, and the integration notes say so.
+
+``scripts/check_reserved_tracks.py`` measures every M7 shape of a DEF
+(straps, signal wires, via landings, patches) against a 32 nm wire on each
+reserved track with the kit's M7 spacing table. Releases 1.0 to 1.2 crowd
+the same 962 straps and nothing else, and pass only when what it finds equals
+``eco/crowded_straps.txt``; the grade and the strap move pass with no list.
 
 Status
 ------
