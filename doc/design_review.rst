@@ -200,7 +200,7 @@ mutant, gave these rows. Each is fixed or answered with a reason.
      - The view stage resolves the reference pins on the routed database, one
        constraint file for each mode and corner, with plain
        ``-reference_pin`` options.
-     - ``check-handoff-sdc`` (port slacks within 0.5 ps of the project's
+     - ``check-handoff-sdc`` (port slacks within 0.01 ps of the project's
        constraints) and its bad case, in ``make handoff``
    * - H3
      - ``eco/design.json`` and the ECO's sign-off configuration were kept by

@@ -94,8 +94,8 @@ is seen to reject.
    * - Constraints
      - ``check-handoff-sdc``
      - Port slacks of the routed database with SPEF under the hand-off
-       constraints and under the project's, within 0.5 ps, at every corner
-       in both modes
+       constraints and under the project's, within 0.01 ps (a correct file
+       agrees exactly), at every corner in both modes
    * - Timing model
      - ``check-model``
      - Each port's worst setup and hold slack through the model against the
@@ -188,8 +188,9 @@ straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
 pitch, and are where the chip connects. The static IR drop inside the block
 is held to 2% per rail with the chip's bump pattern assumed (a bump per rail
 every 50 um in x and y, VSS offset by 25 um, 16 um pads), and sign-off
-measured 1.45% on VDD and 1.35% on VSS at 163.6 mW in release 1.1. The drop inside the block
-and the drop above it add, so the chip must budget its own share against the
+measured 1.45% on VDD and 1.36% on VSS at 163.6 mW in release 1.4 (1.45%
+and 1.35% in releases 1.1 and 1.2). The drop inside the block and the drop
+above it add, so the chip must budget its own share against the
 rest of the supply tolerance. SRAM power is the Liberty figure plus the
 specification's 3 mW a ``fakeram_256x128`` and 1.5 mW a ``fakeregfile_64x64``,
 so the drop is an estimate on the high side.

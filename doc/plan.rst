@@ -1169,11 +1169,15 @@ each found in the slow corner's paths or the clock reports:
   13 buffers, to 253.8 ps.
 
 On the release database the stage swapped 15 tree buffers and no path
-needed its path swap, so 15 of about 50,700 cells are SLVT.
+needed its path swap, so 15 of about 50,700 cells are SLVT. A trial at a
+60 ps target later showed the path swap stopping on the tree stage's
+dont_touch port buffers; since release 1.4 it leaves them out (run record
+016).
 
 The M7 supply straps lie on free tracks, 32 nm from the wires of the
 reserved tracks. The grid places a stripe's centre at its offset, so the
-1.2 part's straps, placed by their edge, stand 16 nm off their tracks.
+1.2 part's straps, placed by their edge, stand 16 nm off their tracks until
+release 1.4 moves them (Strap move below).
 
 Spare clusters keep the reach and kinds, in LVT and at x2 drive where the
 kit has one (AOI22 and OAI22 stay x1). A metal-only change on this grade is
@@ -1299,13 +1303,15 @@ the same 962 straps and nothing else, and pass only when what it finds equals
 Status
 ------
 
-This is release 1.3, which adds the 1.3 GHz speed grade ``arboga_iwf_fast``
-to the three levels of release 1.2. The frozen design, the 1.1 ECO database
-and the 1.2 metal-only database are rebuilt from the same scripts and held to
-the committed digests of releases 1.1 and 1.2. The grade's sign-off result
-and the runs that made it (014 and 015) are given in the README and in
-run record 014.
+This is release 1.4, which moves the 1.2 GHz part's M7 supply straps onto
+their tracks (level ``arboga_iwf_grid``, whose views replace 1.2's) and
+reissues the 1.3 GHz grade's abstract with the new M7 cover. The frozen
+design, the 1.1 ECO database, the 1.2 metal-only database and the 1.3 grade
+are rebuilt from the same scripts and held to the committed digests of
+releases 1.1, 1.2 and 1.3, the last with its abstract's M7 obstructions
+free to differ. The sign-off results of all five levels and the run that
+made them (016) are given in the README and in run record 016.
 Timing through the SRAMs, SRAM power and the rule deck's sampled windows are
-estimates. The review rows H1 to H6, N1 to N4, M1 to M6 and G1 to G5 of
-:doc:`design_review` cover what readings of the landed design and the runs
-found.
+estimates. The review rows H1 to H6, N1 to N4, M1 to M6, G1 to G5 and S1 to
+S6 of :doc:`design_review` cover what readings of the landed design and the
+runs found.

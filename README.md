@@ -6,16 +6,38 @@ its local endpoints and sends the inner IPv4 or IPv6 packet on inside
 Ethernet, IPv4, UDP and VXLAN, at one 64-byte beat a cycle. Every other frame
 leaves unmodified with a disposition. The block is flat, in ASAP7, with 20
 SRAM macros, and comes in two speed grades for the same slot of the chip's
-floorplan: 1.2 GHz and, from release 1.3, 1.3 GHz at the SS corner.
+floorplan: 1.2 GHz and, from release 1.3, 1.3 GHz at the SS corner. Release
+1.4 moves the 1.2 GHz part's M7 supply straps onto their tracks, so that
+every reserved M7 track over either grade takes a chip wire.
 
 ![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
 The picture is the placement of the routed metal-only database of run 013,
-drawn by `scripts/placement_image.py` (`make placement-image`), with the 50
+which the strap move of release 1.4 leaves as it is, drawn by `scripts/placement_image.py` (`make placement-image`), with the 50
 spare-cell clusters in black and the eleven spare cells that release 1.2
 uses in red. It shows what the routed picture in the
 [specification](doc/plan.rst) hides: the eight FIFO macros in the middle of
 the south band and where each unit's cells lie.
+
+The strap move's figures come from run 016, the whole `make signoff` of
+commit 1f539ba in a clean clone, against the 1.2 part's figures of run 013
+([runs/016](runs/016-release-1.4.rst)).
+
+| 1.4 strap move target | Limit | 1.2 (run 013) | 1.4 (run 016) | Source |
+|---|---|---|---|---|
+| Reserved M7 tracks that take a 32 nm chip wire | all 1,454 | 492 (962 straps 16 nm from a wire) | 1,454 (no M7 shape closer than 32 nm) | `make reserved-tracks-released` |
+| The same, read from the abstract | all 1,454 | 1.3 abstract: none | 1,454 in both grades | `make grid-compare-lef`, `fast-compare-lef` |
+| Masks changed against 1.2 | M7, V6, V7 | | M7, V6, V7 (merged M6 and M8 unchanged) | `make grid-xor` |
+| Cells added, removed, moved or resized | none | | none; nets rerouted: VDD and VSS | sign-off `frozen`, `goals` |
+| Netlist | 1.2's | | identical, line for line | `make grid-netlist` |
+| Start is the released 1.2 database | digest matches | | matches | `make grid-digest` |
+| Cut arrays and straps | moved with their straps | 238,576 arrays, 962 straps | 238,245 arrays and 961 straps moved; 166 V6 and 165 V7 end arrays and one strap left out | `eco/grid.tcl` |
+| Setup, every mode and corner (estimate: SRAM views) | met | +40.3 ps | +40.5 ps (func, SS, `first_disp[0]`) | sign-off `slack` |
+| Hold, every mode and corner | met | +2.1 ps | +4.2 ps (FF, `in_data[260]`; another reference register) | sign-off `slack` |
+| Mean `clk` insertion, mid-way | as 1.2's | 253.9, 185.2, 147.0 ps | TBD | `make grid-clock` |
+| Port registers from the mean arrival | 41.65 ps (sign-off), 30 ps (own) | 26.9 ps, 27.1 ps | 26.8 ps, 27.0 ps | sign-off `clocks`, `make grid-clock` |
+| Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.45% VDD, 1.35% VSS | 1.45% VDD, 1.36% VSS | sign-off `ir` |
+| DRC, LVS, routing, equivalence, crossings, gate simulation | clean | clean | clean | sign-off |
 
 The 1.3 GHz grade's figures come from run 015, its release step (`make
 fast-release`) on commit 994ea06 in the clone of run 014, the whole `make
@@ -101,6 +123,56 @@ made on the released 1.1 database by rewiring spare cells alone.
 
 ## Status
 
+**Release 1.4.** Release 1.4 moves the 1.2 GHz part's M7 supply straps onto
+their free tracks, as a change of M7, V6 and V7 on the released 1.2
+database (level `arboga_iwf_grid`), and gives both speed grades an abstract
+whose M7 cover leaves every reserved track usable. Its views replace 1.2's
+for the 1.2 GHz slot; the 1.3 grade keeps its layout and gets the reissued
+abstract. Run 016, the whole `make signoff` in a clean clone of commit
+1f539ba, RUN016_RESULT. Later commits are records and documents. CI passed
+31 of 31 on 970bbba (20 minutes, empty HOME, beside two layout runs).
+
+RUN016_BULLETS
+
+Closed in 1.4 from the weaknesses of release 1.3: the 1.2 part's straps
+next to the reserved tracks, the grade's slow-at-TT bad case (it now fails on
+its slacks, which the check compares to 0.01 ps), and the tune stage's SLVT
+path swap, which a trial at a 60 ps target on the working build showed to
+stop on the tree stage's dont_touch port buffers; it now leaves them out
+and swapped 267 cells on 44 paths in that trial (setup 34.1 to 60.2 ps on
+the flow's timer, hold at FF 3.1 ps, run record 016).
+
+Known weaknesses of release 1.4:
+
+- The plan moved VDD east and VSS west. The database has them the other way
+  round (VSS 16 nm west of the west free track, VDD 16 nm east of the east
+  one), and the stage moves each strap onto its own track, checking the
+  direction per net.
+- 166 V6 and 165 V7 arrays at the ends of the M6 and M8 straps are left out
+  and one VDD strap (x 1.312 um) is taken out, rather than lengthen M6 and
+  M8, which the plan had not foreseen. Sign-off's drop analysis passes
+  (1.45% and 1.36%), but the grid is not the one the plan described.
+- Sign-off's `frozen` check does not hold M6 and M8 on this level: it counts
+  the moved arrays' enclosures as changes of those layers although the
+  merged masks are the same. Our layer XOR holds them; the layout digest,
+  which hashes shapes, frees them too.
+- The hand-off constraints of 1.4 name the reference register nearest the
+  mean arrival, which the new extraction moves at some corners; hold at FF
+  reads +4.2 ps against 1.2's +2.1 ps for that reason alone (same path,
+  another reference register).
+- The reserved-track check measures the spacing table only; end-of-line,
+  corner and keep-out rules of M7 are left to sign-off's sampled DRC. The
+  test wire of the views check and the LEF compare does the same.
+- The cover withdraws every free M7 track that the 1.2 abstract left open
+  (2,908 tracks, 58.4% of their length); a chip routed to the 1.2 abstract
+  on free tracks must move those wires.
+- The 1.1 and 1.2 digests hold no abstract, since they were written before
+  digests hashed one; the 1.2 abstract is checked only by the LEF compare.
+- The grade's `clk` budgets at SS count from a spare flop
+  (`spare_c28_dff_0`), the register nearest the mean arrival there.
+- The GDS merge rule is written three times (frozen, metal-only and grid
+  levels) in the make files.
+
 **Release 1.3.** Release 1.3 adds the 1.3 GHz speed grade `arboga_iwf_fast`:
 the function of release 1.2, synthesized and laid out afresh for a 769 ps
 core clock in the 1.2 part's outline, pins and mean clock insertion. Run 014,
@@ -134,10 +206,6 @@ Known weaknesses of release 1.3:
   common-path credit. The margin came instead from the SRAM clocks at the
   registers' mean, plain clock gates in place of DC ones, and repair that
   trades area for speed (specification, Speed grade).
-- The tune stage's SLVT swap of failing paths found no path under its 10 ps
-  target on the release database, so it has not been seen to act on a path;
-  only its insertion trim (13 buffers) and its swap of a late branch (two
-  buffers) ran.
 - The insertion trim holds SS alone. TT and FF follow within 10 ps (188.8
   and 154.3 ps against 185.2 and 147.0), FF with 2.7 ps to spare.
 - The grade's release step was run again on the fix commit in the clone of
@@ -151,14 +219,8 @@ Known weaknesses of release 1.3:
 - The grade's `mgmt_clk` tree has a mean of 125.3 ps at SS against 144.3 ps
   in the 1.2 part. The plan held only `clk`; the register port's 2.0 ns
   budgets leave room for it.
-- The 1.2 part's M7 straps stand 16 nm off their tracks, 16 nm from a chip
-  wire on the next reserved track, under M7's 32 nm spacing. Release 1.2
-  stays as released; the grade's straps lie on their tracks.
 - The insertion targets of `make fast-clock-insertion` are the 1.2 part's
   figures from the integration notes, not measured again in the same run.
-- For the grade, the slow-at-TT bad case of the hand-off constraints fails
-  on its reference registers rather than on its slacks, which agree within
-  0.5 ps between the corners.
 - The layout stages' stamps still count the thread count, although the
   grade's database came out the same at four and eight threads.
 
@@ -273,17 +335,20 @@ product and can be a link to a larger disk.
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
-| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO and the metal-only change, the hand-off, the release digests and the 1.3 GHz grade |
+| `make signoff` | Every stage to GDS, the whole sign-off and our own checks, then the same for the ECO, the metal-only change and the strap move, the hand-off, the 1.3 GHz grade, the four release digests and the reserved-track check of every level |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
 | `make eco` | The late change: patched copy, its synthesis, the ECO stage on the routed database, GDS and our checks |
 | `make metal` | The metal-only ICMP punt: three-patch copy, its synthesis, digest check of the rebuilt 1.1 database, the spare wiring, routing and splice, GDS, layer XOR and our checks |
 | `make metal-signoff` | Sign-off of the level `arboga_iwf_metal` |
 | `make eco-signoff` | The ECO's whole sign-off, `signoff/arboga_iwf_eco.toml` |
-| `make handoff` | The hand-off views from the metal-only database, with the integrator's acceptance checks and the layer XOR against 1.1 |
+| `make grid` | The strap move: digest check of the rebuilt 1.2 database, the move, GDS, layer XOR, netlist, spare, floorplan and reserved-track checks |
+| `make grid-signoff` | Sign-off of the level `arboga_iwf_grid` |
+| `make handoff` | The hand-off views of the 1.2 GHz slot from the strap move's database, with the integrator's acceptance checks and the layer XOR against 1.2 |
+| `make reserved-tracks-released` | Every M7 shape of the five levels against a chip wire on each reserved track; 1.0 to 1.2 held to `eco/crowded_straps.txt` |
 | `make placement-image`, `make pin-table`, `make spare-table` | The README's placement picture and the integration notes' pin and spare-cluster tables, from the routed ECO database |
 | `make fast-gds`, `make fast-STAGE` | The 1.3 GHz grade's stages (any target with `GRADE=fast`), into `build/arboga_iwf_fast/` |
 | `make fast-release` | The grade's layout, sign-off, own checks, views and their acceptance, LEF compare; the last step of `make signoff` |
-| `make release-digests` | The rebuilt 1.1 ECO and 1.2 metal-only databases against their committed digests |
+| `make release-digests`, `make later-digests` | The rebuilt 1.1 ECO and 1.2 metal-only databases, and the 1.3 grade and 1.4 strap move with their abstracts, against their committed digests |
 | `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
@@ -293,11 +358,11 @@ database under `build/arboga_iwf/`.
 CI (`.ci/run`) runs the model's self-test, the generated cases, sign-off's
 lock, design, bench, coverage and mutant checks, the flow through placement
 with its guards, equivalence of the placed netlist, the early sign-off of
-all four levels (the frozen design and the 1.3 GHz grade on their placed
-databases, the ECO and metal-only levels on their synthesized netlists), the
-floorplan, spare, netlist, scan and reset checks with their bad cases, and
-the turnaround test's bad case: 28 steps, 14 to 17 minutes with an empty
-HOME (766023f and dc6fa22).
+all five levels (the frozen design and the 1.3 GHz grade on their placed
+databases, the ECO, metal-only and strap move levels on their synthesized
+netlists), the floorplan, reserved-track, spare, netlist, scan and reset
+checks with their bad cases, and the turnaround test's bad case: 31 steps,
+20 minutes with an empty HOME (970bbba, beside two layout runs).
 
 ## Contents
 
@@ -311,9 +376,9 @@ HOME (766023f and dc6fa22).
 | `constraints/` | Timing constraints by mode |
 | `flow/` | Layout stages, hand-off views and their acceptance checks |
 | `scripts/` | Floorplan, netlist, view and picture scripts |
-| `eco/` | The late change: RTL and test patches, the script on the routed database, make targets |
+| `eco/` | The late change, the metal-only change and the strap move: RTL and test patches, the scripts on the routed databases, make targets, release digests, the released grid's crowded straps |
 | `fast/` | The 1.3 GHz grade: its make include, design file and own checks |
-| `signoff/` | Sign-off configurations of the four levels, the specification's limits for each grade, power feed points, open items |
+| `signoff/` | Sign-off configurations of the five levels, the specification's limits for each grade, power feed points, open items |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
 
