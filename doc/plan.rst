@@ -1253,6 +1253,14 @@ the six at each edge of the die stay clear. Release 1.4 moves the straps
 onto their tracks on the released 1.2 database, as a change of M7, V6 and
 V7, and its abstract leaves every reserved track usable.
 
+.. figure:: images/straps.png
+   :width: 100%
+
+   One strap gap at y 93 um before and after the move, drawn by
+   ``scripts/strap_image.py`` (``make strap-image``) from the working
+   build's 1.2 and 1.4 databases, whose DEFs run 016 rebuilt byte for byte.
+   The gaps to the chip wires are measured from the shapes.
+
 ``make grid`` rebuilds the 1.2 metal-only database, checks it against
 ``eco/release-1.2.digest``, and runs ``eco/grid.tcl`` on it. The script finds
 the VDD and VSS special wires on M7 and the V6 and V7 arrays that stand on

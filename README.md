@@ -129,8 +129,9 @@ database (level `arboga_iwf_grid`), and gives both speed grades an abstract
 whose M7 cover leaves every reserved track usable. Its views replace 1.2's
 for the 1.2 GHz slot; the 1.3 grade keeps its layout and gets the reissued
 abstract. Run 016, the whole `make signoff` in a clean clone of commit
-1f539ba, RUN016_RESULT. Later commits are records and documents. CI passed
-31 of 31 on 970bbba (20 minutes, empty HOME, beside two layout runs).
+1f539ba, RUN016_RESULT. Later commits are records, documents and a picture
+target. CI passed 31 of 31 on 970bbba and on ee550c7 (20 minutes, empty
+HOME, beside the release run).
 
 RUN016_BULLETS
 
@@ -362,7 +363,8 @@ all five levels (the frozen design and the 1.3 GHz grade on their placed
 databases, the ECO, metal-only and strap move levels on their synthesized
 netlists), the floorplan, reserved-track, spare, netlist, scan and reset
 checks with their bad cases, and the turnaround test's bad case: 31 steps,
-20 minutes with an empty HOME (970bbba, beside two layout runs).
+20 minutes with an empty HOME (970bbba and ee550c7, each beside a layout
+run).
 
 ## Contents
 
