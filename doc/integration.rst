@@ -466,6 +466,12 @@ What 1.4 changes:
   chip that routes over the slot on the reserved tracks alone fits both
   grades.
 - DEF and SPEF.
+- The constraints, in their ``clk`` reference register alone. Each file
+  names the register nearest the mean ``clk`` arrival at its corner, and on
+  the 1.4 extraction that is another register at every corner (for example
+  ``u_fifo.gen_entry[2].parse_word[38]`` at FF in place of
+  ``u_regs.g_entry[5].dmac_low_word[6]``). The budgets in time are the same.
+  The timing models follow, within the extraction's noise.
 
 The cover withdraws free tracks. The 1.2 abstract drew only the block's own
 M7 shapes, so a chip router could use a free track wherever the block had no
@@ -477,8 +483,7 @@ the 1.2 slot must move those wires.
 
 What stays as in 1.2: the netlist (identical, line for line), pins, outline,
 cells and their places, the signal and clock wiring, the scan chain table,
-the constraints, the supply bumps and feed points, the spare cells, and the
-Liberty models within the extraction's noise.
+the supply bumps and feed points, and the spare cells.
 
 Estimates
 ---------

@@ -20,10 +20,11 @@ uses in red. It shows what the routed picture in the
 the south band and where each unit's cells lie.
 
 The strap move's figures come from run 016, the whole `make signoff` of
-commit 1f539ba in a clean clone, against the 1.2 part's figures of run 013
+commit 1f539ba in a clean clone, which also rebuilt and signed off the 1.2
+metal-only database as run 013 had made it
 ([runs/016](runs/016-release-1.4.rst)).
 
-| 1.4 strap move target | Limit | 1.2 (run 013) | 1.4 (run 016) | Source |
+| 1.4 strap move target | Limit | 1.2 (run 016) | 1.4 (run 016) | Source |
 |---|---|---|---|---|
 | Reserved M7 tracks that take a 32 nm chip wire | all 1,454 | 492 (962 straps 16 nm from a wire) | 1,454 (no M7 shape closer than 32 nm) | `make reserved-tracks-released` |
 | The same, read from the abstract | all 1,454 | 1.3 abstract: none | 1,454 in both grades | `make grid-compare-lef`, `fast-compare-lef` |
@@ -33,9 +34,10 @@ commit 1f539ba in a clean clone, against the 1.2 part's figures of run 013
 | Start is the released 1.2 database | digest matches | | matches | `make grid-digest` |
 | Cut arrays and straps | moved with their straps | 238,576 arrays, 962 straps | 238,245 arrays and 961 straps moved; 166 V6 and 165 V7 end arrays and one strap left out | `eco/grid.tcl` |
 | Setup, every mode and corner (estimate: SRAM views) | met | +40.3 ps | +40.5 ps (func, SS, `first_disp[0]`) | sign-off `slack` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (28 passed) | run 016 |
 | Hold, every mode and corner | met | +2.1 ps | +4.2 ps (FF, `in_data[260]`; another reference register) | sign-off `slack` |
-| Mean `clk` insertion, mid-way | as 1.2's | 253.9, 185.2, 147.0 ps | TBD | `make grid-clock` |
-| Port registers from the mean arrival | 41.65 ps (sign-off), 30 ps (own) | 26.9 ps, 27.1 ps | 26.8 ps, 27.0 ps | sign-off `clocks`, `make grid-clock` |
+| Mean `clk` insertion at SS, TT, FF, mid-way | as 1.2's | 253.9, 185.2, 147.0 ps | 253.5, 184.9, 146.8 ps | `make grid-clock` |
+| Port registers from the mean arrival | 41.65 ps (sign-off), 30 ps (own) | 26.8 ps, 27.1 ps | 26.8 ps, 27.0 ps | sign-off `clocks`, `make grid-clock` |
 | Static IR drop (estimate: SRAM power) | at most 2% per rail | 1.45% VDD, 1.35% VSS | 1.45% VDD, 1.36% VSS | sign-off `ir` |
 | DRC, LVS, routing, equivalence, crossings, gate simulation | clean | clean | clean | sign-off |
 
