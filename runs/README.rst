@@ -152,3 +152,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,926.9
+   * - :doc:`016-release-1.4`
+     - 1f539ba
+     - make signoff, clean checkout: PASS at all five levels, the four release digests match, reserved-track check on every level, views accepted; strap move M7, V6 and V7 only
+     - +40.5 (1.4), +41.2 (grade)
+     - 0
+     - +4.2 (1.4), +8.1 (grade)
+     - 0
+     - pass
+     - 7,804.1 (1.4, no cell added)

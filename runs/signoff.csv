@@ -51,6 +51,23 @@ arboga_iwf_fast,setup_slack_ns,0.041223
 arboga_iwf_fast,synth_cells,37644
 arboga_iwf_fast,timed_endpoints,54914
 arboga_iwf_fast,wire_length_um,671133
+arboga_iwf_grid,bench_egress_beats_per_cycle,1
+arboga_iwf_grid,bench_ingress_beats_per_cycle,1
+arboga_iwf_grid,bench_packets_per_cycle,0.5
+arboga_iwf_grid,bench_sop_latency_cycles,11
+arboga_iwf_grid,cell_area_um2,7804.11
+arboga_iwf_grid,core_area_um2,51160.1
+arboga_iwf_grid,die_area_um2,52162
+arboga_iwf_grid,excepted_endpoints,748
+arboga_iwf_grid,exceptions,9
+arboga_iwf_grid,hold_slack_ns,0.004179
+arboga_iwf_grid,max_delays_ns,0.833
+arboga_iwf_grid,period_ns,0.833
+arboga_iwf_grid,power_mw,163.635
+arboga_iwf_grid,setup_slack_ns,0.040535
+arboga_iwf_grid,synth_cells,37068
+arboga_iwf_grid,timed_endpoints,54914
+arboga_iwf_grid,wire_length_um,669063
 arboga_iwf_metal,bench_egress_beats_per_cycle,1
 arboga_iwf_metal,bench_ingress_beats_per_cycle,1
 arboga_iwf_metal,bench_packets_per_cycle,0.5

@@ -131,11 +131,33 @@ database (level `arboga_iwf_grid`), and gives both speed grades an abstract
 whose M7 cover leaves every reserved track usable. Its views replace 1.2's
 for the 1.2 GHz slot; the 1.3 grade keeps its layout and gets the reissued
 abstract. Run 016, the whole `make signoff` in a clean clone of commit
-1f539ba, RUN016_RESULT. Later commits are records, documents and a picture
+1f539ba (187 minutes, exit 0), built all five levels from synthesis and
+signed each off. Later commits are records, documents and a picture
 target. CI passed 31 of 31 on 970bbba and on ee550c7 (20 minutes, empty
 HOME, beside the release run).
 
-RUN016_BULLETS
+- The strap move `arboga_iwf_grid` is **signed off**: SIGNOFF PASS (28
+  checks passed, `record` writing its rows), with `frozen` holding ports,
+  pins, pin order, outline, base layers and every layer but M6, M7, M8, V6
+  and V7 to the 1.2 database, and no cell added, removed, moved or resized.
+  Our own checks pass on it (digest of the start, layer XOR with only M7, V6
+  and V7 differing, netlist identical to 1.2's, spares, floorplan,
+  reserved-track check with nothing crowded, clock insertion and spread),
+  each failing on its bad input. The hand-off views of the 1.2 GHz slot come
+  from it and pass every acceptance check.
+- The frozen design, the 1.1 ECO database, the 1.2 metal-only database and
+  the 1.3 grade are rebuilt and **signed off** again (SIGNOFF PASS: 27, 28,
+  28 and 28 checks passed). The rebuilt databases match the digests of
+  releases 1.1, 1.2 and 1.3 (the last with its abstract's M7 obstructions
+  free, the one deliberate change), and the strap move matches the 1.4
+  digest with its abstract.
+- Every reserved M7 track over both grades takes a 32 nm chip wire, in the
+  layout (no M7 shape closer than 32 nm, against 962 straps at 16 nm in
+  releases 1.0 to 1.2, which match their list exactly) and in both
+  abstracts (test wire on all 1,454 reserved tracks).
+- `signoff/pending` holds three rows, all for the early sign-off of the
+  ECO, metal-only and strap move netlists in CI: before layout swaps in the
+  scan flops, the `scan_in` bound and its hold false path match no path.
 
 Closed in 1.4 from the weaknesses of release 1.3: the 1.2 part's straps
 next to the reserved tracks, the grade's slow-at-TT bad case (it now fails on
