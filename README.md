@@ -181,8 +181,9 @@ Known weaknesses of release 1.4:
   the moved arrays' enclosures as changes of those layers although the
   merged masks are the same. Our layer XOR holds them; the layout digest,
   which hashes shapes, frees them too.
-- The hand-off constraints of 1.4 name the reference register nearest the
-  mean arrival, which the new extraction moves at some corners; hold at FF
+- The hand-off constraints of 1.4 name the register nearest the mean
+  arrival, which the new extraction makes another one at every corner; the
+  budgets in time are the same. Hold at FF
   reads +4.2 ps against 1.2's +2.1 ps for that reason alone (same path,
   another reference register).
 - The reserved-track check measures the spacing table only; end-of-line,
@@ -196,7 +197,11 @@ Known weaknesses of release 1.4:
 - The grade's `clk` budgets at SS count from a spare flop
   (`spare_c28_dff_0`), the register nearest the mean arrival there.
 - The GDS merge rule is written three times (frozen, metal-only and grid
-  levels) in the make files.
+  levels) in the make files, and `scripts/clock_report.tcl` finds the port
+  registers in its own way, apart from the tree and tune stages' shared
+  procedure.
+- The reserved-track check reads the DEF's wiring, vias and pins; it reads
+  no fill or blockage, and no cell LEF of this kit has M7.
 
 **Release 1.3.** Release 1.3 adds the 1.3 GHz speed grade `arboga_iwf_fast`:
 the function of release 1.2, synthesized and laid out afresh for a 769 ps
