@@ -133,8 +133,8 @@ for the 1.2 GHz slot; the 1.3 grade keeps its layout and gets the reissued
 abstract. Run 016, the whole `make signoff` in a clean clone of commit
 1f539ba (187 minutes, exit 0), built all five levels from synthesis and
 signed each off. Later commits are records, documents and a picture
-target. CI passed 31 of 31 on 970bbba and on ee550c7 (20 minutes, empty
-HOME, beside the release run).
+target. CI passed 31 of 31 on 970bbba and ee550c7 (20 minutes, beside the
+release run) and on c9fa591 (18 minutes), each with an empty HOME.
 
 - The strap move `arboga_iwf_grid` is **signed off**: SIGNOFF PASS (28
   checks passed, `record` writing its rows), with `frozen` holding ports,
@@ -392,8 +392,7 @@ all five levels (the frozen design and the 1.3 GHz grade on their placed
 databases, the ECO, metal-only and strap move levels on their synthesized
 netlists), the floorplan, reserved-track, spare, netlist, scan and reset
 checks with their bad cases, and the turnaround test's bad case: 31 steps,
-20 minutes with an empty HOME (970bbba and ee550c7, each beside a layout
-run).
+18 to 20 minutes with an empty HOME (970bbba, ee550c7, c9fa591).
 
 ## Contents
 
