@@ -35,12 +35,7 @@ $(GRID_FINAL).def $(GRID_FINAL).v: $(GRID_FINAL).odb
 	@test -s $@ || { echo "the grid stage wrote no $@"; exit 1; }
 
 $(GRID_FINAL).gds: $(GRID_FINAL).def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
-	  > $(GRID_LAYOUT_DIR)/logs/8_grid_gds.log 2>&1 \
-	  || { tail -20 $(GRID_LAYOUT_DIR)/logs/8_grid_gds.log; rm -f $@; exit 1; }
-	@tail -2 $(GRID_LAYOUT_DIR)/logs/8_grid_gds.log
+	$(call merge_gds,$<,$@,$(GRID_LAYOUT_DIR)/logs/8_grid_gds.log)
 
 # Masks
 # The 1.4 GDS against 1.2's, layer by layer; only M7, V6 and V7 may differ.

@@ -99,12 +99,7 @@ $(METAL_LAYOUT_DIR)/wiring.txt: $(METAL_LAYOUT_DIR)/7_metal.def $(METAL_START).d
 	@tail -1 $@
 
 $(METAL_LAYOUT_DIR)/7_metal.gds: $(METAL_LAYOUT_DIR)/7_metal.def $(METAL_LAYOUT_DIR)/wiring.txt scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
-	  > $(METAL_LAYOUT_DIR)/logs/7_metal_gds.log 2>&1 \
-	  || { tail -20 $(METAL_LAYOUT_DIR)/logs/7_metal_gds.log; rm -f $@; exit 1; }
-	@tail -2 $(METAL_LAYOUT_DIR)/logs/7_metal_gds.log
+	$(call merge_gds,$<,$@,$(METAL_LAYOUT_DIR)/logs/7_metal_gds.log)
 
 # Masks
 # The 1.2 GDS against 1.1's, layer by layer; only the changed masks may differ.

@@ -112,15 +112,22 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 GDS_CELLS := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# One merge command for every level's GDS (6_final, 7_metal, 8_grid), so
+# that each is merged with the same kit files and options
+# $(call merge_gds,DEF,GDS,LOG)
+define merge_gds
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --out $(2) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
+	  > $(3) 2>&1 \
+	  || { tail -20 $(3); rm -f $(2); exit 1; }
+	@tail -2 $(3)
+endef
+
 gds: $(LAYOUT_DIR)/6_final.gds
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --black-box fakeram_ --black-box fakeregfile_ --pin-datatype 251 --drawing-datatype 0 \
-	  > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
-	@tail -2 $(LAYOUT_DIR)/logs/6_final_gds.log
+	$(call merge_gds,$<,$@,$(LAYOUT_DIR)/logs/6_final_gds.log)
 
 # Picture of the routed layout, before the fillers
 routed-image: $(LAYOUT_DIR)/5_route.odb
