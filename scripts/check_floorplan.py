@@ -2,14 +2,29 @@
 """Hold a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import contextlib
+import io
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+import tempfile
+import time
+import tomllib
+from collections import Counter, defaultdict
 
+import check_reserved_tracks
 from reserved_tracks import ReservedTracks, read_spacing_rules
 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+FAILURES_SHOWN = 20
+
+# The compact part's macro row from the west: four map ways, then two profile pairs
+ROW_ORIENTS = ["MY", "R0"] * 4 + ["R180", "MX"] * 2
+# Sites that the row may leave over once its macros and channels are laid
+ROW_LEFTOVER_SITES = 10
+SOUTH_PINS = re.compile(r"^(reg_\w+|scan_\w+|clk|mgmt_clk|rst_n|mgmt_rst_n)$")
 
 
 class Failures:
@@ -310,6 +325,247 @@ def special_shapes(design, lef_vias, layer_name):
     return shapes
 
 
+def held_bump(block, pitch, shift):
+    """A 16 um bump of the array at the shift from the die origin that lies wholly inside the block, or None."""
+    for i in range(int(block[0] // pitch) - 1, int(block[2] // pitch) + 2):
+        for j in range(int(block[1] // pitch) - 1, int(block[3] // pitch) + 2):
+            x, y = i * pitch + shift, j * pitch + shift
+            if block[0] + 8 <= x <= block[2] - 8 and block[1] + 8 <= y <= block[3] - 8:
+                return (x, y)
+    return None
+
+
+def die_area_limit(path):
+    """The die_area_um2 goal's maximum of a sign-off limits file."""
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"])
+    return None
+
+
+def on_tracks(value, patterns):
+    return any((value - start) % step == 0 and 0 <= (value - start) // step < count for start, count, step in patterns)
+
+
+def check_reserved_spacing(def_path, settings, arguments, tech_lef, failures):
+    """Every M7 shape against a chip wire on each reserved track, by the reserved-track check itself."""
+    with tempfile.TemporaryDirectory() as folder:
+        settings_path = os.path.join(folder, "reserved.tcl")
+        with open(settings_path, "w") as handle:
+            handle.write(f"set reserved_layer {settings['reserved_layer']}\n"
+                         f"set reserved_every {int(settings['reserved_every'])}\n")
+        namespace = argparse.Namespace(def_path=def_path, platform=arguments.platform, tech_lef=tech_lef,
+                                       settings=settings_path, expect=None, write=None, report=None)
+        output = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(output):
+                status = check_reserved_tracks.run(namespace, time.time())
+        except (check_reserved_tracks.Unreadable, OSError, ValueError, KeyError, IndexError) as error:
+            failures.check("reserved tracks", False, f"{def_path} not read: {error}")
+            return []
+    lines = output.getvalue().splitlines()
+    verdict = [line for line in lines if line.startswith("FAIL")]
+    failures.check("reserved tracks", status == 0,
+                   verdict[-1].removeprefix("FAIL: ") if verdict else f"the reserved-track check ended with {status}")
+    return lines
+
+
+def check_compact(arguments, settings, design, units, failures, parts):
+    """The compact part's plan: outline, pins, macro row, band and reserved tracks, with a line of figures each."""
+    notes = []
+    die = tuple(round(value) for value in design["die"])
+    site = round(settings["site_width"] * units)
+    row = round(settings["row_height"] * units)
+    margin = round(settings["core_margin"] * units)
+
+    # Outline from the settings and the limit
+    sites, rows = int(settings["core_sites"]), int(settings["core_rows"])
+    core = (margin, margin, margin + sites * site, margin + rows * row)
+    expected_die = (0, 0, core[2] + margin, core[3] + margin)
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    failures.check("outline", die == expected_die,
+                   f"die {width:.3f} x {height:.3f} um at ({die[0] / units:g}, {die[1] / units:g}) differs from the "
+                   f"settings' {expected_die[2] / units:.3f} x {expected_die[3] / units:.3f} um "
+                   f"({sites} sites x {rows} rows, margin {settings['core_margin']:g} um)")
+    limit = die_area_limit(arguments.limits)
+    area = width * height
+    if failures.check("outline", limit is not None, f"no die_area_um2 goal with a max in {arguments.limits}"):
+        failures.check("outline", area <= limit, f"die area {area:,.1f} um2 is over the limit of {limit:,.0f} um2")
+    ratio = width / height
+    failures.check("outline", abs(ratio - settings["width_over_height"]) < 0.01,
+                   f"die width over height is {ratio:.3f}, not {settings['width_over_height']:g}")
+    row_entries = []
+    for words in design["rows"]:
+        if len(words) < 13 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
+            failures.check("outline", False, f"row {' '.join(words[:3])} is not read")
+            continue
+        x, y, across, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+        row_entries.append((x, y, x + across * step))
+    if failures.check("outline", row_entries, "no rows"):
+        failures.check("outline", min(entry[0] for entry in row_entries) == core[0]
+                       and max(entry[2] for entry in row_entries) == core[2]
+                       and min(entry[1] for entry in row_entries) == core[1]
+                       and all((entry[1] - core[1]) % row == 0 for entry in row_entries)
+                       and max(entry[1] for entry in row_entries) + row <= core[3],
+                       f"rows do not lie on the settings' core from ({core[0] / units:g}, {core[1] / units:g}) "
+                       f"to ({core[2] / units:.3f}, {core[3] / units:.3f}) um")
+    notes.append(f"outline: die {width:.3f} x {height:.3f} um, {area:,.0f} um2 (at most {limit:,.0f}), "
+                 f"width over height {ratio:.3f}; core {sites:,} sites x {rows} rows "
+                 f"({(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um), margin {margin / units:g} um"
+                 if limit is not None else f"outline: die {width:.3f} x {height:.3f} um, {area:,.0f} um2")
+
+    # Pin sides
+    pitches = settings.get("stream_pin_pitch", "").split()
+    if not failures.check("pin layers", len(pitches) >= 2 and len(pitches) % 2 == 0,
+                          "the settings give no stream_pin_pitch (layer and pitch of the west and east pins)"):
+        pitches = []
+    pitches = {pitches[index]: round(float(pitches[index + 1]) * units) for index in range(0, len(pitches), 2)}
+    sides = Counter()
+    edge_pins = defaultdict(list)
+    for name, entry in design["pins"].items():
+        if entry["net"] in ("VDD", "VSS"):
+            continue
+        clean = unescape(name)
+        base = clean.split("[")[0]
+        wanted = "west" if base.startswith("in_") else "east" if base.startswith("out_") else \
+            "south" if SOUTH_PINS.match(base) else None
+        side = pin_edge(entry, die)
+        if not failures.check("pin sides", wanted, f"{clean} belongs to no edge of the plan"):
+            continue
+        failures.check("pin sides", side == wanted, f"{clean} is on the {side} edge, not the {wanted} edge")
+        sides[side] += 1
+        if side in ("west", "east") and entry["rects"]:
+            x0, y0, x1, y1 = entry["rects"][0]
+            edge_pins[(side, entry["layers"][0])].append((entry["location"][1] + (y0 + y1) // 2, clean))
+        elif side == "south":
+            failures.check("pin layers", entry["layers"] == [settings["south_pin_layer"]],
+                           f"{clean} is on {entry['layers']}, not {settings['south_pin_layer']}")
+    notes.append("pin sides: " + ", ".join(f"{sides[side]} {side}" for side in ("west", "east", "south"))
+                 + "".join(f", {sides[side]} {side}" for side in sides if side not in ("west", "east", "south")))
+
+    # Pin layers and pitches
+    band_top = parts["row_bottom"]
+    figures = []
+    for (side, layer), found in sorted(edge_pins.items()):
+        if not failures.check("pin layers", layer in pitches, f"{len(found)} {side} pins on {layer}, which has no pin pitch"):
+            continue
+        pitch = pitches[layer]
+        patterns = design["tracks"].get((layer, "Y"), [])
+        failures.check("pin layers", patterns, f"no {layer} tracks along y")
+        found.sort(reverse=True)
+        ladder = Counter(y % pitch for y, _ in found).most_common(1)[0][0]
+        for y, name in found:
+            failures.check("pin layers", y < band_top, f"{name} at y {y / units:.3f} um is not below the macro row")
+            failures.check("pin layers", on_tracks(y, patterns), f"{name} ({side}, {layer}) at y {y / units:.3f} um is off the {layer} tracks")
+            failures.check("pin pitch", y % pitch == ladder,
+                           f"{name} ({side}, {layer}) at y {y / units:.3f} um is off the {pitch / units:g} um pitch of its layer's pins")
+        gaps = [upper[0] - lower[0] for upper, lower in zip(found, found[1:])]
+        failures.check("pin pitch", not gaps or min(gaps) >= pitch,
+                       f"{side} {layer} pins stand {min(gaps or [0]) / units:.3f} um apart, under the {pitch / units:g} um pitch")
+        figures.append(f"{side} {layer} {len(found)} pins from y {found[0][0] / units:.3f} to {found[-1][0] / units:.3f} um, "
+                       f"{Counter(gaps).most_common(1)[0][0] / units if gaps else 0:g} um apart")
+    notes.append("pin layers and pitches: " + "; ".join(figures))
+
+    # Macro row: the twelve large macros flush with the north core edge
+    box, rams, ways, profiles = parts["box"], parts["rams"], parts["ways"], parts["profiles"]
+    if not failures.check("macro row", len(ways) == 8 and len(profiles) == 4, "map and profile macros not found by name"):
+        return notes
+    m4 = design["tracks"].get(("M4", "Y"), [])
+    if not failures.check("macro row", m4, "no M4 tracks along y"):
+        return notes
+    track = min(step for _, _, step in m4)
+    boxes = {name: tuple(round(value * units) for value in box(name)) for name in rams.values()}
+    order = sorted(boxes, key=lambda name: boxes[name][0])
+    expected = [ways[(way, bank)] for way in range(4) for bank in range(2)] + [profiles[bank] for bank in range(4)]
+    failures.check("macro row", order == expected,
+                   f"the row from the west is {[unescape(name) for name in order]}, not map ways 0 to 3 and profile banks 0 to 3")
+    for name in expected:
+        below = core[3] - boxes[name][3]
+        failures.check("macro row", 0 <= below <= track,
+                       f"{unescape(name)} stands {below / units:.3f} um below the north core edge, "
+                       f"more than one M4 track pitch ({track / units:.3f} um)" if below > 0 else
+                       f"{unescape(name)} reaches {-below / units:.3f} um over the north core edge")
+    orients = [ORIENT_NAMES.get(design["components"][name]["orient"], "?") for name in expected]
+    for name, orient, wanted in zip(expected, orients, ROW_ORIENTS):
+        failures.check("macro row", orient == wanted, f"{unescape(name)} is {orient}, not {wanted}")
+
+    # Channels and the pairs back to back
+    channels = [round(settings["map_channel"] * units)] * 4 + [round(settings["profile_channel"] * units)] * 2
+    ram_width = boxes[expected[0]][2] - boxes[expected[0]][0]
+    leftover = core[2] - core[0] - 12 * ram_width - sum(channels)
+    failures.check("channels", 0 <= leftover <= ROW_LEFTOVER_SITES * site,
+                   f"the row leaves {leftover / units:.3f} um ({leftover / site:.1f} sites) over, "
+                   f"not 0 to {ROW_LEFTOVER_SITES} sites")
+    widths = []
+    for pair, wanted in enumerate(channels):
+        west, east = boxes[expected[2 * pair]], boxes[expected[2 * pair + 1]]
+        channel = east[0] - west[2]
+        widths.append(channel)
+        kind = f"map way {pair}" if pair < 4 else f"profile pair {pair - 4}"
+        failures.check("channels", channel == wanted,
+                       f"{kind} channel is {channel / site:g} sites ({channel / units:.3f} um), "
+                       f"not {wanted / site:g} ({wanted / units:g} um)")
+    edges = [core[0]] + [boxes[expected[2 * pair + 1]][2] for pair in range(6)]
+    starts = [boxes[expected[2 * pair]][0] for pair in range(6)] + [core[2]]
+    gaps = [start - end for end, start in zip(edges, starts)]
+    for index, gap in enumerate(gaps):
+        where = ("the west core edge" if index == 0 else f"pair {index - 1}") + " and " + \
+            ("the east core edge" if index == 6 else f"pair {index}")
+        failures.check("channels", 0 <= gap <= max(leftover, 0),
+                       f"the gap between {where} is {gap / units:.3f} um, over the {leftover / units:.3f} um left over")
+    notes.append(f"macro row: 12 fakeram_256x128 from the west {' '.join(orients)}, "
+                 f"{min(core[3] - boxes[name][3] for name in expected) / units:.3f} to "
+                 f"{max(core[3] - boxes[name][3] for name in expected) / units:.3f} um below the north core edge "
+                 f"(one M4 track {track / units:.3f} um); channels "
+                 + ", ".join(f"{width / site:g}" for width in widths)
+                 + f" sites ({widths[0] / units:.3f} um); gaps from the west edge to the east edge "
+                 + ", ".join(f"{gap / units:.3f}" for gap in gaps)
+                 + f" um ({leftover / units:.3f} um, {leftover / site:.1f} sites, left over)")
+
+    # Band rows: whole rows between the core's south edge and the macro row, those under its halo without sites
+    ram_height = boxes[expected[0]][3] - boxes[expected[0]][1]
+    wanted_rows = rows - math.ceil(ram_height / row - 1e-9)
+    bottom = min(boxes[name][1] for name in expected)
+    band_rows = (bottom - core[1]) // row
+    halo = round(settings["macro_halo"] * units)
+    present = {(y - core[1]) // row for _, y, _ in row_entries}
+    missing = [index for index in range(band_rows) if index not in present]
+    uncovered = [index for index in missing if core[1] + index * row < bottom - halo]
+    failures.check("band", band_rows == wanted_rows,
+                   f"{band_rows} rows under the macro row, not {wanted_rows} ({rows} less the "
+                   f"{math.ceil(ram_height / row - 1e-9)} that the row takes)")
+    failures.check("band", not uncovered, f"{len(uncovered)} band rows have no sites outside the macro row's halo, "
+                   f"first row {uncovered[:1]}")
+    notes.append(f"band: {band_rows} rows under the macro row ({band_rows * row / units:.2f} um), "
+                 f"{band_rows - len(missing)} with sites, {len(missing)} under the row's halo")
+
+    # FIFO block over a bump of each rail
+    if parts["bumps"]:
+        notes.append(f"FIFO block: ({parts['fifo'][0]:.2f}, {parts['fifo'][1]:.2f}) to ({parts['fifo'][2]:.2f}, "
+                     f"{parts['fifo'][3]:.2f}) um, over " + " and ".join(
+                         f"{rail} bump ({x:g}, {y:g})" for rail, (x, y) in parts["bumps"].items()))
+    return notes
+
+
+def pin_edge(entry, die):
+    """The die edge that a pin's first shape touches."""
+    if entry["location"] is None or not entry["rects"]:
+        return "none"
+    x, y = entry["location"]
+    x0, y0, x1, y1 = entry["rects"][0]
+    if x + x0 <= die[0]:
+        return "west"
+    if x + x1 >= die[2]:
+        return "east"
+    if y + y0 <= die[1]:
+        return "south"
+    if y + y1 >= die[3]:
+        return "north"
+    return "inside"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
@@ -319,11 +575,17 @@ def main():
     parser.add_argument("--max-utilization", type=float, metavar="PERCENT",
                         help="starting utilization at most this, in place of the settings' target")
     parser.add_argument("--die-from", metavar="DEF", help="DEF whose die and rows the layout must match exactly")
+    parser.add_argument("--compact", action="store_true",
+                        help="hold the compact part's plan too: outline from the settings, pin sides and pitches, "
+                             "one macro row, band rows, M7 spacing to the reserved tracks")
+    parser.add_argument("--limits", metavar="TOML", help="sign-off limits whose die_area_um2 goal caps the die (with --compact)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
+    if arguments.compact and not arguments.limits:
+        parser.error("--compact needs --limits")
     floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.placed), "2_floorplan.def")
 
-    extra = [path for path in (arguments.grade, arguments.die_from) if path]
+    extra = [path for path in (arguments.grade, arguments.die_from, arguments.limits) if path]
     for path in [arguments.placed, floorplan_path, arguments.settings, arguments.platform] + extra:
         if not os.path.exists(path):
             print(f"FAIL: {path} not found")
@@ -395,7 +657,7 @@ def main():
     cap = arguments.max_utilization
     if cap is None:
         failures.check("utilization", abs(utilization - settings["start_utilization"]) < 0.005,
-                       f"starting utilization {100 * utilization:.1f}%, not {100 * settings['start_utilization']:.0f}%")
+                       f"starting utilization {100 * utilization:.1f}%, not {100 * settings['start_utilization']:g}%")
     else:
         failures.check("utilization", 100 * utilization <= cap,
                        f"starting utilization {100 * utilization:.2f}%, over {cap:g}%")
@@ -435,6 +697,7 @@ def main():
                    "map, profile and FIFO macros not found by name")
 
     north_bottom = core[3]
+    fifo_block, fifo_bumps = None, {}
     if len(rams) == 12:
         tops = [box(name)[3] for name in rams.values()]
         failures.check("macros", all(abs(top - core[3]) < 0.1 for top in tops),
@@ -468,14 +731,10 @@ def main():
             failures.check("macros", orients == ["MY", "R0", "MY", "R0"], f"FIFO row {row} is {orients}, not two facing pairs")
         pitch, offset = settings["bump_pitch"], settings["vss_bump_offset"]
 
-        def holds_bump(shift):
-            for i in range(int(block[0] // pitch) - 1, int(block[2] // pitch) + 2):
-                for j in range(int(block[1] // pitch) - 1, int(block[3] // pitch) + 2):
-                    x, y = i * pitch + shift, j * pitch + shift
-                    if block[0] + 8 <= x <= block[2] - 8 and block[1] + 8 <= y <= block[3] - 8:
-                        return True
-            return False
-        failures.check("macros", holds_bump(0.0) and holds_bump(offset), "the FIFO block does not hold a whole bump of each rail")
+        fifo_block = block
+        fifo_bumps = {rail: bump for rail, bump in (("VDD", held_bump(block, pitch, 0.0)),
+                                                    ("VSS", held_bump(block, pitch, offset))) if bump}
+        failures.check("macros", len(fifo_bumps) == 2, "the FIFO block does not hold a whole bump of each rail")
 
     # Keep-outs: no cell inside a macro's halo or a routing-only channel
     halo = settings["macro_halo"] - 0.01
@@ -483,6 +742,10 @@ def main():
     if len(profiles) == 4:
         for pair in range(2):
             west, east = box(profiles[2 * pair]), box(profiles[2 * pair + 1])
+            keepouts.append((west[2], west[1], east[0], west[3]))
+    if len(ways) == 8 and settings["map_channel"] < settings["min_row_channel"]:
+        for way in range(4):
+            west, east = box(ways[(way, 0)]), box(ways[(way, 1)])
             keepouts.append((west[2], west[1], east[0], west[3]))
     crowded = []
     for name, entry in placed["components"].items():
@@ -506,26 +769,21 @@ def main():
         return found
 
     def on_edge(entry):
-        if entry["location"] is None or not entry["rects"]:
-            return "none"
-        x, y = entry["location"]
-        x0, y0, x1, y1 = entry["rects"][0]
-        if x + x0 <= die[0]:
-            return "west"
-        if x + x1 >= die[2]:
-            return "east"
-        if y + y0 <= die[1]:
-            return "south"
-        if y + y1 >= die[3]:
-            return "north"
-        return "inside"
+        return pin_edge(entry, die)
 
     for side, data, sideband in (("west", "in_data", ("in_valid", "in_sop", "in_eop", "in_empty", "in_ready")),
                                  ("east", "out_data", ("out_valid", "out_sop", "out_eop", "out_empty", "out_disp", "out_ready"))):
         data_bits = sorted(bits(data), key=lambda item: -item[2]["location"][1] if item[2]["location"] else 0)
         failures.check("pins", len(data_bits) == 512, f"{len(data_bits)} {data} pins, not 512")
-        order = [index for _, index, _ in data_bits]
-        failures.check("pins", order == sorted(order, reverse=True), f"{data} is not in byte order from the north")
+        # Each layer's pins at a pitch of their own interleave, so the order holds on each layer.
+        if "stream_pin_pitch" in settings:
+            for layer in settings["west_east_pin_layers"].split():
+                order = [index for _, index, entry in data_bits if entry["layers"] == [layer]]
+                failures.check("pins", order == sorted(order, reverse=True),
+                               f"{data} is not in byte order from the north on {layer}")
+        else:
+            order = [index for _, index, _ in data_bits]
+            failures.check("pins", order == sorted(order, reverse=True), f"{data} is not in byte order from the north")
         for name, index, entry in data_bits:
             byte = (511 - index) // 8
             layer = settings["west_east_pin_layers"].split()[byte % 2]
@@ -743,16 +1001,35 @@ def main():
     missing = [name for name in flops if name not in on_chain]
     failures.check("scan", not missing, f"{len(missing)} scan flops on no chain, first {[unescape(name) for name in missing[:3]]}")
 
+    compact_notes, track_lines = [], []
+    if arguments.compact:
+        parts = {"box": box, "rams": rams, "ways": ways, "profiles": profiles, "row_bottom": round(north_bottom * units),
+                 "fifo": fifo_block, "bumps": fifo_bumps}
+        compact_notes = check_compact(arguments, settings, placed, units, failures, parts)
+        track_lines = check_reserved_spacing(arguments.placed, settings, arguments, lef_paths[0], failures)
+
     if outline_note:
         print(outline_note)
     print(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {100 * utilization:.1f}%"
           f"{f' (at most {cap:g}%)' if cap is not None else ''}, "
           f"{len(macros)} macros, {len(flops)} scan flops on {chains} chains, {len(first_stages)} flops that must not end a chain, "
           f"{len(spare_flops)} spare flops")
-    for item in failures.items[:40]:
-        print(f"FAIL {item}")
+    for note in compact_notes:
+        print(note)
+    if track_lines:
+        print("reserved tracks, every M7 shape against a chip wire on each:")
+        print("\n".join(f"  {line}" for line in track_lines))
+    # The first few failures of each rule, so that one rule's many cannot hide another's
+    by_rule = defaultdict(list)
+    for item in failures.items:
+        by_rule[item.split(":", 1)[0]].append(item)
+    for rule, items in by_rule.items():
+        for item in items[:FAILURES_SHOWN]:
+            print(f"FAIL {item}")
+        if len(items) > FAILURES_SHOWN:
+            print(f"FAIL {rule}: {len(items) - FAILURES_SHOWN} more")
     if failures.items:
-        print(f"{len(failures.items)} failed")
+        print(f"{len(failures.items)} failed: " + ", ".join(f"{rule} {len(items)}" for rule, items in by_rule.items()))
         return 1
     print("floorplan and scan checks passed")
     return 0
