@@ -52,8 +52,17 @@ define synthesize
 	@cat $(1)/counts.txt
 endef
 
+# A part laid out afresh from another level's netlist copies it. The copy is
+# renewed on content, and the other level's rules are not run from here.
+ifeq ($(SYNTH_FROM),)
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL_FILES),)
+else
+$(SYNTH_DIR)/synth.v: FORCE
+	@test -s $(SYNTH_FROM) || { echo "$(SYNTH_FROM) is missing: build it first"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@cmp -s $(SYNTH_FROM) $@ || cp $(SYNTH_FROM) $@
+endif
 
 # Layout stages
 # Each stage reads the database that the one before it left in LAYOUT_DIR.
