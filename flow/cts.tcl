@@ -214,7 +214,13 @@ dict for {macro pins} $macro_pins {
     foreach name $pins {
         [$block findITerm $name] connect $output
     }
-    $buffer setLocation $pin_x [expr {$pin_y - 2 * [$buffer_master getHeight]}]
+    set buffer_y [expr {$pin_y - 2 * [$buffer_master getHeight]}]
+    # With no rows beside the macro, its buffer stands at the channel mouth.
+    if {[info exists sram_buffer_at_mouth] && $sram_buffer_at_mouth} {
+        set macro_box [[$block findInst $macro] getBBox]
+        set buffer_y [expr {min($buffer_y, [$macro_box yMin] - round($macro_halo * $dbu_per_um) - 2 * [$buffer_master getHeight])}]
+    }
+    $buffer setLocation $pin_x $buffer_y
     $buffer setPlacementStatus PLACED
     puts [format "SRAM %s clock buffer fed from %s, %.1f um from the nearest register of %s" \
         $macro [$feed getName] [expr {double($distance) / $dbu_per_um}] [$leaf getName]]

@@ -150,8 +150,12 @@ if {$spare_gap < 0} {
 }
 
 # South band: FIFO block where a VDD bump and a VSS bump both fall inside it
-set fifo_width [expr {4 * $regfile_width + 2 * $fifo_channel}]
-set fifo_height [expr {2 * $regfile_height + $fifo_row_gap}]
+if {![info exists fifo_columns]} {
+    set fifo_columns 4
+}
+set fifo_rows [expr {8 / $fifo_columns}]
+set fifo_width [expr {$fifo_columns * $regfile_width + $fifo_columns / 2 * $fifo_channel}]
+set fifo_height [expr {$fifo_rows * $regfile_height + ($fifo_rows - 1) * $fifo_row_gap}]
 set band_top [expr {$north_y - $fifo_clearance}]
 set target_x [expr {$core_lx + $fifo_position * $core_width}]
 set target_y [expr {($core_ly + $band_top) / 2}]
@@ -182,13 +186,14 @@ if {$best eq ""} {
 lassign $best cost fifo_lx fifo_ly
 set fifo_lx [expr {$core_lx + round(($fifo_lx - $core_lx) / $site_width) * $site_width}]
 set fifo_ly [expr {$core_ly + round(($fifo_ly - $core_ly) / $row_height) * $row_height}]
-set fifo_x [list $fifo_lx \
-    [expr {$fifo_lx + $regfile_width + $fifo_channel}] \
-    [expr {$fifo_lx + 2 * $regfile_width + $fifo_channel}] \
-    [expr {$fifo_lx + 3 * $regfile_width + 2 * $fifo_channel}]]
+# Facing pairs around a channel, pairs back to back
+set fifo_x [list]
+for {set column 0} {$column < $fifo_columns} {incr column} {
+    lappend fifo_x [expr {$fifo_lx + $column / 2 * (2 * $regfile_width + $fifo_channel) + $column % 2 * ($regfile_width + $fifo_channel)}]
+}
 for {set slice 0} {$slice < 8} {incr slice} {
-    set column [expr {$slice % 4}]
-    set y [expr {$fifo_ly + ($slice / 4) * ($regfile_height + $fifo_row_gap)}]
+    set column [expr {$slice % $fifo_columns}]
+    set y [expr {$fifo_ly + ($slice / $fifo_columns) * ($regfile_height + $fifo_row_gap)}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
     place_at [dict get $fifo_macros $slice] [lindex $fifo_x $column] $y $orient
 }
@@ -200,6 +205,12 @@ check_macros
 set routing_only [list]
 if {$spare_gap > 0 && $spare_gap < $min_row_channel} {
     lappend routing_only [list $map_east $north_y $profile_west $core_uy]
+}
+if {$map_channel < $min_row_channel} {
+    for {set way 0} {$way < 4} {incr way} {
+        set x [expr {$core_lx + $way * $way_width + $ram_width}]
+        lappend routing_only [list $x $north_y [expr {$x + $map_channel}] $core_uy]
+    }
 }
 for {set pair 0} {$pair < 2} {incr pair} {
     set x [expr {$profile_west + $pair * $pair_width + $ram_width}]
@@ -254,6 +265,10 @@ proc place_stream_pins {groups x_edge} {
     foreach group $groups {
         incr count [llength $group]
     }
+    if {[info exists ::stream_pin_pitch]} {
+        place_stream_pins_pitched $groups $x_edge
+        return
+    }
     set top [expr {$::north_y - 2 * $::macro_halo}]
     set bottom [expr {$::core_ly + 2.0}]
     set pitch [expr {($top - $bottom) / $count}]
@@ -268,6 +283,43 @@ proc place_stream_pins {groups x_edge} {
         }
         incr group_index
     }
+}
+
+# Each layer's pins at its own pitch down from the top of the band, in group
+# order, every pin on a track of its layer
+proc place_stream_pins_pitched {groups x_edge} {
+    set top [dbu [expr {$::north_y - $::macro_halo}]]
+    set next [dict create]
+    set pitch [dict create]
+    foreach layer $::west_east_pin_layers {
+        dict set pitch $layer [dbu [dict get $::stream_pin_pitch $layer]]
+        set y [dbu [on_track $layer y [um [expr {$top - [dict get $pitch $layer] / 2}]]]]
+        if {$y > $top} {
+            set y [expr {$y - [track_step $layer]}]
+        }
+        dict set next $layer $y
+    }
+    set group_index 0
+    foreach group $groups {
+        set layer [lindex $::west_east_pin_layers [expr {$group_index % 2}]]
+        foreach pin $group {
+            set y [dict get $next $layer]
+            if {$y < [dbu $::core_ly]} {
+                fail "the $layer pins at [dict get $::stream_pin_pitch $layer] um reach below the core at $pin"
+            }
+            place_pin -pin_name $pin -layer $layer -location [list $x_edge [um $y]] -force_to_die_boundary
+            dict set next $layer [expr {$y - [dict get $pitch $layer]}]
+        }
+        incr group_index
+    }
+    dict for {layer y} $next {
+        puts [format "Pins at x %.3f on %s: lowest at %.3f um" $x_edge $layer [um [expr {$y + [dict get $pitch $layer]}]]]
+    }
+}
+
+proc track_step {layer_name} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    return [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
 }
 
 proc byte_groups {data sideband} {

@@ -62,14 +62,22 @@ foreach way [lsort [dict keys $way_banks]] {
     dict for {name inst} $members {
         set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     }
-    set capacity [expr {([$east xMin] - [$west xMax]) * ([$west yMax] - [$west yMin])}]
+    # A channel too narrow for rows holds no cells, so the way's logic stays
+    # at its mouth, under the pair.
+    if {[info exists way_mouth_depth]} {
+        set box [list [$west xMin] [expr {[$west yMin] - round($way_mouth_depth * $dbu)}] [$east xMax] [$west yMin]]
+    } else {
+        set box [list [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
+    }
+    lassign $box box_lx box_ly box_ux box_uy
+    set capacity [expr {($box_ux - $box_lx) * ($box_uy - $box_ly)}]
     if {[dict size $members] == 0 || $area > 0.5 * $capacity} {
         puts "WARNING: way $way logic ([dict size $members] cells, [format %.0f [expr {$area / $dbu / $dbu}]] um2) is left free"
         continue
     }
     set region [odb::dbRegion_create $block way$way]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$west xMax] [$west yMin] [$east xMin] [$east yMax]
+    odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region way${way}_logic]
     dict for {name inst} $members {
         $group addInst $inst
