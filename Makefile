@@ -35,8 +35,10 @@ SYNTH_INPUTS = $(SYNTH_RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(SYN
 GRADE ?=
 ifeq ($(GRADE),fast)
 include fast/grade.mk
+else ifeq ($(GRADE),compact)
+include compact/grade.mk
 else ifneq ($(GRADE),)
-$(error GRADE is empty or fast, not $(GRADE))
+$(error GRADE is empty, fast or compact, not $(GRADE))
 endif
 
 # Stages rerun on content, not on time: each keeps a stamp of its inputs'
@@ -71,6 +73,11 @@ include flow/strap_image.mk
 ifeq ($(GRADE),)
 fast-%: metal-source
 	$(MAKE) GRADE=fast $*
+
+# The compact part's stages and checks, from the 1.2 netlist:
+# make compact-floorplan, compact-place, compact-gds and so on
+compact-%: metal-synth
+	$(MAKE) GRADE=compact $*
 
 # The grade's level in the whole sign-off. Its stages, sign-off and checks
 # are the target release of fast/grade.mk.
