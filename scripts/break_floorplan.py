@@ -131,10 +131,13 @@ def main():
         boxes = [(x / units, y / units, x / units + width, y / units + height)
                  for x, y in (design["components"][name]["location"] for name in slices.values())]
         block = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+        pitch, offset = settings["bump_pitch"], settings["vss_bump_offset"]
+        if not (held_bump(block, pitch, 0.0) and held_bump(block, pitch, offset)):
+            sys.exit(f"the FIFO block of {arguments.placed} holds no whole bump of each rail already, so moving it shows nothing")
         core_east = design["die"][2] / units - settings["core_margin"]
         for sites in range(1, int((core_east - block[2]) * units / site) + 1):
             shifted = (block[0] + sites * site / units, block[1], block[2] + sites * site / units, block[3])
-            if not (held_bump(shifted, settings["bump_pitch"], 0.0) and held_bump(shifted, settings["bump_pitch"], settings["vss_bump_offset"])):
+            if not (held_bump(shifted, pitch, 0.0) and held_bump(shifted, pitch, offset)):
                 break
         else:
             sys.exit("no shift east inside the core leaves the FIFO block without a bump of each rail")

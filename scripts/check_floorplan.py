@@ -542,10 +542,12 @@ def check_compact(arguments, settings, design, units, failures, parts):
                  f"{band_rows - len(missing)} with sites, {len(missing)} under the row's halo")
 
     # FIFO block over a bump of each rail
-    if parts["bumps"]:
-        notes.append(f"FIFO block: ({parts['fifo'][0]:.2f}, {parts['fifo'][1]:.2f}) to ({parts['fifo'][2]:.2f}, "
-                     f"{parts['fifo'][3]:.2f}) um, over " + " and ".join(
-                         f"{rail} bump ({x:g}, {y:g})" for rail, (x, y) in parts["bumps"].items()))
+    if parts["fifo"]:
+        block, bumps = parts["fifo"], parts["bumps"]
+        notes.append(f"FIFO block: ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f}) um, "
+                     f"{block[2] - block[0]:.2f} x {block[3] - block[1]:.2f} um, "
+                     + ", ".join(f"over the {rail} bump at ({bumps[rail][0]:g}, {bumps[rail][1]:g})" if rail in bumps
+                                 else f"over no whole {rail} bump" for rail in ("VDD", "VSS")))
     return notes
 
 
