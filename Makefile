@@ -67,6 +67,7 @@ include eco/metal.mk
 include eco/grid.mk
 include flow/docs.mk
 include flow/strap_image.mk
+include flow/ir.mk
 
 # The 1.3 GHz grade's stages and checks, from the patched copy:
 # make fast-synth, fast-place, fast-gds and so on

@@ -88,3 +88,60 @@ What went wrong and what is open
   grid were not judged in these trials; the grid is the 1.2 part's with
   the M7 straps on their free tracks.
 - No trial was signed off.
+
+Sign-off of the chosen floorplan
+--------------------------------
+
+With the way regions moved to their channel mouths, the row of eight at
+x 51.1 um was built again from the floorplan (commit a99c13e's flow with
+``fifo_columns 8``, 8 threads): 520 gcell edges over the adjusted capacity
+at global route, setup -38.8 ps before and +15.9 ps after repair there,
++38.6 ps routed with hold +9.7 ps at FF and no router violation. Its
+supply feed points are ``signoff/arboga_iwf_compact.power.toml``, written
+by ``make compact-power-sources``.
+
+``signoff run signoff/arboga_iwf_compact.toml -j 8`` on that database took
+18 minutes and ended SIGNOFF FAIL with 28 checks passed and one failed:
+``record``, because ``runs/signoff.csv`` has no row for the level yet (a run
+with ``--record`` writes it). The excerpt is in
+``reports/017-compact.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz part, 1.4 (run 016)
+     - Compact part (this run)
+   * - Die
+     - 52,162 um2
+     - 41,727 um2
+   * - Setup, worst mode and corner
+     - +40.5 ps
+     - +47.6 ps
+   * - Hold
+     - +4.2 ps
+     - +9.5 ps
+   * - Static IR drop, worst rail
+     - 1.447%
+     - 1.19% (8.3 mV)
+   * - Port registers from the mean (sign-off)
+     - 26.8 ps
+     - 28.1 ps
+   * - Power
+     - 164 mW
+     - 164.3 mW
+   * - Bench: beats in, out, packets per cycle, latency
+     - 1, 1, 0.5, 11
+     - 1, 1, 0.5, 11
+
+Our own floorplan check (``make compact-check-floorplan-compact``) passes
+every item on this database but one: the FIFO block, 28 um tall, covers the
+centres of a VDD and a VSS bump but neither 16 um pad whole, and the check
+asks for a whole pad. That item stays failed and open; sign-off's IR drop
+is 1.19% with the block as it is. The reserved-track check finds no M7
+shape crowding a reserved track (closest gap 32 nm), and the farthest logic
+cell lies 20.5 um from a spare cluster (27 clusters).
+
+Not run yet on the compact part: the clock report, scan shift, reset from X,
+netlist counts, hand-off views and their acceptance checks, and the
+``--record`` run.
