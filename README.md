@@ -33,21 +33,21 @@ layout in run 016 is byte for byte run 015's, the 1.4 netlist is 1.2's, and
 1.2 rewired spares of the 1.1 placement ([runs/014](runs/014-release-1.3.rst),
 [runs/012](runs/012-release-1.1.rst)). No run record gives the 1.2 GHz
 part's starting utilization, so that cell is the floorplan's figure. The
-compact part has no run yet.
+compact part's figures come from run 017, a sign-off run without `--record` on the floorplan chosen there.
 
 | Target | 1.2 GHz (run 016) | 1.3 GHz (run 016) | Compact, `arboga_iwf_compact` (1.5, in progress) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS: open |
-| Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | at most 41,730 um2 at 3:2, core 4,591 sites x 610 rows: open |
-| Starting utilization | 48.0%, 48.2% with spares (floorplan), planned 48% | 48.2% (015), at most 52% | about 60.2%: open |
-| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | met: open |
-| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | met: open |
-| Static IR drop, at most 2% per rail | 1.447% VDD, 1.356% VSS | 1.58% VDD (015) | open |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | 28 checks passed, `record` open (run 017): not signed off |
+| Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | 41,727 um2 (250.07 x 166.86 um), core 4,591 x 610 (017) |
+| Starting utilization | 48.0%, 48.2% with spares (floorplan), planned 48% | 48.2% (015), at most 52% | 60.2% (floorplan, 017) |
+| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | +47.6 ps (017) |
+| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | +9.5 ps (017) |
+| Static IR drop, at most 2% per rail | 1.447% VDD, 1.356% VSS | 1.58% VDD (015) | 1.19% worst rail (017) |
 | SLVT share, at most 28% of cells | 10.3% (014) | 15 of 50,704 cells | open |
-| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.8 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | open |
-| Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | every one: open |
-| Every logic cell within 25 um of a spare cluster | met; 20.6 um at most before 1.2 used 11 spares (012) | met (015) | open |
-| Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles | 1.000, 1.000, 0.500; 11 | the same (015) | open |
+| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.8 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | sign-off 28.1 ps (017); own report open |
+| Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | layout: no M7 shape crowds a reserved track (017); abstract open |
+| Every logic cell within 25 um of a spare cluster | met; 20.6 um at most before 1.2 used 11 spares (012) | met (015) | 20.5 um at most, 27 clusters (017) |
+| Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles | 1.000, 1.000, 0.500; 11 | the same (015) | 1, 1, 0.5; 11 (017) |
 
 Timing through the SRAMs and the IR drop are estimates (the kit's SRAM views
 are typical-only, derated 10%, and SRAM power is the Liberty figure plus the
@@ -66,7 +66,7 @@ on c9fa591 with an empty HOME.
 
 Open:
 
-- The compact part `arboga_iwf_compact`: limits locked, layout and sign-off to come.
+- The compact part `arboga_iwf_compact`: laid out with the FIFO block in one row of eight (run 017); sign-off passed 28 checks and `record` stays open until a `--record` run; its own checks but the floorplan check, its hand-off views, its place in `make signoff` and CI are still to come. The floorplan check fails one item: the FIFO block covers the centres of a VDD and a VSS bump but not a whole pad.
 - `signoff/pending` holds three rows for CI's early sign-off of the ECO, metal-only and grid netlists.
 - The strap move leaves out 331 end cut arrays and one VDD strap, unlike the plan's grid.
 - Sign-off's `frozen` check does not hold M6 and M8 on the grid level (our layer XOR does).
