@@ -66,9 +66,10 @@ and ``reg_addr[1:0]`` are not read, so these ports have no arcs. The kit's
 extraction rules hold one RC model, so the three parasitic files come from
 the same wire values and the corners differ in their cells only.
 
-The port budgets count from the clock pin of the register nearest each
-clock's mean arrival at that corner, and that register is another one at
-each corner. Each constraint file names the pin found at its own corner in
+The port budgets count from the clock pin of the functional register nearest
+each clock's mean arrival at that corner, and that register is another one at
+each corner. Spare flops are passed over, because a metal-only change may
+take one. Each constraint file names the pin found at its own corner in
 plain ``-reference_pin`` options, so it needs no procedure of the block's own
 environment, but a timing session must read the file of the corner it
 loads. On the release 1.1 ECO database the slow corner's file read at TT
@@ -95,7 +96,8 @@ is seen to reject.
      - ``check-handoff-sdc``
      - Port slacks of the routed database with SPEF under the hand-off
        constraints and under the project's, within 0.01 ps (a correct file
-       agrees exactly), at every corner in both modes
+       agrees exactly), at every corner in both modes, and each reference
+       pin on the functional register nearest the mean arrival
    * - Timing model
      - ``check-model``
      - Each port's worst setup and hold slack through the model against the
@@ -405,6 +407,18 @@ What the chip owner receives as changed:
      - ``mgmt_clk``
      - 236
      - as shifted in
+
+The grade's constraints are reissued in 1.5 with the ``clk`` reference a
+functional register, and its layout is unchanged. As released, the SS files
+of both modes counted the ``clk`` budgets from the spare flop
+``spare_c28_dff_0``. The reissued ones count them from
+``u_fifo.gen_entry[4].result_word[104]``, which lies within 0.001 ps of the
+same mean. The TT and FF files and the other views are as in 1.4. The new
+register's early arrival is 1.6 ps earlier and its late arrival 1.6 ps later
+than the spare flop's, and it shares another part of the tree with the port
+registers, so 2,104 of the 2,284 port path checks at SS lose 1.6 to 5.5 ps
+of slack. The worst port setup slack at SS goes from 48.5 to 46.9 ps, and the
+worst hold slack stays at 28.0 ps.
 
 Release 1.4
 -----------

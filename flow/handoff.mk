@@ -20,6 +20,15 @@ endef
 # Each corner's hand-off constraints against the project's at that corner.
 # The hand-off files are timed without the flow's CORE_PERIOD, as the chip
 # reads them, so a speed grade's files must carry their own period.
+# Sign-off's helper may count a clock's budgets from a spare flop, which the
+# hand-off files pass over for the nearest functional register. Slacks
+# counted from two registers differ by their arrival gap and by the
+# pessimism removed on the clock path that each shares with the capturing
+# register, so no fixed allowance fits. The project's files are therefore
+# read with the same choice of register (flow/reference_registers.tcl), and a
+# correct file agrees exactly. Since both runs share that choice, the check
+# also holds each reference to the functional register nearest the helper's
+# mean in the project's arrivals, and a spare flop fails on its own.
 SDC_CHECK_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 SDC_CHECK = $(PYTHON) scripts/check_handoff_sdc.py compare $(HANDOFF_CHECKS_DIR)
@@ -35,22 +44,28 @@ check-handoff-sdc: $(SDC_CHECK_INPUTS)
 	  --cases $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner):$(mode)))
 
 # The clock's budgets counted from the register farthest from the mean
-# arrival must fail on their slacks, and so must the slow corner's file timed
-# at TT. The corners' files differ only in their reference registers, and on
-# the 1.3 GHz grade's tree the SS and TT picks can arrive within half a
-# picosecond of each other at TT, which the check's 0.01 ps still sees. A
-# grade's func file without its CORE_PERIOD line falls back to the 1.2
-# part's period and must fail as well.
+# arrival must fail on their slacks, the same counted from the spare flop
+# nearest the mean must fail as a spare reference, and the slow corner's
+# file timed at TT must fail on its slacks. The corners' files differ only
+# in their reference registers, and on the 1.3 GHz grade's tree the SS and
+# TT picks can arrive within half a picosecond of each other at TT, which
+# the check's 0.01 ps still sees. A grade's func file without its
+# CORE_PERIOD line falls back to the 1.2 part's period and must fail as well.
 MISPLACED_DIR = $(HANDOFF_CHECKS_DIR)/misplaced
+SPARE_DIR = $(HANDOFF_CHECKS_DIR)/spare
 SLOW_AT_TT_DIR = $(HANDOFF_CHECKS_DIR)/slow_at_TT
 NO_PERIOD_DIR = $(HANDOFF_CHECKS_DIR)/no_period
 
 check-handoff-sdc-bad: check-handoff-sdc
-	@mkdir -p $(MISPLACED_DIR) $(SLOW_AT_TT_DIR)
+	@mkdir -p $(MISPLACED_DIR) $(SPARE_DIR) $(SLOW_AT_TT_DIR)
 	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func_SS.sdc --clock clk \
 	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(MISPLACED_DIR)/func_SS.sdc
 	@CORE_PERIOD= $(call port_slacks,SS,$(MISPLACED_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_misplaced,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(MISPLACED_DIR) --tag misplaced --cases SS:func,$(MISPLACED_DIR)/check.log,differ by more than)
+	$(PYTHON) scripts/check_handoff_sdc.py misplace $(VIEWS_DIR)/func_SS.sdc --clock clk --spare \
+	  --arrivals $(HANDOFF_CHECKS_DIR)/SS_func_project_arrivals.tsv --out $(SPARE_DIR)/func_SS.sdc
+	@CORE_PERIOD= $(call port_slacks,SS,$(SPARE_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/SS_func_spare,)
+	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SPARE_DIR) --tag spare --cases SS:func,$(SPARE_DIR)/check.log,a spare flop)
 	@ln -sfn $(abspath $(VIEWS_DIR))/func_SS.sdc $(SLOW_AT_TT_DIR)/func_TT.sdc
 	@CORE_PERIOD= $(call port_slacks,TT,$(VIEWS_DIR)/func_SS.sdc,$(HANDOFF_CHECKS_DIR)/TT_func_slow,)
 	$(call expect_check_failure,$(SDC_CHECK) --sdc-dir $(SLOW_AT_TT_DIR) --tag slow --cases TT:func,$(SLOW_AT_TT_DIR)/check.log,differ by more than)

@@ -33,7 +33,7 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/copies.inputs
 
 # Views written from the final database
 $(VIEWS_DIR)/database.inputs: FORCE $(VIEWS_SOURCE).odb
-	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/view_libraries.tcl flow/reserved_tracks.tcl flow/settings.tcl $(GRADE_TCL) constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
+	$(call update_stamp,$@,$(VIEWS_SOURCE).odb flow/views.tcl flow/view_libraries.tcl flow/reserved_tracks.tcl flow/reference_registers.tcl flow/settings.tcl $(GRADE_TCL) constraints/func.sdc constraints/shift.sdc $(SDC_INCLUDES),$(VIEWS_SETTINGS))
 
 # Abstract
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/database.inputs

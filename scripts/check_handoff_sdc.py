@@ -7,6 +7,20 @@ import sys
 from pathlib import Path
 
 REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+SPARE = re.compile(r"^spare_c\d+_[a-z0-9]+_\d+$")
+
+
+def spare_pin(pin):
+    return SPARE.match(pin.rsplit("/", 1)[0]) is not None
+
+
+def nearest_functional(pins, mean, pin, tolerance):
+    """Whether pin lies within tolerance as near the mean as the nearest functional register."""
+    if pin not in pins or mean is None:
+        return False
+    middle = {name: (early + late) / 2 for name, (early, late) in pins.items()}
+    nearest = min(abs(time - mean) for name, time in middle.items() if not spare_pin(name))
+    return abs(middle[pin] - mean) <= nearest + tolerance
 
 
 def read_slacks(path):
@@ -29,21 +43,28 @@ def read_slacks(path):
 
 
 def read_arrivals(path):
-    """Register clock pin arrivals by clock and pin, and the reference pin chosen for each clock."""
+    """Register clock pin arrivals by clock and pin, the reference pin chosen for each clock and
+    the helper's mean arrival of each clock."""
     if not path.is_file() or path.stat().st_size == 0:
         raise SystemExit(f"{path}: missing or empty")
-    registers, references = {}, {}
+    registers, references, means = {}, {}, {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 5 or fields[0] not in ("register", "reference"):
-            raise SystemExit(f"{path}:{number}: not a register or reference line")
-        kind, clock, pin, early, late = fields
-        times = (float(early), float(late))
+        try:
+            if len(fields) == 3 and fields[0] == "mean":
+                means[fields[1]] = float(fields[2])
+                continue
+            if len(fields) != 5 or fields[0] not in ("register", "reference"):
+                raise ValueError
+            kind, clock, pin, early, late = fields
+            times = (float(early), float(late))
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: not a register, reference or mean line")
         if kind == "register":
             registers.setdefault(clock, {})[pin] = times
         else:
             references[clock] = pin
-    return registers, references
+    return registers, references, means
 
 
 def sdc_references(path):
@@ -63,9 +84,19 @@ def compare(args):
         stem = args.dir / f"{corner}_{mode}"
         project = read_slacks(Path(f"{stem}_project.tsv"))
         handoff = read_slacks(Path(f"{stem}_{args.tag}.tsv"))
-        _, chosen = read_arrivals(Path(f"{stem}_project_arrivals.tsv"))
+        registers, chosen, means = read_arrivals(Path(f"{stem}_project_arrivals.tsv"))
         sdc = args.sdc_dir / f"{mode}_{corner}.sdc"
         named = sdc_references(sdc)
+        # Both runs resolve the reference with the same procedure, so their
+        # slacks alone would not show a wrong choice of register.
+        for clock in sorted(named):
+            if spare_pin(named[clock]):
+                print(f"{corner} {mode}: {sdc.name} counts {clock} from {named[clock]}, a spare flop")
+                failed = True
+            elif not nearest_functional(registers.get(clock, {}), means.get(clock), named[clock], args.tolerance):
+                print(f"{corner} {mode}: {sdc.name} counts {clock} from {named[clock]}, "
+                      f"not the functional register nearest the mean arrival")
+                failed = True
         for clock in sorted(set(named) | set(chosen)):
             if named.get(clock) != chosen.get(clock):
                 print(f"{corner} {mode}: {sdc.name} counts {clock} from {named.get(clock, 'no pin')}, "
@@ -115,15 +146,22 @@ def compare(args):
 
 
 def misplace(args):
-    """Hand-off constraints with the clock's reference moved to the register farthest from the mean arrival."""
-    registers, _ = read_arrivals(args.arrivals)
+    """Hand-off constraints with the clock's reference moved to the register farthest from the mean
+    arrival, or to the spare flop nearest it."""
+    registers, _, means = read_arrivals(args.arrivals)
     pins = registers.get(args.clock)
-    if not pins:
-        raise SystemExit(f"{args.arrivals}: no register of {args.clock}")
+    if not pins or args.clock not in means:
+        raise SystemExit(f"{args.arrivals}: no register or no mean arrival of {args.clock}")
     middle = {pin: (early + late) / 2 for pin, (early, late) in pins.items()}
-    mean = sum(middle.values()) / len(middle)
-    far = max(sorted(middle), key=lambda pin: abs(middle[pin] - mean))
-    escaped = far.replace("[", "\\[").replace("]", "\\]")
+    mean = means[args.clock]
+    if args.spare:
+        spares = sorted(pin for pin in middle if spare_pin(pin))
+        if not spares:
+            raise SystemExit(f"{args.arrivals}: no spare flop of {args.clock}")
+        target = min(spares, key=lambda pin: abs(middle[pin] - mean))
+    else:
+        target = max(sorted(middle), key=lambda pin: abs(middle[pin] - mean))
+    escaped = target.replace("[", "\\[").replace("]", "\\]")
     text = args.sdc.read_text()
     moved, count = REFERENCE.subn(
         lambda match: f"-clock {match.group(1)} -reference_pin [get_pins {{{escaped}}}]"
@@ -131,8 +169,8 @@ def misplace(args):
     if count == 0:
         raise SystemExit(f"{args.sdc}: no reference pin of {args.clock}")
     args.out.write_text(f"# Generated by scripts/check_handoff_sdc.py: {args.sdc.name} with {args.clock} "
-                        f"counted from {far}, {middle[far] - mean:+.1f} ps from the mean\n" + moved)
-    print(f"{args.out}: {args.clock} reference {far}, {middle[far] - mean:+.1f} ps from the mean arrival")
+                        f"counted from {target}, {middle[target] - mean:+.1f} ps from the mean\n" + moved)
+    print(f"{args.out}: {args.clock} reference {target}, {middle[target] - mean:+.1f} ps from the mean arrival")
     return 0
 
 
@@ -153,6 +191,7 @@ def main():
 
     bad = commands.add_parser("misplace", help="write constraints with a far reference pin")
     bad.add_argument("sdc", type=Path)
+    bad.add_argument("--spare", action="store_true", help="the spare flop nearest the mean in place of the farthest register")
     bad.add_argument("--arrivals", type=Path, required=True)
     bad.add_argument("--clock", required=True)
     bad.add_argument("--out", type=Path, required=True)

@@ -1,6 +1,7 @@
 # Port path slacks of one mode at one corner, on the routed block or on its timing model
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow view_libraries.tcl]
+source [file join [file dirname [info script]] .. flow reference_registers.tcl]
 
 set corner [setting CORNER SS]
 set mode_sdc [setting MODE_SDC constraints/func.sdc]
@@ -13,7 +14,9 @@ read_view_libraries $corner
 # The model stands in a wrapper that joins each of its pins to a port of the
 # same name, so that both runs name the same ports. The wrapper holds no
 # register, so the bounds between the clock domains match nothing there and
-# the constraints are read without the check for that.
+# the constraints are read without the check for that. The project's
+# constraints count their budgets from the functional register nearest the
+# mean arrival, as the hand-off files do.
 set ::clock_tree_built 1
 if {$model_lib ne ""} {
     read_lef $tech_lef
@@ -25,7 +28,7 @@ if {$model_lib ne ""} {
 } else {
     read_db [setting IN_DB $layout_dir/6_final.odb]
     read_spef [setting SPEF ""]
-    read_constraints $mode_sdc
+    read_functional_constraints $mode_sdc
 }
 set_propagated_clock [all_clocks]
 
@@ -89,11 +92,16 @@ if {$count == 0} {
 
 # Rising-edge arrival at every register clock pin, and the reference pins
 # that at_mean_arrival chose, if the constraints used it. Clock gates and SRAMs
-# are no registers here.
+# are no registers here. The helper's mean counts the SRAM clock pins as
+# well, so it is written as the helper gives it, on the registers' time base.
 if {$arrivals_file ne ""} {
     set handle [open $arrivals_file w]
     foreach clock [all_clocks] {
         set name [get_name $clock]
+        if {[info commands mean_clock_arrival] ne "" && ![$clock is_virtual]} {
+            set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+            puts $handle [join [list mean $name [expr {[mean_clock_arrival $name] + $rise}]] \t]
+        }
         foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
             set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
             if {[$master isBlock] || [string match ICG* [$master getName]]} {
