@@ -1,5 +1,6 @@
 # Clock insertion, skew and the port registers' spread, slow corner, extracted
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow port_registers.tcl]
 
 set mode_sdc [setting MODE_SDC constraints/func.sdc]
 set spread_limit [setting PORT_SPREAD_LIMIT 30.0]
@@ -36,26 +37,10 @@ proc clock_pin_arrivals {clock {macros 0}} {
     return $arrivals
 }
 
-# Registers that a port reaches or that reach a port. scan_en is held by case
-# analysis in the functional mode and reaches every scan flop, so it is left out.
-set port_registers [dict create]
-set clock_ports [list]
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set data_inputs [list]
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni [concat $clock_ports $async_inputs scan_en]} {
-        lappend data_inputs $port
-    }
-}
-foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-    if {![get_property $pin is_port]} {
-        dict set port_registers [get_full_name [$pin instance]] 1
-    }
-}
+# Registers that a data input reaches or that drive an output, as the tree
+# and tune stages see them. scan_en is no data input there, because case
+# analysis holds it in the functional mode and it reaches every scan flop.
+set port_registers [port_registers]
 
 set handle [open $report w]
 proc line {text} {
