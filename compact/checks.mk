@@ -18,8 +18,8 @@ check-floorplan-compact:
 # Copies of the placed database with one fault each must fail for it.
 # The copies are written by the recipe rather than by file rules, because
 # CHECKS_DIR and CHECKS_DEF are only set after this file is read. The FIFO
-# copy can only be made from a block that holds a bump of each rail, so it
-# comes last and stops the target on a floorplan whose block holds none.
+# copy can only be made from a block that lies over a bump of each rail, so
+# it comes last and stops the target on a floorplan whose block does not.
 COMPACT_BAD_DIR = $(CHECKS_DIR)/floorplan_compact_bad
 
 # $(call compact_bad_case,CASE,CHECK,MESSAGE)
@@ -43,4 +43,4 @@ check-floorplan-compact-bad:
 	$(call compact_bad_case,south,$(COMPACT_FLOORPLAN_RUN),macro row: .* stands .* below the north core edge)
 	$(call compact_bad_case,m7,$(COMPACT_FLOORPLAN_RUN),reserved tracks: .* M7 shapes stand closer to a reserved track)
 	$(call compact_bad_case,spare,$(COMPACT_SPARES_RUN),logic cells farther than 25.0 um from every spare cluster)
-	$(call compact_bad_case,fifo,$(COMPACT_FLOORPLAN_RUN),macros: the FIFO block does not hold a whole bump of each rail)
+	$(call compact_bad_case,fifo,$(COMPACT_FLOORPLAN_RUN),macros: the FIFO block does not lie over a bump of each rail)

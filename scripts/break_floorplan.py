@@ -124,7 +124,9 @@ def main():
         text = place(text, name, dy=-row)
         note = f"{unescape(name)} moved one row south"
 
-    # FIFO block east by the fewest sites that leave it without a whole bump of one rail
+    # FIFO block south by the fewest rows that leave it over no bump of one
+    # rail. The block is wider than the bump pitch, so only its height can
+    # leave a rail's bumps out.
     elif case == "fifo":
         slices = macros(design, "fakeregfile_64x64", r"u_fifo.*u_slice(\d+)")
         width, height = cells["fakeregfile_64x64"]["size"]
@@ -133,17 +135,17 @@ def main():
         block = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
         pitch, offset = settings["bump_pitch"], settings["vss_bump_offset"]
         if not (held_bump(block, pitch, 0.0) and held_bump(block, pitch, offset)):
-            sys.exit(f"the FIFO block of {arguments.placed} holds no whole bump of each rail already, so moving it shows nothing")
-        core_east = design["die"][2] / units - settings["core_margin"]
-        for sites in range(1, int((core_east - block[2]) * units / site) + 1):
-            shifted = (block[0] + sites * site / units, block[1], block[2] + sites * site / units, block[3])
+            sys.exit(f"the FIFO block of {arguments.placed} lies over no bump of one rail already, so moving it shows nothing")
+        core_south = design["die"][1] / units + settings["core_margin"]
+        for rows in range(1, int((block[1] - core_south) * units / row) + 1):
+            shifted = (block[0], block[1] - rows * row / units, block[2], block[3] - rows * row / units)
             if not (held_bump(shifted, pitch, 0.0) and held_bump(shifted, pitch, offset)):
                 break
         else:
-            sys.exit("no shift east inside the core leaves the FIFO block without a bump of each rail")
+            sys.exit("no shift south inside the core leaves the FIFO block over no bump of one rail")
         for name in slices.values():
-            text = place(text, name, dx=sites * site)
-        note = f"the FIFO block moved {sites} sites ({sites * site / units:.3f} um) east"
+            text = place(text, name, dy=-rows * row)
+        note = f"the FIFO block moved {rows} rows ({rows * row / units:.3f} um) south"
 
     # A VSS strap of the layer's width on the reserved track nearest the die's middle
     elif case == "m7":

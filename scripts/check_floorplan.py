@@ -326,11 +326,15 @@ def special_shapes(design, lef_vias, layer_name):
 
 
 def held_bump(block, pitch, shift):
-    """A 16 um bump of the array at the shift from the die origin that lies wholly inside the block, or None."""
+    """A bump of the array at the shift from the die origin whose centre lies inside the block, or None.
+
+    The plan places the FIFO block where a bump of each rail falls inside it:
+    the bump's position is its centre, so its 16 um pad may reach past the
+    block's edge."""
     for i in range(int(block[0] // pitch) - 1, int(block[2] // pitch) + 2):
         for j in range(int(block[1] // pitch) - 1, int(block[3] // pitch) + 2):
             x, y = i * pitch + shift, j * pitch + shift
-            if block[0] + 8 <= x <= block[2] - 8 and block[1] + 8 <= y <= block[3] - 8:
+            if block[0] <= x <= block[2] and block[1] <= y <= block[3]:
                 return (x, y)
     return None
 
@@ -547,7 +551,7 @@ def check_compact(arguments, settings, design, units, failures, parts):
         notes.append(f"FIFO block: ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f}) um, "
                      f"{block[2] - block[0]:.2f} x {block[3] - block[1]:.2f} um, "
                      + ", ".join(f"over the {rail} bump at ({bumps[rail][0]:g}, {bumps[rail][1]:g})" if rail in bumps
-                                 else f"over no whole {rail} bump" for rail in ("VDD", "VSS")))
+                                 else f"over no {rail} bump" for rail in ("VDD", "VSS")))
     return notes
 
 
@@ -736,7 +740,7 @@ def main():
         fifo_block = block
         fifo_bumps = {rail: bump for rail, bump in (("VDD", held_bump(block, pitch, 0.0)),
                                                     ("VSS", held_bump(block, pitch, offset))) if bump}
-        failures.check("macros", len(fifo_bumps) == 2, "the FIFO block does not hold a whole bump of each rail")
+        failures.check("macros", len(fifo_bumps) == 2, "the FIFO block does not lie over a bump of each rail")
 
     # Keep-outs: no cell inside a macro's halo or a routing-only channel
     halo = settings["macro_halo"] - 0.01
