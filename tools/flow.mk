@@ -52,7 +52,8 @@ define synthesize
 	@cat $(1)/counts.txt
 endef
 
-# A part laid out afresh from another level's netlist copies it. The copy is
+# A part laid out afresh from another level's netlist copies it, with the
+# synthesis stamp and stages that the equivalence proof reads. The copies are
 # renewed on content, and the other level's rules are not run from here.
 ifeq ($(SYNTH_FROM),)
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.inputs
@@ -62,6 +63,9 @@ $(SYNTH_DIR)/synth.v: FORCE
 	@test -s $(SYNTH_FROM) || { echo "$(SYNTH_FROM) is missing: build it first"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@cmp -s $(SYNTH_FROM) $@ || cp $(SYNTH_FROM) $@
+	@cmp -s $(dir $(SYNTH_FROM))synth.inputs $(SYNTH_DIR)/synth.inputs || cp $(dir $(SYNTH_FROM))synth.inputs $(SYNTH_DIR)/synth.inputs
+	@diff -rq $(dir $(SYNTH_FROM))stages $(SYNTH_DIR)/stages > /dev/null 2>&1 \
+	  || { rm -rf $(SYNTH_DIR)/stages && cp -r $(dir $(SYNTH_FROM))stages $(SYNTH_DIR)/stages; }
 endif
 
 # Layout stages
