@@ -54,6 +54,7 @@ def read_def(path):
     if not units or not section:
         fail(f"{path}: no UNITS or COMPONENTS section")
     masters = []
+    placed_macros = []
     for entry in section.group(2).split(";"):
         words = entry.split()
         if not words:
@@ -61,12 +62,15 @@ def read_def(path):
         if words[0] != "-" or len(words) < 3:
             fail(f"{path}: cannot read component '{entry.strip()[:80]}'")
         masters.append(words[2])
+        placement = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if placement and not STANDARD_CELL.match(words[2]):
+            placed_macros.append((words[2], int(placement.group(1)), int(placement.group(2)), placement.group(3)))
     if len(masters) != int(section.group(1)):
         fail(f"{path}: COMPONENTS says {section.group(1)}, {len(masters)} found")
     rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
     if not rows or len(rows) != len(re.findall(r"^ROW ", text, re.M)):
         fail(f"{path}: rows missing or unreadable")
-    return masters, float(units.group(1)), [(row[0], *(int(value) for value in row[1:])) for row in rows]
+    return masters, float(units.group(1)), [(row[0], *(int(value) for value in row[1:])) for row in rows], placed_macros
 
 
 def count(masters):
@@ -96,7 +100,7 @@ def count(masters):
     return counts
 
 
-def utilization(masters, units, rows, sizes):
+def utilization(masters, units, rows, sizes, placed_macros):
     missing = sorted({master for master in masters if master not in sizes} | {f"site {row[0]}" for row in rows} - set(sizes))
     if missing:
         fail(f"no LEF size for {', '.join(missing[:5])}")
@@ -111,6 +115,13 @@ def utilization(masters, units, rows, sizes):
     bottom = min(y for _, _, y, _, _, _, _ in rows) / units
     right = max(x / units + count_x * site_width for _, x, _, count_x, _, _, _ in rows)
     top = max(y / units + count_y * site_height for _, _, y, _, count_y, _, _ in rows)
+    # The core reaches past the rows where a macro row has none under it.
+    for master, x, y, orient in placed_macros:
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = min(left, x / units), min(bottom, y / units)
+        right, top = max(right, x / units + width), max(top, y / units + height)
     core_area = (right - left) * (top - bottom)
     return cell_area, macro_area, row_area, core_area
 
@@ -128,7 +139,7 @@ def main():
     def_path = arguments.design if is_def else arguments.def_path
     if not def_path:
         fail("utilization needs a DEF: give the design as a DEF or add --def")
-    def_masters, units, rows = read_def(def_path)
+    def_masters, units, rows, placed_macros = read_def(def_path)
     masters = def_masters if is_def else masters_from_verilog(arguments.design)
     counts = count(masters)
     if counts["standard"] == 0:
@@ -142,7 +153,7 @@ def main():
 
     # Figures
     sizes = read_lef_sizes(arguments.platform)
-    cell_area, macro_area, row_area, core_area = utilization(def_masters, units, rows, sizes)
+    cell_area, macro_area, row_area, core_area = utilization(def_masters, units, rows, sizes, placed_macros)
     slvt_percent = 100.0 * counts["slvt"] / counts["standard"]
     figures = [
         ("standard cells", f"{counts['standard']}"),
