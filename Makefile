@@ -50,7 +50,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-fast ci signoff own-checks handoff
+.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-fast early-compact compact-floorplan-checks ci signoff own-checks handoff
 .PHONY: release-digests release-digests-bad fast-signoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
@@ -118,8 +118,14 @@ early-metal: $(METAL_SYNTH_DIR)/synth.v
 early-grid: $(METAL_SYNTH_DIR)/synth.v
 	$(call early_signoff,$(GRID_SIGNOFF_CONFIG),$<,$(GRID_SIGNOFF_OUT))
 
-# The grade is placed in CI, so its early checks take its placed DEF, taps and chains.
+# The grade and the compact part are placed in CI, so their early checks
+# take their placed DEFs, taps and chains.
 early-fast: fast-early
+
+early-compact: compact-early
+
+# The compact part's floorplan check on its placed design, and its bad cases
+compact-floorplan-checks: compact-check-floorplan-compact compact-check-floorplan-compact-bad
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -127,27 +133,49 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-grid early-fast check-floorplan check-floorplan-bad reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-grid early-fast early-compact check-floorplan check-floorplan-bad compact-floorplan-checks reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
 
-# The whole sign-off: every stage to GDS, the sign-off command, then the
-# checks of our own on the final database, and the same for the ECO on top
-# of it, for the metal-only change on top of that, and for the strap move on
-# top of that. The rebuilt 1.1 and 1.2 databases are held to their release
-# digests before the strap move starts. Then comes the 1.3 GHz grade, whose
-# [frozen] start is the metal-only DEF, and last the 1.3 and 1.4 digests.
-# SIGNOFF OPEN (every miss listed in signoff/pending) passes; RECORD=1
-# renews runs/signoff.csv.
+# The whole sign-off, in branches side by side at pinned thread counts.
+# The 1.2 chain: every stage to GDS, the sign-off command and the checks of
+# our own on the final database, then the same for the ECO on top of it, for
+# the metal-only change on top of that, and for the strap move on top of
+# that, with the rebuilt 1.1 and 1.2 databases held to their release digests
+# before the strap move starts. Beside it, the compact part, laid out from the
+# 1.2 netlist at 4 threads. Then the 1.3 GHz grade, whose [frozen] start is
+# the metal-only DEF, beside the compact part's hand-off acceptance, whose
+# bad cases read that database too; last the 1.3 and 1.4 digests and the
+# reserved tracks of every level. Each branch's output is also kept in
+# build/signoff/logs. SIGNOFF OPEN (every miss listed in signoff/pending)
+# passes; RECORD=1 renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+SIGNOFF_LOGS := build/signoff/logs
 
-signoff: gds power-sources views
+.PHONY: signoff-chain signoff-compact signoff-fast signoff-compact-handoff
+
+signoff:
+	$(MAKE) -j 1 metal-synth
+	$(MAKE) -j 2 signoff-branch-chain signoff-branch-compact
+	$(MAKE) -j 2 signoff-branch-fast signoff-branch-compact-handoff
+	$(MAKE) -j 1 later-digests later-digests-bad grid-compare-cover
+	$(MAKE) -j 1 reserved-tracks-released check-reserved-tracks-bad
+
+# One branch, its sub-makes one job at a time
+signoff-branch-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -j 1 signoff-$* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
+
+signoff-chain: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff metal-signoff
 	$(MAKE) release-digests release-digests-bad
 	$(MAKE) metal-abstract grid-signoff grid-clock handoff grid-compare-lef
-	$(MAKE) fast-signoff
-	$(MAKE) later-digests later-digests-bad grid-compare-cover
-	$(MAKE) reserved-tracks-released check-reserved-tracks-bad
+
+signoff-compact: compact-release
+
+signoff-fast: fast-signoff
+
+signoff-compact-handoff: compact-compact-handoff
 
 # Release digests
 # The 1.1 check is the metal stage's start (metal-digest), which make signoff

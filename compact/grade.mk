@@ -30,3 +30,78 @@ judge-route: $(LAYOUT_DIR)/4_cts.odb
 	@$(LAYOUT_ENV) $(PNR) -exit -threads $(PNR_THREADS) scripts/judge_route.tcl > $(LAYOUT_DIR)/logs/judge_route.log 2>&1 \
 	  || { tail -5 $(LAYOUT_DIR)/logs/judge_route.log; exit 1; }
 	@grep "^judged_route\|GRT-9010" $(LAYOUT_DIR)/logs/judge_route.log
+
+# Thread counts pinned for the branch that make signoff runs beside the 1.2
+# chain; the layout at 4 threads is the one at 8 to the byte (run 018).
+override PNR_THREADS := 4
+override SIGNOFF_CORES := 4
+
+# The 1.2 function: the frozen RTL with the three patches, as the metal-only
+# level and the grade build it, for the equivalence proof and the checks'
+# testbenches
+COMPACT_SOURCE := build/$(DESIGN)_metal/src
+SYNTH_RTL_FILES = $(addprefix $(COMPACT_SOURCE)/,$(RTL_FILES))
+CHECKS_TESTS := $(COMPACT_SOURCE)/tests
+
+$(CHECKS_TESTS)/scan/% $(CHECKS_TESTS)/reset_x/%: $(COMPACT_SOURCE)/patched ;
+
+# Mean clk insertion at the registers at each corner, held to the figures
+# that the integration notes give for the part's own slot (run 017)
+INSERTION_TARGETS := SS:270.7 TT:196.3 FF:154.7
+
+# The hand-off netlist against sign-off's final netlist of the part; the 1.2
+# netlist that the layout starts from, with no scan chains or clock tree,
+# must fail against it. The GDS of the 1.2 part's metal-only level must fail
+# against the part's netlist.
+HANDOFF_SIGNOFF_NETLIST := $(SIGNOFF_OUT)/layout/final.v
+FROZEN_SIGNOFF_NETLIST := $(SYNTH_DIR)/synth.v
+OTHER_GDS := build/$(DESIGN)_metal/layout/7_metal.gds
+
+FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+
+.PHONY: release compact-own-checks compact-equivalence compact-handoff
+
+# The part's sign-off: layout to GDS, its feed points as committed, the views,
+# the sign-off command, the checks of our own and the equivalence of the
+# hand-off netlist. The views' acceptance (compact-handoff) needs the 1.2
+# metal-only database for two of its bad cases, so make signoff runs it after
+# the 1.2 chain.
+release: gds views compact-power-sources
+	@git diff --quiet -- $(COMPACT_POWER_SOURCES) || { echo "$(COMPACT_POWER_SOURCES) is stale: commit the regenerated feed points"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	$(MAKE) compact-own-checks compact-equivalence
+
+# Scan shift through every chain and reset from X on the final netlist, the
+# netlist and SLVT counts, the floorplan with its reserved tracks and spare
+# reach, and the clock report at each corner, each with its bad input
+compact-own-checks: $(FINAL_DB)
+	$(MAKE) scan-shift scan-shift-bad scan-chains-bad reset-x reset-x-bad CHECKS_DB=$(FINAL_DB)
+	$(MAKE) check-netlist check-netlist-bad CHECKS_DB=$(FINAL_DB)
+	$(MAKE) check-floorplan-compact check-floorplan-compact-bad CHECKS_DB=$(FINAL_DB)
+	$(MAKE) check-spares check-spares-bad SPARES_DEF=$(FINAL_DB:.odb=.def)
+	$(MAKE) clock-report clock-report-bad clock-insertion clock-insertion-bad
+
+# The hand-off netlist against the 1.2 RTL, in the two chained steps of
+# the equivalence rule, in a folder of its own
+compact-equivalence: views
+	$(MAKE) equivalence EQ_NETLIST=$(VIEWS_DIR)/$(DESIGN).v EQ_DIR=$(BUILD)/eq_handoff
+
+compact-handoff: views
+	$(MAKE) check-views handoff-acceptance
+	$(MAKE) map-read-compare
+
+# The map reads beside the 1.2 part's, read on the strap move's database,
+# which keeps the 1.2 layout of the macros and their clocks
+.PHONY: map-read-compare
+
+map-read-compare:
+	$(MAKE) map-read
+	$(MAKE) map-read MAP_READ_DB=build/$(DESIGN)_grid/layout/8_grid.odb \
+	  MAP_READ_SPEF=build/signoff/$(DESIGN)_grid/parasitics/SS.spef MAP_READ_REPORT=$(CHECKS_DIR)/map_read_1.2.txt
+
+# Placement picture of the part, for its run record and integration notes
+.PHONY: compact-image
+
+compact-image: $(LAYOUT_DIR)/6_final.def scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py $< $(addprefix --lef ,$(GDS_LEFS)) \
+	  --source "Placement in 6_final.def of the compact part, run 018" --out doc/images/placement_compact.png

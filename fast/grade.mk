@@ -27,28 +27,11 @@ GRADE_SETTINGS := grade=fast period=$(CORE_PERIOD) synth_vt=$(SYNTH_VT_FLAVOURS)
 include fast/checks.mk
 
 # Mean clk insertion at the registers, held to the 1.2 part's at each corner
-# (integration notes, mid-way arrivals) so that the chip keeps its tree
+# (integration notes, mid-way arrivals) so that the chip keeps its tree;
+# make clock-insertion and clock-insertion-bad in flow/layout.mk
 INSERTION_TARGETS := SS:253.9 TT:185.2 FF:147.0
-INSERTION_TOLERANCE := 10.0
 
-# $(call clock_insertion,CORNER,TARGET,REPORT)
-define clock_insertion
-$(LAYOUT_ENV) CLOCK_CORNER=$(1) INSERTION_TARGET=$(2) INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) INSERTION_REPORT=$(3) \
-	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_insertion.tcl
-endef
-
-.PHONY: clock-insertion clock-insertion-bad release grade-handoff grade-power-sources grade-power-sources-bad
-
-clock-insertion: $(LAYOUT_DIR)/6_final.odb
-	@for entry in $(INSERTION_TARGETS); do \
-	  corner=$${entry%%:*}; target=$${entry##*:}; report=$(LAYOUT_DIR)/clock_insertion_$$corner.txt; \
-	  $(call clock_insertion,$$corner,$$target,$$report) > $${report%.txt}.log 2>&1 || { tail -5 $${report%.txt}.log; exit 1; }; \
-	  cat $$report; \
-	done
-
-# A target 40 ps off the SS figure must fail.
-clock-insertion-bad: $(LAYOUT_DIR)/6_final.odb
-	$(call expect_check_failure,$(call clock_insertion,SS,293.9,$(LAYOUT_DIR)/clock_insertion_bad.txt),$(LAYOUT_DIR)/clock_insertion_bad.log,more than $(INSERTION_TOLERANCE) ps from)
+.PHONY: release grade-handoff grade-power-sources grade-power-sources-bad
 
 # The grade's views against sign-off's netlist of the grade, the 1.2 part's
 # must fail against them, and its abstract against the 1.2 part's.

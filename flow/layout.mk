@@ -165,3 +165,46 @@ power-sources: $(LAYOUT_DIR)/6_final.def scripts/power_sources.py
 clock-report-bad: $(LAYOUT_DIR)/6_final.odb
 	$(call expect_failure,$(LAYOUT_ENV) PORT_SPREAD_LIMIT=0.1 CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_bad.txt \
 	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_report.tcl,from the mean arrival)
+
+# Mean clk insertion at the registers at each corner, held to a part's
+# targets (INSERTION_TARGETS, corner:ps) within INSERTION_TOLERANCE
+INSERTION_TOLERANCE ?= 10.0
+
+ifneq ($(INSERTION_TARGETS),)
+.PHONY: clock-insertion clock-insertion-bad
+
+# $(call clock_insertion,CORNER,TARGET,REPORT)
+define clock_insertion
+$(LAYOUT_ENV) CLOCK_CORNER=$(1) INSERTION_TARGET=$(2) INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) INSERTION_REPORT=$(3) \
+	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_insertion.tcl
+endef
+
+clock-insertion: $(LAYOUT_DIR)/6_final.odb
+	@for entry in $(INSERTION_TARGETS); do \
+	  corner=$${entry%%:*}; target=$${entry##*:}; report=$(LAYOUT_DIR)/clock_insertion_$$corner.txt; \
+	  $(call clock_insertion,$$corner,$$target,$$report) > $${report%.txt}.log 2>&1 || { tail -5 $${report%.txt}.log; exit 1; }; \
+	  cat $$report; \
+	done
+
+# A target 40 ps over the SS one must fail.
+INSERTION_BAD_SS := $(shell echo $(INSERTION_TARGETS) | tr ' ' '\n' | awk -F: '$$1 == "SS" { print $$2 + 40 }')
+
+clock-insertion-bad: $(LAYOUT_DIR)/6_final.odb
+	@test -n "$(INSERTION_BAD_SS)" || { echo "INSERTION_TARGETS has no SS target"; exit 1; }
+	$(call expect_check_failure,$(call clock_insertion,SS,$(INSERTION_BAD_SS),$(LAYOUT_DIR)/clock_insertion_bad.txt),$(LAYOUT_DIR)/clock_insertion_bad.log,more than $(INSERTION_TOLERANCE) ps from)
+endif
+
+# Map reads: each map macro's clock lateness against the register mean and
+# the worst setup slack of the paths from it, on sign-off's slow parasitics
+MAP_READ_DB ?= $(LAYOUT_DIR)/6_final.odb
+MAP_READ_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+MAP_READ_REPORT ?= $(LAYOUT_DIR)/map_read.txt
+
+.PHONY: map-read
+
+map-read:
+	@mkdir -p $(LAYOUT_DIR)/logs $(dir $(MAP_READ_REPORT))
+	@$(LAYOUT_ENV) MAP_READ_DB=$(MAP_READ_DB) SLOW_SPEF=$(MAP_READ_SPEF) MAP_READ_REPORT=$(MAP_READ_REPORT) \
+	  $(PNR) -exit -threads $(PNR_THREADS) scripts/map_read.tcl > $(MAP_READ_REPORT:.txt=.log) 2>&1 \
+	  || { tail -5 $(MAP_READ_REPORT:.txt=.log); exit 1; }
+	@cat $(MAP_READ_REPORT)

@@ -25,14 +25,15 @@ check-reserved-tracks:
 reserved-tracks-placed: $(LAYOUT_DIR)/3_repair.def
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=$< RESERVED_LIST=$(CROWDED_STRAPS)
 
-# Releases 1.0 to 1.2 crowd the same straps; the 1.3 grade and the 1.4 strap
-# move must be clear.
+# Releases 1.0 to 1.2 crowd the same straps; the 1.3 grade, the 1.4 strap
+# move and the compact part must be clear.
 reserved-tracks-released:
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)/layout/6_final.def RESERVED_LIST=$(CROWDED_STRAPS)
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_eco/layout/7_eco.def RESERVED_LIST=$(CROWDED_STRAPS)
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_metal/layout/7_metal.def RESERVED_LIST=$(CROWDED_STRAPS)
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_fast/layout/6_final.def RESERVED_LIST=
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_grid/layout/8_grid.def RESERVED_LIST=
+	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_compact/layout/6_final.def RESERVED_LIST=
 
 # The list is written from the released 1.2 database.
 reserved-tracks-list:
