@@ -540,3 +540,123 @@ found in the first run of the move).
        x 1.312 um, left with none, is taken out. M6 and M8 stay as released.
      - ``grid-xor`` (M6 and M8 merged shapes unchanged), the router's check
        in the grid stage, sign-off's ``ir`` and ``drc``
+
+Release 1.5
+-----------
+
+The plan for the compact part, the 1.2 function laid out afresh in 80% of
+the 1.2 slot, was read with the kit's technology and macro views for faults
+in ordinary operation, at limits and against the budgets. The fixes below are
+what the layout does as built, which in two places differs from the plan's
+fix: the band keeps the 1.2 part's grid, and the FIFO block is one row of
+eight register files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The macros draw about 48 of the 164 mW, so the cells' current flows in
+       the band, whose area outside the FIFO block falls from 24,352 to
+       16,410 um2. Scaled by that density (1.48 times), the 1.2 part's drop
+       of 1.45% would reach about 2.15%.
+     - serious
+     - The denser band grid of the plan was not built, because the drop stays
+       under 2% without it. The grid is the 1.2 part's, with the M7 straps on
+       their free tracks. The placed estimate read 1.0 to 1.2% on the trial
+       floorplans, and sign-off reads 1.19% (8.3 mV) on the worst rail in
+       run 017. The FIFO block lies over the VDD bump at (100, 50) um and the
+       VSS bump at (75, 25) um. At 28 um tall it holds no whole 16 um pad,
+       so the floorplan check counts a bump as held when its centre lies
+       inside the block.
+     - Sign-off's ``ir`` (run 017, and VDD 1.19% and VSS 1.15% in run 018);
+       ``make compact-ir-estimate`` and ``compact-ir-estimate-bad``; the FIFO
+       item of ``make compact-check-floorplan-compact`` and its ``fifo`` bad
+       case (the block moved 6 rows south)
+   * - C2
+     - The plan called every limit but the outline 1.2's, while (5,845 +
+       18,726) / 40,831 um2 gives a starting utilization of 60.2%. The 1.2
+       part's 48% would need a die of about 52,200 um2, 125% of the slot.
+     - serious as worded
+     - The part is an area recovery, so its starting utilization follows from
+       its slot and is stated as its own, beside the 48% that stands for the
+       1.2 part and the grade. The locked limits are 1.2's with a
+       ``die_area_um2`` goal of at most 41,730 um2. Utilization is no
+       sign-off limit, so it has no pending row.
+     - ``make compact-check-floorplan-compact`` (die against the settings and
+       the goal, 41,727 um2, utilization reported as 60.2% in run 018) and
+       its ``wide`` bad case (die 1 um wider); sign-off's ``goals``
+   * - C3
+     - A compare in the middle of the band would send each way's 92-bit
+       bucket up to 62 um on the one-cycle map path. The map macros'
+       ``addr_in``, ``we_in``, ``ce_in`` and ``clk`` pins sit at their north
+       ends, 84 um from the band, and that much clock wire adds 33 to 52 ps.
+     - serious
+     - Each way's bank select and compare are placed in a region 12 um deep
+       at its channel's mouth (``way_mouth_depth``) and send only the hit
+       and the 10-bit index to the central hit select. Each map macro's
+       clock comes from its own buffer at the channel mouth
+       (``sram_buffer_at_mouth`` in ``flow/cts.tcl``), fed from the tree net
+       that arrives nearest the registers' mean. The address wire is timed
+       with the other paths into the macros. The map reads against the 1.2
+       part's are in the table below.
+     - ``make compact-map-read-compare``; ``make compact-clock-report``;
+       sign-off's ``slack``
+   * - C4
+     - Six 7.9 um channels and 200.64 um of macros need 248.04 um in a
+       248.02 um core, and 4,593 x 609 is not the core nearest 3:2.
+     - minor
+     - Core 4,591 sites x 610 rows (247.91 x 164.70 um), die 250.07 x
+       166.86 um (41,727 um2, width over height 1.499), channels of 145 sites
+       (7.83 um), which leave 0.29 um between the map and profile pairs, and
+       a band of 298 rows (80.46 um). The FIFO block is one row of eight
+       register files, 122.9 x 28.0 um, in place of the plan's two rows of
+       four (61 x 58 um), which overflowed global routing or failed it at
+       every x tried (run 017).
+     - ``make compact-check-floorplan-compact`` and its ``wide``,
+       ``channel`` (a map channel of 144 sites), ``south`` (a profile bank
+       one row south) and ``mirror`` bad cases; run 017
+   * - C5
+     - The west edge has 522 pins and the east 524, not 530. A pitch of
+       0.30 um lies on no track, and 261 M6 pins at 0.32 um need 83.5 um of
+       an 80.46 um band.
+     - minor
+     - West and east pins stand in the band in byte groups alternating M4
+       and M6, on their layer's tracks at 0.288 um on M4 and 0.256 um on M6
+       (``stream_pin_pitch``). The west edge has 266 M4 and 256 M6 pins, the
+       east edge 268 and 256, from y 3.66 to 80.59 um (run 018).
+     - ``make compact-check-floorplan-compact`` and its ``side`` (an east pin
+       on the west edge) and ``pitch`` (an M6 pin one track off) bad cases
+
+The map reads were measured on sign-off's slow-corner parasitics in mode
+``func`` (``make compact-map-read-compare``, run 018). Lateness is the late
+arrival at the eight map macros' clock pins against the mean late arrival
+at the ``clk`` registers, and the slack is the worst setup slack of the
+paths that start at a map macro, all of which end at ``u_lookup.hit_profile``
+in the compact part. The 1.2 part is read on the strap move's database,
+which keeps the 1.2 layout of the macros and their clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Register mean
+     - Map clock lateness
+     - Worst map read slack
+   * - 1.2 GHz part (release 1.4)
+     - 269.5 ps
+     - +23.8 to +43.6 ps
+     - 80.2 ps
+   * - Compact part
+     - 289.1 ps
+     - -46.4 to -23.4 ps
+     - 79.4 ps
+
+The buffers at the mouths clock the map macros 23 to 46 ps ahead of the
+registers rather than at their mean, and the read keeps the 1.2 part's
+slack within 1 ps.

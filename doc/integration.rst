@@ -499,6 +499,158 @@ What stays as in 1.2: the netlist (identical, line for line), pins, outline,
 cells and their places, the signal and clock wiring, the scan chain table,
 the supply bumps and feed points, and the spare cells.
 
+Release 1.5
+-----------
+
+Release 1.5 adds a compact part, ``arboga_iwf_compact``, for a chip that
+carries ten slices where the present one carries eight, in 80% of the 1.2
+part's slot. It is the 1.2 function at 1.2 GHz laid out afresh from the 1.2
+synthesized netlist, so it is a part for a new slot and not a drop-in for the
+1.2 GHz part. ``make compact-release`` builds it into
+``build/arboga_iwf_compact/``, signs it off and writes its views into
+``build/arboga_iwf_compact/views/``. ``make compact-compact-handoff`` runs
+the acceptance checks of the 1.2 part's views on them, except the pin table
+and the LEF compare, which belong to the 1.2 slot. The 1.2 GHz part and the
+1.3 GHz grade stay as released. Figures in this section are from run 018
+unless marked otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - 1.2 GHz part
+     - Compact part
+   * - Die
+     - 279.18 x 186.84 um, 52,162 um2
+     - 250.07 x 166.86 um, 41,727 um2 (width over height 1.499)
+   * - Core
+     - 1.08 um inside the die on every side
+     - 4,591 sites x 610 rows (247.91 x 164.70 um), 1.08 um inside the die
+   * - Starting utilization
+     - 48%
+     - 60.2%
+
+What stays as in the 1.2 part:
+
+- Function, registers, latency in cycles and the bench's figures. The
+  hand-off netlist is proved equal to the 1.2 RTL.
+- Ports, their protocols (:doc:`interface`) and their sides: ingress on the
+  west edge, egress on the east, the register port, clocks, resets and scan
+  ports on the south edge, none on the north.
+- Clocks and the constraints' budgets: ``clk`` at 833 ps, ``mgmt_clk`` at
+  4 ns, 375 ps in, 415 ps out and 2.0 ns each way on the register port, with
+  the same input driving cell and output loads.
+- 16 scan chains, chains 0 to 14 on ``clk`` with 638 flops each and chain 15
+  on ``mgmt_clk`` with 236, as in the grade's table under Release 1.3. Every
+  chain returns its pattern as shifted in.
+- The reserved M7 tracks. Every third M7 track from the die's west edge
+  (x = 0.016 + 0.192 k um, 1,303 tracks over this outline) takes a 32 nm chip
+  wire. The M7 straps stand on their free tracks, and the abstract's M7
+  cover is one 32 nm rectangle on each of the 2,605 free tracks. M8 and M9
+  carry only power.
+- The supply and the bump model: VDD and VSS on the M8 and M9 grid of the
+  1.2 part, a bump per rail every 50 um, VSS offset by 25 um, 16 um pads.
+  The feed points for this outline are
+  ``signoff/arboga_iwf_compact.power.toml``.
+- The spare cells' kinds, flavour and counts per cluster, with every logic
+  cell within 25 um of a cluster.
+
+What differs:
+
+- Outline, as in the table above.
+- Pin positions and layers. The west and east pins stand in the south band,
+  in byte groups alternating M4 and M6, each layer at a pitch of its own on
+  its tracks. :doc:`pins` gives the 1.2 part's pins, not these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and pitch
+     - Span
+   * - West
+     - 522
+     - 266 on M4 at 0.288 um, 256 on M6 at 0.256 um
+     - y 4.24 to 80.56 um (M4), 15.31 to 80.59 um (M6)
+   * - East
+     - 524
+     - 268 on M4 at 0.288 um, 256 on M6 at 0.256 um
+     - y 3.66 to 80.56 um (M4), 15.31 to 80.59 um (M6)
+   * - South
+     - 120
+     - M5 at 0.48 um
+     - x 96.25 to 153.37 um
+
+- The macro row. All twelve ``fakeram_256x128`` stand in one row flush with
+  the north core edge, from the west four map pairs (MY, R0) and two profile
+  pairs (R180, MX), each pair around a channel of 145 sites (7.83 um). The
+  south band under the row is 298 rows (80.46 um) tall. The eight
+  ``fakeregfile_64x64`` form one row, 122.88 x 28.00 um from (51.08, 23.47)
+  to (173.96, 51.47) um, over the VDD bump at (100, 50) um and the VSS bump
+  at (75, 25) um.
+- Clock insertion. The ``clk`` tree is the part's own, and its mean
+  insertion at the registers is later than the 1.2 part's at every corner
+  (16.8 ps at SS), which the chip's tree must allow for in this slot. These
+  are mid-way arrivals with our own extraction of the routed database
+  (``make compact-clock-insertion``, which holds each corner within 10 ps of
+  the figure below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 1.2 part (mean)
+     - Compact part (mean)
+   * - SS
+     - 253.9 ps
+     - 270.7 ps
+   * - TT
+     - 185.2 ps
+     - 196.3 ps
+   * - FF
+     - 147.0 ps
+     - 154.7 ps
+
+At SS the ``clk`` registers' clock pins see arrivals from 233.1 to
+320.4 ps, and the 1,062 port registers lie within 22.3 ps of the mean (at
+most 30 ps). The ``mgmt_clk`` mean
+is 147.8 ps against 144.3 ps. The 20 SRAM clock pins arrive from 85.4 ps
+before to 14.8 ps after the register mean, against 35.4 ps before to 41.4 ps
+after on the 1.2 part's frozen database (``make compact-clock-report``).
+
+- The port budgets' reference registers. Each constraint file counts the
+  budgets from the functional register nearest the mean arrival at its
+  corner, as for the 1.2 part, and these registers are the part's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference
+     - ``mgmt_clk`` reference
+   * - SS
+     - ``u_parser.pin_data[78]``
+     - ``u_mgmt.g_staging[1].staged_word[24]``
+   * - TT
+     - ``u_builder.merge_empty[3]``
+     - ``u_mgmt.g_staging[1].staged_word[29]``
+   * - FF
+     - ``u_realign.inner_data[136]``
+     - ``u_mgmt.g_staging[1].staged_word[23]``
+
+- IR drop. Sign-off measured 1.19% on VDD (8.3 mV) and 1.15% on VSS at
+  164.3 mW, against 1.45% and 1.36% for the 1.2 part in release 1.4. The
+  band's grid is the 1.2 part's, since the drop stays under 2% without a
+  denser one.
+- Spare cells: 27 clusters, 432 cells and 50.4 um2, against 50 clusters and
+  800 cells, with the farthest logic cell 20.5 um from a cluster.
+- Every view, since the part is laid out afresh: ``arboga_iwf.gds``,
+  ``arboga_iwf.lef``, ``arboga_iwf_SS.lib`` to ``arboga_iwf_FF.lib``,
+  ``arboga_iwf.v``, ``arboga_iwf_SS.spef`` to ``arboga_iwf_FF.spef`` and
+  ``func_SS.sdc`` to ``shift_FF.sdc``, the same set under the same names
+  as the 1.2 part's views.
+
 Estimates
 ---------
 
