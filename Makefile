@@ -146,7 +146,7 @@ ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early ea
 # bad cases read that database too; last the 1.3 and 1.4 digests and the
 # reserved tracks of every level. Each branch's output is also kept in
 # build/signoff/logs. SIGNOFF OPEN (every miss listed in signoff/pending)
-# passes; RECORD=1 renews runs/signoff.csv.
+# passes; RECORD=1 renews runs/signoff.csv but for the compact part's rows.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_LOGS := build/signoff/logs
 
@@ -171,7 +171,11 @@ signoff-chain: gds power-sources views
 	$(MAKE) release-digests release-digests-bad
 	$(MAKE) metal-abstract grid-signoff grid-clock handoff grid-compare-lef
 
-signoff-compact: compact-release
+# The compact part's sign-off runs beside the chain's, so it leaves
+# runs/signoff.csv to the chain and checks its figures against the rows
+# committed there.
+signoff-compact:
+	$(MAKE) compact-release RECORD=
 
 signoff-fast: fast-signoff
 

@@ -46,7 +46,8 @@ CHECKS_TESTS := $(COMPACT_SOURCE)/tests
 $(CHECKS_TESTS)/scan/% $(CHECKS_TESTS)/reset_x/%: $(COMPACT_SOURCE)/patched ;
 
 # Mean clk insertion at the registers at each corner, held to the figures
-# that the integration notes give for the part's own slot (run 017)
+# that the integration notes give for the part's own slot, as measured on
+# the chosen floorplan's database (the layout of run 017)
 INSERTION_TARGETS := SS:270.7 TT:196.3 FF:154.7
 
 # The hand-off netlist against sign-off's final netlist of the part; the 1.2
