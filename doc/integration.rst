@@ -530,6 +530,12 @@ unless marked otherwise.
      - 48%
      - 60.2%
 
+.. figure:: images/placement_compact.png
+
+   Placement of the compact part's ``6_final.def`` (run 018), drawn by
+   ``make compact-compact-image``: the macro row under the north edge, the
+   FIFO block in the band, spare clusters in black.
+
 What stays as in the 1.2 part:
 
 - Function, registers, latency in cycles and the bench's figures. The
