@@ -124,9 +124,10 @@ with ``--record`` writes it). The excerpt is in
    * - Static IR drop, worst rail
      - 1.447%
      - 1.19% (8.3 mV)
-   * - Port registers from the mean (sign-off)
+   * - Port registers from the mean (sign-off, func at SS)
      - 26.8 ps
-     - 28.1 ps
+     - 22.3 ps (first given here as 28.1 ps, the shift mode's figure, in
+       which every scan flop counts as a port register)
    * - Power
      - 164 mW
      - 164.3 mW
@@ -138,7 +139,8 @@ Our own floorplan check (``make compact-check-floorplan-compact``) passes
 every item on this database but one: the FIFO block, 28 um tall, covers the
 centres of a VDD and a VSS bump but neither 16 um pad whole, and the check
 asks for a whole pad. That item stays failed and open; sign-off's IR drop
-is 1.19% with the block as it is. The reserved-track check finds no M7
+is 1.19% with the block as it is. (Since commit fe71062 the check reads a
+bump's centre, as the plan words it, and passes on this database.) The reserved-track check finds no M7
 shape crowding a reserved track (closest gap 32 nm), and the farthest logic
 cell lies 20.5 um from a spare cluster (27 clusters).
 
