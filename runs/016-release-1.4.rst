@@ -236,7 +236,8 @@ figures are those of the integration notes, measured the same way:
      - 253.5, 184.9, 146.8 ps
    * - Port registers from the mean (sign-off, own report)
      - 26.8, 27.1 ps
-     - 26.8, 27.0 ps
+     - 26.8, 27.0 ps (sign-off's 26.8 ps is the shift mode's figure; in
+       func at SS it reads 26.4 ps, run 018)
    * - IR drop, VDD / VSS
      - 1.446% / 1.354%
      - 1.447% / 1.356%

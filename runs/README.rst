@@ -161,3 +161,21 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,804.1 (1.4, no cell added)
+   * - :doc:`017-compact-floorplans`
+     - cc5f4f9
+     - compact part: six floorplans at global route, the FIFO block in one row of eight chosen and signed off without ``--record`` (28 passed, ``record`` open)
+     - -137.1 to -38.8 at global route; +47.6 signed off
+     - 0 (signed off)
+     - +9.5
+     - 5,135 to 520 gcell edges over capacity at global route
+     - pass
+     - 7,941.7
+   * - :doc:`018-release-1.5`
+     - 8717310
+     - make signoff, clean checkout, branches side by side (171 min): PASS at all six levels, the four release digests match, reserved-track check on every level, views of all three parts accepted
+     - +40.5 (1.4), +41.2 (grade), +47.6 (compact)
+     - 0
+     - +4.2 (1.4), +8.1 (grade), +9.5 (compact)
+     - 0
+     - pass
+     - 7,941.7 (compact)

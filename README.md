@@ -18,9 +18,7 @@ Placement of `7_metal.def`, the routed metal-only database of run 013, which
 the strap move of release 1.4 leaves as it is, drawn by
 `scripts/placement_image.py` (`make placement-image`).
 The 50 spare-cell clusters are black and the eleven spares that release 1.2
-uses are red. Unlike the routed picture in the specification, it shows the
-eight FIFO macros in the middle of the south band and where each unit's cells
-lie.
+uses are red.
 
 ## Targets and results
 
@@ -33,21 +31,22 @@ layout in run 016 is byte for byte run 015's, the 1.4 netlist is 1.2's, and
 1.2 rewired spares of the 1.1 placement ([runs/014](runs/014-release-1.3.rst),
 [runs/012](runs/012-release-1.1.rst)). No run record gives the 1.2 GHz
 part's starting utilization, so that cell is the floorplan's figure. The
-compact part's figures come from run 017, a sign-off run without `--record` on the floorplan chosen there.
+compact part's column comes from run 018, the whole `make signoff` of
+commit 8717310 in a clean clone ([runs/018](runs/018-release-1.5.rst)).
 
-| Target | 1.2 GHz (run 016) | 1.3 GHz (run 016) | Compact, `arboga_iwf_compact` (1.5, in progress) |
+| Target | 1.2 GHz (run 016) | 1.3 GHz (run 016) | Compact (run 018) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | 28 checks passed, `record` open (run 017): not signed off |
-| Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | 41,727 um2 (250.07 x 166.86 um), core 4,591 x 610 (017) |
-| Starting utilization | 48.0%, 48.2% with spares (floorplan), planned 48% | 48.2% (015), at most 52% | 60.2% (floorplan, 017) |
-| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | +47.6 ps (017) |
-| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | +9.5 ps (017) |
-| Static IR drop, at most 2% per rail | 1.447% VDD, 1.356% VSS | 1.58% VDD (015) | 1.19% worst rail (017) |
-| SLVT share, at most 28% of cells | 10.3% (014) | 15 of 50,704 cells | open |
-| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.8 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | sign-off 28.1 ps (017); own report open |
-| Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | layout: no M7 shape crowds a reserved track (017); abstract open |
-| Every logic cell within 25 um of a spare cluster | met; 20.6 um at most before 1.2 used 11 spares (012) | met (015) | 20.5 um at most, 27 clusters (017) |
-| Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles | 1.000, 1.000, 0.500; 11 | the same (015) | 1, 1, 0.5; 11 (017) |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | 41,727 um2 (250.07 x 166.86 um), limit 41,730 |
+| Starting utilization | 48.0%, 48.2% with spares (floorplan), planned 48% | 48.2% (015), at most 52% | 60.2% (floorplan) |
+| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | +47.6 ps (func, SS) |
+| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | +9.5 ps (FF) |
+| Static IR drop, at most 2% per rail | 1.447% VDD, 1.356% VSS | 1.58% VDD (015) | 1.19% VDD, 1.15% VSS |
+| SLVT share, at most 28% of cells | 10.3% (014) | 15 of 50,704 cells | 6.9% (3,556 of 51,292) |
+| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.4 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | 22.3 ps (sign-off 22.3 of 41.65) |
+| Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | 1,303 of 1,303 in both |
+| Every logic cell within 25 um of a spare cluster | met; 20.6 um at most before 1.2 used 11 spares (012) | met (015) | met; 20.5 um at most, 27 clusters |
+| Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles | 1.000, 1.000, 0.500; 11 | the same (015) | 1, 1, 0.5; 11 |
 
 Timing through the SRAMs and the IR drop are estimates (the kit's SRAM views
 are typical-only, derated 10%, and SRAM power is the Liberty figure plus the
@@ -56,22 +55,22 @@ windows.
 
 ## Status
 
-Release 1.4 signed off at commit 1f539ba (run 016); release 1.5 (compact part) in progress.
+Release 1.5 signed off at commit 8717310 (run 018).
 
-Closed: run 016 built all five levels from synthesis (frozen 1.0, ECO 1.1,
-metal-only 1.2, the 1.3 grade and the 1.4 strap move) and each gave SIGNOFF
-PASS. The rebuilt databases match the release digests of 1.1 to 1.4, and the
-hand-off views of both grades pass every acceptance check. CI passed 31 of 31
-on c9fa591 with an empty HOME.
+Closed: run 018 built all six levels from synthesis (frozen 1.0, ECO 1.1,
+metal-only 1.2, the 1.3 grade, the 1.4 strap move and the compact part) and
+each gave SIGNOFF PASS. The rebuilt databases match the release digests of
+1.1 to 1.4, no M7 shape of 1.3, 1.4 or the compact part crowds a reserved
+track, and the hand-off views of all three parts pass every acceptance
+check. CI passed 33 of 33 on 8717310 with an empty HOME.
 
 Open:
 
-- The compact part `arboga_iwf_compact`: laid out with the FIFO block in one row of eight (run 017); sign-off passed 28 checks and `record` stays open until a `--record` run; its own checks but the floorplan check, its hand-off views, its place in `make signoff` and CI are still to come. The floorplan check fails one item: the FIFO block covers the centres of a VDD and a VSS bump but not a whole pad.
+- The compact part's band keeps the 1.2 grid (drop 1.19%), and its FIFO block is one row of eight (run 017).
+- The compact part's map macros are clocked 23 to 46 ps early, not at the register mean (reads +79.4 ps, 1.2: +80.2 ps).
 - `signoff/pending` holds three rows for CI's early sign-off of the ECO, metal-only and grid netlists.
 - The strap move leaves out 331 end cut arrays and one VDD strap, unlike the plan's grid.
-- Sign-off's `frozen` check does not hold M6 and M8 on the grid level (our layer XOR does).
-- The abstracts' M7 cover withdraws all 2,908 free tracks that the 1.2 abstract left open.
-- The reserved-track check measures the kit's spacing table only, not end-of-line or corner rules.
+- The abstracts' M7 cover withdraws every free track over the outline.
 - The 1.2 GHz part's hold at FF is +4.2 ps, and its port registers lie 27.0 of 30 ps from the mean.
 - The grade's insertion trim holds SS alone (TT and FF follow within 10 ps).
 
@@ -96,26 +95,29 @@ changes, and each saves its database under `build/arboga_iwf/`.
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make early` | Sign-off's early checks on the placed design |
 | `make signoff-ci` | Sign-off's lock, design, bench, coverage and mutant checks |
-| `make signoff` | All five levels to GDS with the whole sign-off and our own checks, the hand-off, the release digests and the reserved-track checks |
+| `make signoff` | All six levels to GDS with the whole sign-off and our own checks, the hand-offs, the release digests and the reserved-track checks, in branches side by side |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and constraints, from the frozen design |
 | `make eco`, `make eco-signoff` | The late change (patched copy, its synthesis, the ECO stage on the routed database, GDS, our checks), and its sign-off |
 | `make metal`, `make metal-signoff` | The metal-only ICMP punt (three-patch copy, synthesis, digest check of the rebuilt 1.1 database, spare wiring, routing and splice, GDS, layer XOR, our checks), and its sign-off |
 | `make grid`, `make grid-signoff` | The strap move (digest check of the rebuilt 1.2 database, the move, GDS, layer XOR, netlist, spare, floorplan and reserved-track checks), and its sign-off |
 | `make handoff` | The 1.2 GHz slot's views from the strap move, with the acceptance checks and the layer XOR against 1.2 |
-| `make reserved-tracks-released` | Every M7 shape of the five levels against a chip wire on each reserved track, 1.0 to 1.2 held to `eco/crowded_straps.txt` |
+| `make reserved-tracks-released` | Every M7 shape of the six levels against a chip wire on each reserved track, 1.0 to 1.2 held to `eco/crowded_straps.txt` |
 | `make placement-image`, `make pin-table`, `make spare-table` | The picture above and the integration notes' tables, from the database of run 013 |
 | `make fast-gds`, `make fast-STAGE` | The 1.3 GHz grade's stages (any target with `GRADE=fast`), into `build/arboga_iwf_fast/` |
 | `make fast-release` | The grade's layout, sign-off, own checks, views and their acceptance, LEF compare, the last step of `make signoff` |
+| `make compact-gds`, `make compact-STAGE` | The compact part's stages from the 1.2 netlist (any target with `GRADE=compact`), into `build/arboga_iwf_compact/` |
+| `make compact-release`, `make compact-compact-handoff` | The compact part's layout, sign-off, own checks and equivalence; its views' acceptance and the map reads against the 1.2 part's |
 | `make release-digests`, `make later-digests` | Rebuilt 1.1, 1.2, 1.3 and 1.4 databases against their digests |
 | `make turnaround` | The bench's register-port turnaround run, alone |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 CI runs the model's self-test (`python3 -m model.iwf_model`), the generated
 cases, sign-off's CI checks, the flow through placement with equivalence, the
-early sign-off of all five levels (the frozen design and the grade placed,
-the other three on their synthesized netlists), and our own checks with their
-bad cases. Its 31 steps
-take 18 to 20 minutes with an empty HOME (970bbba, ee550c7, c9fa591).
+early sign-off of all six levels (the frozen design, the grade and the
+compact part placed, the other three on their synthesized netlists), the
+compact part's floorplan check (in a lane of its own), and our own checks
+with their bad cases. Its 33 steps took 22.6 minutes with an empty HOME on
+8717310, beside the release run.
 
 ## Contents
 
@@ -131,6 +133,7 @@ take 18 to 20 minutes with an empty HOME (970bbba, ee550c7, c9fa591).
 | `scripts/` | Floorplan, netlist, view and picture scripts |
 | `eco/` | The late change, the metal-only change and the strap move: RTL and test patches, the scripts on the routed databases, make targets, release digests, the released grid's crowded straps |
 | `fast/` | The 1.3 GHz grade: its make include, design file and own checks |
-| `signoff/` | Sign-off configurations of the five levels, the specification's limits for each part, power feed points, open items |
+| `compact/` | The compact part: its make include and own checks |
+| `signoff/` | Sign-off configurations of the six levels, the specification's limits for each part, power feed points, open items |
 | `tools/` | Tool commands, synthesis script and versions |
 | `runs/` | The run table and a record of each run that decided something |
