@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 open_stage $layout_dir/3_repair.odb
 read_constraints $flow_sdc
@@ -240,27 +241,13 @@ reread_constraints
 # each SRAM buffer moves up the tree to the net whose arrival, plus what the
 # buffer and its pins add now, lands nearest the mean of the core registers.
 if {$sram_clock_feed eq "mean"} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
-        if {[get_property $pin is_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    set target [expr {$total / $count}]
+    lassign [register_mean_arrival clk] target count
     puts [format "SRAM clocks: core registers' mean arrival %.1f ps over %d pins" $target $count]
     for {set index 1} {$index <= $sram_buffer_count} {incr index} {
         set buffer [$block findInst sram_clkbuf_$index]
         set input [$buffer findITerm A]
         set feed [$input getNet]
-        set loads [list]
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend loads [get_property [get_pins [$iterm getName]] arrival_max_rise]
-            }
-        }
-        set pin_arrival [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
+        set pin_arrival [sram_pin_arrival $buffer]
         set feed_arrival [get_property [get_pins [[net_driver $feed] getName]] arrival_max_rise]
         set offset [expr {$pin_arrival - $feed_arrival}]
         set best [list [expr {abs($pin_arrival - $target)}] $feed $pin_arrival]

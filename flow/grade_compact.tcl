@@ -31,6 +31,14 @@ set sram_clock_feed mean
 # own clock buffer goes to its channel mouth and drives the pins from there.
 set sram_buffer_at_mouth 1
 
+# The tree stage taps those buffers on the placement estimate, and after
+# routing the map macros' clocks came 23 to 46 ps before the mean (run 018).
+# On the global routes, delay cells go in ahead of each map macro's buffer
+# while they bring its pins nearer the registers' mean.
+set sram_clock_trim {u_lookup.*}
+set sram_clock_trim_cell BUFx2_ASAP7_75t_R
+set sram_clock_trim_cells 4
+
 # FIFO block
 # The eight register files in one row of four facing pairs, 123 x 28 um, so
 # that the band keeps 52 um of its horizontal tracks across the block. The

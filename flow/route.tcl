@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics, then detailed route
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 open_stage $layout_dir/4_cts.odb
 read_constraints $flow_sdc
@@ -105,6 +106,15 @@ report_scene_timing global_route
 set route_setup_margin 5
 set route_hold_margin 10
 global_route -start_incremental
+# SRAM clocks trimmed to the registers' mean on the global routes, where a
+# part's settings name the macros
+if {[info exists sram_clock_trim] && [llength $sram_clock_trim] > 0} {
+    trim_sram_clocks $sram_clock_trim $sram_clock_trim_cell $sram_clock_trim_cells {estimate_parasitics -global_routing}
+    detailed_placement
+    estimate_parasitics -global_routing
+    reread_constraints
+    report_scene_timing sram_clock_trim
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
