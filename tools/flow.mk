@@ -74,7 +74,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_DIR)/synth.v FLOW_SDC=$(FLOW_SDC) LAYOUT_DIR=
 LAYOUT_SETTINGS = threads=$(PNR_THREADS) tools=$(TOOL_VERSIONS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 # Files that the stage scripts source, which every stage's stamp counts
-LAYOUT_SOURCED := flow/corners.tcl flow/port_registers.tcl flow/reserved_tracks.tcl
+LAYOUT_SOURCED := flow/corners.tcl flow/port_registers.tcl flow/reserved_tracks.tcl flow/sram_clocks.tcl
 
 # $(call layout_stage,SCRIPT,OUTPUT STAGE,INPUT FILE)
 define layout_stage
