@@ -24,8 +24,10 @@ endef
 # hand-off files pass over for the nearest functional register. Slacks
 # counted from two registers differ by their arrival gap and by the
 # pessimism removed on the clock path that each shares with the capturing
-# register, so no fixed allowance fits. The project's files are therefore
-# read with the same choice of register (flow/reference_registers.tcl), and a
+# register, so no fixed allowance fits. scripts/port_slacks.tcl therefore
+# reads the project's files as they are and then, over them, a flattened
+# copy with the hand-off files' choice of register written in
+# (flow/reference_registers.tcl, kept as CORNER_MODE_project.sdc), and a
 # correct file agrees exactly. Since both runs share that choice, the check
 # also holds each reference to the functional register nearest the helper's
 # mean in the project's arrivals, and a spare flop fails on its own.

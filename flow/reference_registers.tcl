@@ -3,31 +3,22 @@
 # Sign-off's at_mean_arrival takes the register nearest the mean clock
 # arrival, and the spare flops (spare_c<cluster>_dff_<n>) count among them.
 # A spare flop has no function, and a metal-only change may take it, so the
-# hand-off constraints pass over spare cells and take the functional register
-# nearest the same mean. The layout and sign-off keep the helper as it is.
-namespace eval reference_registers {
-    variable wrapper {return [functional_at_mean_arrival $clock]}
-    variable choices [dict create]
-}
-
+# hand-off constraints count from the functional register nearest the same
+# mean instead. The project's constraints are read as they are, helper
+# included, and the choice is made afterwards from the words that each
+# at_mean_arrival variable holds. The layout and sign-off never see it.
 proc spare_cell {name} {
     return [regexp {^spare_c\d+_[a-z0-9]+_\d+$} $name]
 }
 
-# Sign-off's pick when it is a functional register. Otherwise the
+# Sign-off's pin when it is a functional register. Otherwise the
 # rising-edge register nearest the helper's mean at the session's corner,
 # macros, clock gates and spare cells left out, ties taken by name as the
 # helper takes them.
-proc functional_at_mean_arrival {clock} {
-    set words [::reference_registers::signoff_at_mean_arrival $clock]
-    if {[llength $words] != 4} {
-        return $words
-    }
+proc functional_reference {clock words} {
     set signoff [lindex $words 3]
-    set signoff_name [get_full_name $signoff]
     if {![spare_cell [get_full_name [$signoff instance]]]} {
-        dict set ::reference_registers::choices $clock [list $signoff_name $signoff_name]
-        return $words
+        return $signoff
     }
 
     set mean [mean_clock_arrival $clock]
@@ -50,36 +41,66 @@ proc functional_at_mean_arrival {clock} {
     if {[llength $ranked] == 0} {
         error "no functional register of $clock has an arrival"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin
-    dict set ::reference_registers::choices $clock [list $name $signoff_name]
-    return [list -clock $clock -reference_pin $pin]
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
 }
 
-# The helper defines at_mean_arrival again each time a constraint file
-# sources it, so the functional choice goes back in after every source.
-proc ::reference_registers::wrap {args} {
-    variable wrapper
-    if {[info procs ::at_mean_arrival] eq "" || [info body ::at_mean_arrival] eq $wrapper} {
-        return
+# A constraint file with its project-relative sources inlined. Commands named
+# in drop are left out, with their continuation lines.
+proc flatten_sdc {sdc {drop {}}} {
+    if {![file exists $sdc]} {
+        fail "constraints $sdc not found"
     }
-    if {[info commands ::reference_registers::signoff_at_mean_arrival] ne ""} {
-        rename ::reference_registers::signoff_at_mean_arrival ""
+    set handle [open $sdc]
+    set lines [split [read $handle] \n]
+    close $handle
+    set text ""
+    set skipping 0
+    foreach line $lines {
+        if {$skipping} {
+            set skipping [string match {*\\} $line]
+            continue
+        }
+        set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+        if {$command in $drop} {
+            set skipping [string match {*\\} $line]
+            continue
+        }
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+            append text "# from $included\n"
+            append text [flatten_sdc $included $drop]
+            continue
+        }
+        append text $line\n
     }
-    rename ::at_mean_arrival ::reference_registers::signoff_at_mean_arrival
-    proc ::at_mean_arrival {clock} $wrapper
+    return $text
 }
 
-# Constraints read with their at_mean_arrival budgets counted from functional registers
-proc read_functional_constraints {sdc} {
-    trace add execution source leave ::reference_registers::wrap
-    try {
-        read_constraints $sdc
-    } finally {
-        trace remove execution source leave ::reference_registers::wrap
+# Constraints with fixed reference registers
+# The file must have been read in this session, so that each variable set
+# from at_mean_arrival holds sign-off's words. Each {*}$variable becomes a
+# literal -clock and -reference_pin on the functional register, and the
+# helper's source line goes. Returns the flattened text and
+# {clock {chosen pin, sign-off's pin}}, pins as objects, in the order of the file.
+proc fixed_reference_constraints {sdc} {
+    set text [flatten_sdc $sdc]
+    set choices [dict create]
+    foreach {line variable clock} [regexp -all -inline -line {^[ \t]*set[ \t]+(\w+)[ \t]+\[at_mean_arrival[ \t]+(\w+)\][ \t]*$} $text] {
+        set words [set ::$variable]
+        if {[lrange $words 0 2] ne [list -clock $clock -reference_pin]} {
+            fail "$sdc: $variable holds '$words', not a reference pin of $clock"
+        }
+        set pin [functional_reference $clock $words]
+        dict set choices $clock [list $pin [lindex $words 3]]
+        set name [get_full_name $pin]
+        set reference "-clock $clock -reference_pin \[get_pins {[string map {\[ \\\[ \] \\\]} $name]}\]"
+        set text [string map [list $line\n "" "{*}\$$variable" $reference] $text]
+        if {[regexp "\\\$$variable\\M" $text]} {
+            fail "$sdc: \$$variable is used other than as {*}\$$variable"
+        }
     }
-}
-
-# {clock {chosen pin, sign-off's pin}} of the constraints read so far
-proc reference_choices {} {
-    return $::reference_registers::choices
+    regsub -all -line {^[ \t]*source[ \t]+/opt/signoff/sdc\.tcl[ \t]*\n} $text "" text
+    if {[regexp -line {^[ \t]*source[ \t].*$|at_mean_arrival|mean_clock_arrival} $text remainder]} {
+        fail "$sdc: '$remainder' is left in the hand-off constraints"
+    }
+    return [list $text $choices]
 }
