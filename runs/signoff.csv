@@ -20,19 +20,19 @@ arboga_iwf_compact,bench_egress_beats_per_cycle,1
 arboga_iwf_compact,bench_ingress_beats_per_cycle,1
 arboga_iwf_compact,bench_packets_per_cycle,0.5
 arboga_iwf_compact,bench_sop_latency_cycles,11
-arboga_iwf_compact,cell_area_um2,7941.67
+arboga_iwf_compact,cell_area_um2,7949.72
 arboga_iwf_compact,core_area_um2,19746.4
 arboga_iwf_compact,die_area_um2,41727.3
 arboga_iwf_compact,excepted_endpoints,748
 arboga_iwf_compact,exceptions,9
-arboga_iwf_compact,hold_slack_ns,0.009516
+arboga_iwf_compact,hold_slack_ns,0.00874
 arboga_iwf_compact,max_delays_ns,0.833
 arboga_iwf_compact,period_ns,0.833
-arboga_iwf_compact,power_mw,164.275
-arboga_iwf_compact,setup_slack_ns,0.047647
+arboga_iwf_compact,power_mw,164.23
+arboga_iwf_compact,setup_slack_ns,0.038398
 arboga_iwf_compact,synth_cells,37068
 arboga_iwf_compact,timed_endpoints,54914
-arboga_iwf_compact,wire_length_um,706737
+arboga_iwf_compact,wire_length_um,709355
 arboga_iwf_eco,added_cell_area_pct,0.205511
 arboga_iwf_eco,bench_egress_beats_per_cycle,1
 arboga_iwf_eco,bench_ingress_beats_per_cycle,1
