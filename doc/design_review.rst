@@ -548,8 +548,9 @@ The plan for the compact part, the 1.2 function laid out afresh in 80% of
 the 1.2 slot, was read with the kit's technology and macro views for faults
 in ordinary operation, at limits and against the budgets. The fixes below are
 what the layout does as built, which in two places differs from the plan's
-fix: the band keeps the 1.2 part's grid, and the FIFO block is one row of
-eight register files.
+fix: the band keeps the 1.2 part's grid, since a denser one cost timing for
+little drop (run 019), and the FIFO block is one row of eight register
+files.
 
 .. list-table::
    :header-rows: 1
@@ -566,18 +567,24 @@ eight register files.
        16,410 um2. Scaled by that density (1.48 times), the 1.2 part's drop
        of 1.45% would reach about 2.15%.
      - serious
-     - The denser band grid of the plan was not built, because the drop stays
-       under 2% without it. The grid is the 1.2 part's, with the M7 straps on
-       their free tracks. The placed estimate read 1.0 to 1.2% on the trial
-       floorplans, and sign-off reads 1.19% (8.3 mV) on the worst rail in
-       run 017. The FIFO block lies over the VDD bump at (100, 50) um and the
-       VSS bump at (75, 25) um. At 28 um tall it holds no whole 16 um pad,
-       so the floorplan check counts a bump as held when its centre lies
-       inside the block.
-     - Sign-off's ``ir`` (run 017, and VDD 1.19% and VSS 1.15% in run 018);
-       ``make compact-ir-estimate`` and ``compact-ir-estimate-bad``; the FIFO
-       item of ``make compact-check-floorplan-compact`` and its ``fifo`` bad
-       case (the block moved 6 rows south)
+     - The grid is the 1.2 part's, with the M7 straps on their free tracks,
+       and the drop stays under 2%: the placed estimate read 1.0 to 1.2% on
+       the trial floorplans, and sign-off reads 1.19% (8.3 mV) on the worst
+       rail. The worst drop lies at the FIFO register files' pins, which the
+       SRAM grid feeds, not in the band's cells (6.7 mV). The M8 and M9
+       straps already stand 0.08 um apart, so the one denser step left is
+       the band's rail taps on M5: a trial at half their pitch (run 019)
+       lowered the cells' drop by 13% and the worst by 0.02 points, and cost
+       16 ps of setup and 7 ps of hold, so it was not kept. The FIFO block
+       lies over the VDD bump at (100, 50) um and the VSS bump at
+       (75, 25) um. At 28 um tall it holds no whole 16 um pad, so the
+       floorplan check counts a bump as held when its centre lies inside the
+       block.
+     - Sign-off's ``ir`` (VDD 1.19% and VSS 1.15% in runs 018 and 019; the
+       trial grid in run 019); ``make compact-ir-estimate`` and
+       ``compact-ir-estimate-bad``; the FIFO item of ``make
+       compact-check-floorplan-compact`` and its ``fifo`` bad case (the block
+       moved 6 rows south)
    * - C2
      - The plan called every limit but the outline 1.2's, while (5,845 +
        18,726) / 40,831 um2 gives a starting utilization of 60.2%. The 1.2
@@ -602,9 +609,13 @@ eight register files.
        and the 10-bit index to the central hit select. Each map macro's
        clock comes from its own buffer at the channel mouth
        (``sram_buffer_at_mouth`` in ``flow/cts.tcl``), fed from the tree net
-       that arrives nearest the registers' mean. The address wire is timed
-       with the other paths into the macros. The map reads against the 1.2
-       part's are in the table below.
+       that arrives nearest the registers' mean on the placement estimate.
+       That estimate left the routed map clocks 23 to 46 ps early (run 018),
+       so the route stage measures them on the global routes and puts one or
+       two delay cells ahead of each buffer (``sram_clock_trim``,
+       ``flow/sram_clocks.tcl``, run 019). The address wire is timed with the
+       other paths into the macros. The map reads against the 1.2 part's are
+       in the table below.
      - ``make compact-map-read-compare``; ``make compact-clock-report``;
        sign-off's ``slack``
    * - C4
@@ -634,7 +645,7 @@ eight register files.
        on the west edge) and ``pitch`` (an M6 pin one track off) bad cases
 
 The map reads were measured on sign-off's slow-corner parasitics in mode
-``func`` (``make compact-map-read-compare``, run 018). Lateness is the late
+``func`` (``make compact-map-read-compare``, runs 018 and 019). Lateness is the late
 arrival at the eight map macros' clock pins against the mean late arrival
 at the ``clk`` registers, and the slack is the worst setup slack of the
 paths that start at a map macro, all of which end at ``u_lookup.hit_profile``
@@ -652,11 +663,14 @@ which keeps the 1.2 layout of the macros and their clocks.
      - 269.5 ps
      - +23.8 to +43.6 ps
      - 80.2 ps
-   * - Compact part
+   * - Compact part, run 018 (tapped on the placement estimate)
      - 289.1 ps
      - -46.4 to -23.4 ps
      - 79.4 ps
+   * - Compact part, run 019 (trimmed on the global routes)
+     - 290.5 ps
+     - -8.8 to +14.7 ps
+     - 74.6 ps
 
-The buffers at the mouths clock the map macros 23 to 46 ps ahead of the
-registers rather than at their mean, and the read keeps the 1.2 part's
-slack within 1 ps.
+Trimmed, the map clocks lie within 15 ps of the register mean, and the read
+keeps 74.6 ps, 5.6 ps less than the 1.2 part's.

@@ -511,7 +511,7 @@ synthesized netlist, so it is a part for a new slot and not a drop-in for the
 ``build/arboga_iwf_compact/views/``. ``make compact-compact-handoff`` runs
 the acceptance checks of the 1.2 part's views on them, except the pin table
 and the LEF compare, which belong to the 1.2 slot. The 1.2 GHz part and the
-1.3 GHz grade stay as released. Figures in this section are from run 018
+1.3 GHz grade stay as released. Figures in this section are from run 019
 unless marked otherwise.
 
 .. list-table::
@@ -532,7 +532,7 @@ unless marked otherwise.
 
 .. figure:: images/placement_compact.png
 
-   Placement of the compact part's ``6_final.def`` (run 018), drawn by
+   Placement of the compact part's ``6_final.def`` (run 019), drawn by
    ``make compact-compact-image``: the macro row under the north edge, the
    FIFO block in the band, spare clusters in black.
 
@@ -597,10 +597,10 @@ What differs:
   at (75, 25) um.
 - Clock insertion. The ``clk`` tree is the part's own, and its mean
   insertion at the registers is later than the 1.2 part's at every corner
-  (16.8 ps at SS), which the chip's tree must allow for in this slot. These
+  (18.4 ps at SS), which the chip's tree must allow for in this slot. These
   are mid-way arrivals with our own extraction of the routed database
   (``make compact-clock-insertion``, which holds each corner within 10 ps of
-  the figure below):
+  run 018's 270.7, 196.3 and 154.7 ps):
 
 .. list-table::
    :header-rows: 1
@@ -610,20 +610,23 @@ What differs:
      - Compact part (mean)
    * - SS
      - 253.9 ps
-     - 270.7 ps
+     - 272.3 ps
    * - TT
      - 185.2 ps
-     - 196.3 ps
+     - 197.4 ps
    * - FF
      - 147.0 ps
-     - 154.7 ps
+     - 155.5 ps
 
-At SS the ``clk`` registers' clock pins see arrivals from 233.1 to
-320.4 ps, and the 1,062 port registers lie within 22.3 ps of the mean (at
+At SS the ``clk`` registers' clock pins see arrivals from 235.7 to
+319.2 ps, and the 1,062 port registers lie within 22.4 ps of the mean (at
 most 30 ps). The ``mgmt_clk`` mean
-is 147.8 ps against 144.3 ps. The 20 SRAM clock pins arrive from 85.4 ps
-before to 14.8 ps after the register mean, against 35.4 ps before to 41.4 ps
+is 150.0 ps against 144.3 ps. The 20 SRAM clock pins arrive from 87.3 ps
+before to 17.1 ps after the register mean, against 35.4 ps before to 41.4 ps
 after on the 1.2 part's frozen database (``make compact-clock-report``).
+The earliest are the FIFO register files'; the eight map macros' clocks,
+trimmed on the global routes, lie within 15 ps of the mean on sign-off's
+parasitics.
 
 - The port budgets' reference registers. Each constraint file counts the
   budgets from the functional register nearest the mean arrival at its
@@ -636,19 +639,19 @@ after on the 1.2 part's frozen database (``make compact-clock-report``).
      - ``clk`` reference
      - ``mgmt_clk`` reference
    * - SS
-     - ``u_parser.pin_data[78]``
-     - ``u_mgmt.g_staging[1].staged_word[24]``
+     - ``u_parser.near_held[48][5]``
+     - ``u_mgmt.g_staging[2].staged_word[24]``
    * - TT
-     - ``u_builder.merge_empty[3]``
-     - ``u_mgmt.g_staging[1].staged_word[29]``
+     - ``u_fifo.gen_entry[6].parse_word[6]``
+     - ``u_mgmt.g_staging[2].staged_word[20]``
    * - FF
-     - ``u_realign.inner_data[136]``
-     - ``u_mgmt.g_staging[1].staged_word[23]``
+     - ``u_regs.g_count[1].frames[5]``
+     - ``u_mgmt.port_addr[6]``
 
 - IR drop. Sign-off measured 1.19% on VDD (8.3 mV) and 1.15% on VSS at
-  164.3 mW, against 1.45% and 1.36% for the 1.2 part in release 1.4. The
-  band's grid is the 1.2 part's, since the drop stays under 2% without a
-  denser one.
+  164.2 mW, against 1.45% and 1.36% for the 1.2 part in release 1.4. The
+  band's grid is the 1.2 part's: the drop stays under 2% with it, and a
+  denser one cost timing for 0.02 points of drop (run 019).
 - Spare cells: 27 clusters, 432 cells and 50.4 um2, against 50 clusters and
   800 cells, with the farthest logic cell 20.5 um from a cluster.
 - Every view, since the part is laid out afresh: ``arboga_iwf.gds``,
