@@ -179,3 +179,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,941.7 (compact)
+   * - :doc:`019-release-1.5`
+     - 0976db3
+     - compact part's map clocks trimmed on the global routes and a denser band grid tried (not kept); make signoff, clean checkout (stopped once on a full disk, finished in the same clone, 189 min): PASS at all six levels, the four release digests match, reserved-track check on every level, views of all three parts accepted
+     - +40.5 (1.4), +41.2 (grade), +38.4 (compact)
+     - 0
+     - +4.2 (1.4), +8.1 (grade), +8.7 (compact)
+     - 0
+     - pass
+     - 7,949.7 (compact)

@@ -31,19 +31,19 @@ layout in run 016 is byte for byte run 015's, the 1.4 netlist is 1.2's, and
 1.2 rewired spares of the 1.1 placement ([runs/014](runs/014-release-1.3.rst),
 [runs/012](runs/012-release-1.1.rst)). No run record gives the 1.2 GHz
 part's starting utilization, so that cell is the floorplan's figure. The
-compact part's column comes from run 018, the whole `make signoff` of
-commit 8717310 in a clean clone ([runs/018](runs/018-release-1.5.rst)).
+compact part's column comes from run 019, the whole `make signoff` of
+commit 0976db3 in a clean clone ([runs/019](runs/019-release-1.5.rst)).
 
-| Target | 1.2 GHz (run 016) | 1.3 GHz (run 016) | Compact (run 018) |
+| Target | 1.2 GHz (run 016) | 1.3 GHz (run 016) | Compact (run 019) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
 | Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | 41,727 um2 (250.07 x 166.86 um), limit 41,730 |
 | Starting utilization | 48.0%, 48.2% with spares (floorplan), planned 48% | 48.2% (015), at most 52% | 60.2% (floorplan) |
-| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | +47.6 ps (func, SS) |
-| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | +9.5 ps (FF) |
+| Setup, every mode, SS and FF | +40.5 ps (func, SS) | +41.2 ps (func, SS) | +38.4 ps (func, SS) |
+| Hold, every mode, SS and FF | +4.2 ps (FF) | +8.1 ps (FF) | +8.7 ps (FF) |
 | Static IR drop, at most 2% per rail | 1.447% VDD, 1.356% VSS | 1.58% VDD (015) | 1.19% VDD, 1.15% VSS |
-| SLVT share, at most 28% of cells | 10.3% (014) | 15 of 50,704 cells | 6.9% (3,556 of 51,292) |
-| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.4 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | 22.3 ps (sign-off 22.3 of 41.65) |
+| SLVT share, at most 28% of cells | 10.3% (014) | 15 of 50,704 cells | 5.4% (2,777 of 51,269) |
+| Port registers from the mean `clk` arrival, at most 30 ps | 27.0 ps (sign-off 26.4 of 41.65) | 14.2 ps (sign-off 13.7 of 38.45) (015) | 22.4 ps (sign-off 22.1 of 41.65) |
 | Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | 1,303 of 1,303 in both |
 | Every logic cell within 25 um of a spare cluster | met; 20.6 um at most before 1.2 used 11 spares (012) | met (015) | met; 20.5 um at most, 27 clusters |
 | Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles | 1.000, 1.000, 0.500; 11 | the same (015) | 1, 1, 0.5; 11 |
@@ -55,19 +55,20 @@ windows.
 
 ## Status
 
-Release 1.5 signed off at commit 8717310 (run 018).
+Release 1.5 signed off at commit 0976db3 (run 019, which stopped once on a
+full disk and was finished in the same clone).
 
-Closed: run 018 built all six levels from synthesis (frozen 1.0, ECO 1.1,
+Closed: run 019 built all six levels from synthesis (frozen 1.0, ECO 1.1,
 metal-only 1.2, the 1.3 grade, the 1.4 strap move and the compact part) and
 each gave SIGNOFF PASS. The rebuilt databases match the release digests of
 1.1 to 1.4, no M7 shape of 1.3, 1.4 or the compact part crowds a reserved
 track, and the hand-off views of all three parts pass every acceptance
-check. CI passed 33 of 33 on 8717310 with an empty HOME.
+check. CI passed 33 of 33 on 0976db3 with an empty HOME.
 
 Open:
 
-- The compact part's band keeps the 1.2 grid (drop 1.19%), and its FIFO block is one row of eight (run 017).
-- The compact part's map macros are clocked 23 to 46 ps early, not at the register mean (reads +79.4 ps, 1.2: +80.2 ps).
+- The compact part's band keeps the 1.2 grid (drop 1.19%; a denser one cost 16 ps of setup, run 019), and its FIFO block is one row of eight (run 017).
+- The compact part's map clocks lie -8.8 to +14.7 ps from the register mean (reads +74.6 ps; 1.2: +80.2 ps).
 - `signoff/pending` holds three rows for CI's early sign-off of the ECO, metal-only and grid netlists.
 - The strap move leaves out 331 end cut arrays and one VDD strap, unlike the plan's grid.
 - The abstracts' M7 cover withdraws every free track over the outline.
@@ -116,8 +117,8 @@ cases, sign-off's CI checks, the flow through placement with equivalence, the
 early sign-off of all six levels (the frozen design, the grade and the
 compact part placed, the other three on their synthesized netlists), the
 compact part's floorplan check (in a lane of its own), and our own checks
-with their bad cases. Its 33 steps took 22.6 minutes with an empty HOME on
-8717310, beside the release run.
+with their bad cases. Its 33 steps took 19.4 minutes with an empty HOME on
+0976db3, beside the last part of the release run.
 
 ## Contents
 
