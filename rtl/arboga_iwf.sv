@@ -225,6 +225,8 @@ module arboga_iwf #(
     logic         header_desc_spare_copy;
 
     // realigned beats to the merge stage
+    logic         inner_first;
+    logic         inner_waiting;
     logic         inner_take;
     logic         inner_valid;
     logic [511:0] inner_data;
@@ -306,6 +308,8 @@ module arboga_iwf #(
         .align_desc_header_words (align_desc_header_words),
         .align_desc_inner_length (align_desc_inner_length),
         .inner_take              (inner_take),
+        .inner_first             (inner_first),
+        .inner_waiting           (inner_waiting),
         .inner_valid             (inner_valid),
         .inner_data              (inner_data),
         .inner_sop               (inner_sop),
@@ -335,6 +339,8 @@ module arboga_iwf #(
         .header_desc_ttl_select       (header_desc_ttl_select),
         .header_desc_spare_copy       (header_desc_spare_copy),
         .inner_take                   (inner_take),
+        .inner_first                  (inner_first),
+        .inner_waiting                (inner_waiting),
         .inner_valid                  (inner_valid),
         .inner_data                   (inner_data),
         .inner_sop                    (inner_sop),

@@ -25,6 +25,8 @@ module iwf_builder (
     input  logic         header_desc_spare_copy,
 
     output logic         inner_take,
+    input  logic         inner_first,
+    input  logic         inner_waiting,
     input  logic         inner_valid,
     input  logic [511:0] inner_data,
     input  logic         inner_sop,
@@ -78,11 +80,16 @@ module iwf_builder (
     logic send_header;
     logic send_inner;
 
-    assign header_due  = inner_valid && inner_sop && inner_forward && !header_sent;
-    assign send_header = !stall && header_due && b2_valid;
-    assign send_inner  = !stall && inner_valid && !header_due && (!inner_sop || inner_forward || b2_valid);
-    assign b2_taken    = send_header || (send_inner && inner_sop && !inner_forward);
-    assign inner_take  = send_inner;
+    // A header beat goes once its frame's first inner beat is in the realigner's register, even while
+    // that beat waits for the frame's end beat, or in the cycle that the beat loads into an empty register.
+    logic header_ready;
+
+    assign header_ready = (inner_valid || inner_waiting) && inner_sop && inner_forward;
+    assign header_due   = !header_sent && (header_ready || inner_first);
+    assign send_header  = !stall && header_due && b2_valid;
+    assign send_inner   = !stall && inner_valid && !header_due && (!inner_sop || inner_forward || b2_valid);
+    assign b2_taken     = send_header || (send_inner && inner_sop && !inner_forward);
+    assign inner_take   = send_inner;
 
     // B1: fields and checksum partial sums
     logic        b1_valid;
@@ -213,7 +220,7 @@ module iwf_builder (
     end
 
     // M: header beat
-    // The version, IHL and TOS word joins the checksum here, after the first inner beat is registered.
+    // The version, IHL and TOS word joins the checksum here, with the frame's first inner beat in hand.
     logic [15:0]  first_word;
     logic [15:0]  checksum;
     logic [47:0]  inner_dmac;
@@ -260,10 +267,18 @@ module iwf_builder (
     always_ff @(posedge clk) begin
         if (core_reset) begin
             merge_valid <= 1'b0;
-            header_sent <= 1'b0;
         end else if (!stall) begin
             merge_valid <= merge_load;
-            header_sent <= send_header;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            header_sent <= 1'b0;
+        end else if (send_header) begin
+            header_sent <= 1'b1;
+        end else if (send_inner && inner_sop) begin
+            header_sent <= 1'b0;
         end
     end
 

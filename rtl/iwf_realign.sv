@@ -28,6 +28,8 @@ module iwf_realign #(
     input  logic [15:0]  align_desc_inner_length,
 
     input  logic         inner_take,
+    output logic         inner_first,
+    output logic         inner_waiting,
     output logic         inner_valid,
     output logic [511:0] inner_data,
     output logic         inner_sop,
@@ -106,6 +108,8 @@ module iwf_realign #(
     logic skip_step;
     logic shift_step;
     logic drain_step;
+    logic drain_pair;
+    logic drain_end;
     logic shift_final;
     logic shift_drain;
 
@@ -115,6 +119,8 @@ module iwf_realign #(
     assign shift_step      = !stall && active && frame_forward && !skip_pending && !draining && held_valid
                              && inner_free && (held_eop || fifo_valid);
     assign drain_step      = !stall && draining && held_valid;
+    assign drain_pair      = drain_step && !held_eop && fifo_valid && fifo_eop;
+    assign drain_end       = drain_step && (held_eop || drain_pair);
 
     // The next descriptor is taken with the last output beat of a frame, so its select is ready for the
     // following cycle. A frame that ends early as ERROR starts the next one a cycle later.
@@ -127,13 +133,13 @@ module iwf_realign #(
     assign shift_final = held_eop || (fifo_eop && (fits || fifo_short));
     assign shift_drain = !held_eop && fits && !fifo_eop;
 
-    // The end beat of a shifted frame is taken from the read port together with the held beat, and the
-    // register is then left empty for a cycle because the port can't show the following beat yet.
+    // The end beat of a shifted or drained frame is taken from the read port together with the held beat,
+    // and the register is then left empty for a cycle because the port can't show the following beat yet.
     logic held_consumed;
     logic fifo_dropped;
 
     assign held_consumed   = unmodified_step || skip_step || shift_step || drain_step;
-    assign fifo_dropped    = shift_step && !held_eop && shift_final;
+    assign fifo_dropped    = (shift_step && !held_eop && shift_final) || drain_pair;
     assign fifo_take       = !stall && fifo_valid && (held_consumed || !held_valid);
     assign align_desc_take = start;
 
@@ -214,7 +220,7 @@ module iwf_realign #(
             end
             if (shift_step) begin
                 draining <= shift_drain;
-            end else if (drain_step && held_eop) begin
+            end else if (drain_end) begin
                 draining <= 1'b0;
             end
         end
@@ -322,6 +328,12 @@ module iwf_realign #(
         end
     end
 
+    // Header timing for the builder. A frame's first inner beat loads in this cycle into an empty
+    // register, or the register holds a last beat that waits for its frame's end beat.
+    assign inner_first   = !stall && active && frame_forward && !skip_pending && !draining && held_valid
+                           && !inner_valid && (held_eop || fifo_valid) && first_pending;
+    assign inner_waiting = draining;
+
     // output register
     logic inner_load;
     logic inner_clk;
@@ -344,7 +356,7 @@ module iwf_realign #(
             inner_valid <= 1'b0;
         end else if (inner_load) begin
             inner_valid <= !(shift_step && shift_drain);
-        end else if (drain_step && held_eop) begin
+        end else if (drain_end) begin
             inner_valid <= 1'b1;
         end else if (inner_take) begin
             inner_valid <= 1'b0;
@@ -364,7 +376,7 @@ module iwf_realign #(
             inner_eop     <= shift_final || shift_drain;
             inner_empty   <= kept_empty;
             inner_disp    <= ((shift_final && !fits) || (held_eop ? held_abort : fifo_abort)) ? ERROR : FORWARD;
-        end else if (drain_step && held_eop && held_abort) begin
+        end else if (drain_end && (held_eop ? held_abort : fifo_abort)) begin
             inner_disp <= ERROR;
         end
     end
