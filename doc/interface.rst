@@ -148,6 +148,7 @@ Streaming ports
 A beat moves when valid and ready are both high at a rising ``clk`` edge.
 ``in_ready`` may fall whether or not ``in_valid`` is high. Once ``out_valid``
 is high, it stays high and the beat stays unchanged until the beat is taken.
+The upstream may change or withdraw a beat that has not been taken.
 ``out_ready`` may be held low until ``out_valid`` rises: the egress register
 fills whenever it is empty.
 
@@ -157,9 +158,13 @@ upstream may otherwise send beats back to back. Beats outside a frame are
 dropped, and a start inside an open frame ends that frame (see :doc:`plan`).
 
 With ``out_ready`` held high and no earlier frame still waiting in the queue,
-a start of frame leaves 11 cycles after it was accepted (at most 16 are
-allowed). Frames that grow on the output, sent back to back, arrive faster
-than the egress can send them and wait in the queue. The slice sustains one beat a cycle in and
+``out_sop`` is taken at the 11th rising ``clk`` edge after the edge that
+accepted ``in_sop`` (at most 16 are allowed), when the frame's second and
+third beats follow its first back to back. A pause before either delays the
+start by the pause.
+
+Frames that grow on the output, sent back to back, arrive faster than the
+egress can send them and wait in the queue. The slice sustains one beat a cycle in and
 out, and one frame every two cycles, when every frame is two beats in and two
 beats out.
 
@@ -375,8 +380,10 @@ When requests meet
        keeps the profile fields it read, however long it waits in the queue.
    * - A register write (endpoint, MAC, ``ENCAP``) and frames in flight
      - Endpoint matching uses the value when the frame's first beat is
-       parsed, and the header uses the values when it is built. For frames
-       in flight during the access the order is free.
+       parsed. ``ENCAP``'s TTL and the source endpoint address are read when
+       the builder takes the frame's descriptor, and the other registers when
+       its header beat is sent. For frames in flight during the access the
+       order is free for each of these reads.
    * - A counter read and a frame ending
      - The read returns the count at the cycle in which the core takes the
        access. The order against a frame ending in the same few cycles is
@@ -384,11 +391,16 @@ When requests meet
    * - A register access and a core reset
      - The access waits and is carried out once the map clear is done.
        Table writes and register writes are repeated harmlessly, and a read
-       returns the value after the reset.
+       returns the value after the reset. An access that the core had
+       already carried out when the reset took effect is not repeated: its
+       ``reg_ack`` can still come within three ``mgmt_clk`` cycles, the reset
+       undoes its write, and a read returns the value from before the reset.
    * - A register access and a management reset
      - The access is dropped without ``reg_ack``. The core cancels it if it
        was still waiting, and finishes it if it had started. The next access
-       can start eight ``mgmt_clk`` cycles after the reset at the earliest. A
+       can start eight ``mgmt_clk`` cycles after the port's synchronized
+       reset ends, at the eleventh ``mgmt_clk`` edge after ``mgmt_rst_n``
+       rises at the earliest. A
        host that still holds ``reg_req`` when the reset ends has its access
        carried out then, as a new one.
    * - ``out_ready`` falling while a beat is in flight to the egress
@@ -414,12 +426,13 @@ Resets at the ports
      - 0
      - unaffected
    * - ``reg_ack``
-     - 0 until the waiting access is done
+     - 0 until the waiting access is done (except such an acknowledge)
      - 0
    * - ``reg_rdata``
      - unaffected
      - 0
 
 After ``rst_n`` rises, the map clear takes 256 cycles plus the synchronizer's
-two, and ``in_ready`` rises after it. An upstream may offer a beat in the
+two. ``in_ready`` rises at the 259th rising ``clk`` edge after ``rst_n``
+rises, so a beat is first taken at the 260th. An upstream may offer a beat in the
 first cycle after a reset ends; it is taken once ``in_ready`` rises.

@@ -21,7 +21,7 @@ of N bytes takes ``ceil(N/64)`` beats, and its last beat carries
 ``empty = 64*beats - N``, the number of unused bytes at the low end. Byte
 offsets below count from the first byte of the frame (destination MAC). Bytes
 at or beyond the end of the frame read as zero wherever the parser looks at
-them.
+them. Frames at both ports exclude the Ethernet FCS.
 
 Recognition
 ~~~~~~~~~~~
@@ -215,8 +215,9 @@ Header built for FORWARD
 
 The output frame is one header beat of exactly 64 bytes followed by the L
 inner bytes, the first of them at output byte 64. The profile row is the one
-read for this frame at its lookup. The registers are read when the header is
-built.
+read for this frame at its lookup. ``ENCAP``'s TTL and the source endpoint
+address are read when the builder takes the frame's descriptor, and the other
+registers when its header beat is sent.
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +554,11 @@ and ``out_valid`` are low, frames in flight are lost (a frame on the egress
 port may stop without ``out_eop``), the counters and registers return to their
 reset values, and the map clear runs once ``rst_n`` rises. A register request
 that is in flight waits, and is carried out once the clear is done. Every core
-operation is idempotent, so doing it again is harmless. The management side
-keeps its state.
+operation is idempotent, so doing it again is harmless. An access that the
+core had already carried out when the reset took effect is not repeated: its
+``reg_ack`` can still come within three ``mgmt_clk`` cycles, the reset undoes
+its write, and a read returns the value from before the reset. The management
+side keeps its state.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
