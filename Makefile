@@ -30,15 +30,19 @@ RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 SYNTH_RTL_FILES = $(RTL_FILES)
 SYNTH_INPUTS = $(SYNTH_RTL_FILES) tools/synth.tcl scripts/sweep_netlist.py $(SYNTH_SDC) $(SDC_INCLUDES)
 
-# Speed grade: empty for the 1.2 GHz part, fast for the 1.3 GHz grade, which
-# builds the same stages in a folder of its own (fast/grade.mk).
+# Part: empty for the frozen level, slot for the 1.2 GHz part, fast for the
+# 1.3 GHz grade and compact for the compact part, each of which builds the
+# same stages in a folder of its own (slot/grade.mk, fast/grade.mk,
+# compact/grade.mk).
 GRADE ?=
-ifeq ($(GRADE),fast)
+ifeq ($(GRADE),slot)
+include slot/grade.mk
+else ifeq ($(GRADE),fast)
 include fast/grade.mk
 else ifeq ($(GRADE),compact)
 include compact/grade.mk
 else ifneq ($(GRADE),)
-$(error GRADE is empty, fast or compact, not $(GRADE))
+$(error GRADE is empty, slot, fast or compact, not $(GRADE))
 endif
 
 # Stages rerun on content, not on time: each keeps a stamp of its inputs'
@@ -50,7 +54,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-fast early-compact compact-floorplan-checks ci signoff own-checks handoff
+.PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-slot early-fast early-compact compact-floorplan-checks ci signoff own-checks handoff
 .PHONY: release-digests release-digests-bad fast-signoff signoff-ci check-files check-cases clean FORCE
 FORCE:
 
@@ -69,9 +73,14 @@ include flow/docs.mk
 include flow/strap_image.mk
 include flow/ir.mk
 
+# The 1.2 GHz part's stages and checks, from the 1.2 netlist:
+# make slot-floorplan, slot-place, slot-gds and so on
+ifeq ($(GRADE),)
+slot-%: metal-synth
+	$(MAKE) GRADE=slot $*
+
 # The 1.3 GHz grade's stages and checks, from the patched copy:
 # make fast-synth, fast-place, fast-gds and so on
-ifeq ($(GRADE),)
 fast-%: metal-source
 	$(MAKE) GRADE=fast $*
 
@@ -118,6 +127,10 @@ early-metal: $(METAL_SYNTH_DIR)/synth.v
 early-grid: $(METAL_SYNTH_DIR)/synth.v
 	$(call early_signoff,$(GRID_SIGNOFF_CONFIG),$<,$(GRID_SIGNOFF_OUT))
 
+# The 1.2 GHz part starts from the same netlist.
+early-slot: $(METAL_SYNTH_DIR)/synth.v
+	$(call early_signoff,signoff/$(DESIGN)_slot.toml,$<,build/signoff/$(DESIGN)_slot)
+
 # The grade and the compact part are placed in CI, so their early checks
 # take their placed DEFs, taps and chains.
 early-fast: fast-early
@@ -133,30 +146,30 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT).ci
 
 # What CI runs on every landing
-ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-eco early-metal early-grid early-fast early-compact check-floorplan check-floorplan-bad compact-floorplan-checks reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
+ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-slot early-fast early-compact check-floorplan check-floorplan-bad compact-floorplan-checks reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
 
 # The whole sign-off, in branches side by side at pinned thread counts.
-# The 1.2 chain: every stage to GDS, the sign-off command and the checks of
-# our own on the final database, then the same for the ECO on top of it, for
-# the metal-only change on top of that, and for the strap move on top of
-# that, with the rebuilt 1.1 and 1.2 databases held to their release digests
-# before the strap move starts. Beside it, the compact part, laid out from the
-# 1.2 netlist at 4 threads. Then the 1.3 GHz grade, whose [frozen] start is
-# the metal-only DEF, beside the compact part's hand-off acceptance, whose
-# bad cases read that database too; last the 1.3 and 1.4 digests and the
-# reserved tracks of every level. Each branch's output is also kept in
+# First the frozen level (every stage to GDS, the sign-off command, the views
+# and the checks of our own on the final database) beside the 1.2 GHz part's
+# layout and the compact part's, both from the 1.2 netlist at 4 threads. The
+# 1.2 GHz part's sign-off and hand-off then read the frozen level's database
+# and views. Then the 1.3 GHz grade, whose [frozen] start is the 1.2 GHz
+# part's DEF, beside the compact part's hand-off acceptance, whose bad cases
+# read that database too; last the grade's cover against the 1.2 GHz part's
+# and the reserved tracks of every level. Each branch's output is also kept in
 # build/signoff/logs. SIGNOFF OPEN (every miss listed in signoff/pending)
 # passes; RECORD=1 renews runs/signoff.csv but for the compact part's rows.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_LOGS := build/signoff/logs
 
-.PHONY: signoff-chain signoff-compact signoff-fast signoff-compact-handoff
+.PHONY: signoff-frozen signoff-slot signoff-slot-layout signoff-compact signoff-fast signoff-compact-handoff slot-compare-cover
 
 signoff:
 	$(MAKE) -j 1 metal-synth
-	$(MAKE) -j 2 signoff-branch-chain signoff-branch-compact
+	$(MAKE) -j 3 PNR_THREADS=4 signoff-branch-frozen signoff-branch-slot-layout signoff-branch-compact
+	$(MAKE) -j 1 signoff-branch-slot
 	$(MAKE) -j 2 signoff-branch-fast signoff-branch-compact-handoff
-	$(MAKE) -j 1 later-digests later-digests-bad grid-compare-cover
+	$(MAKE) -j 1 slot-compare-cover
 	$(MAKE) -j 1 reserved-tracks-released check-reserved-tracks-bad
 
 # One branch, its sub-makes one job at a time
@@ -164,15 +177,17 @@ signoff-branch-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j 1 signoff-$* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log
 
-signoff-chain: gds power-sources views
+signoff-frozen: gds power-sources views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff metal-signoff
-	$(MAKE) release-digests release-digests-bad
-	$(MAKE) metal-abstract grid-signoff grid-clock handoff grid-compare-lef
 
-# The compact part's sign-off runs beside the chain's, so it leaves
-# runs/signoff.csv to the chain and checks its figures against the rows
+signoff-slot-layout: slot-gds slot-views
+
+signoff-slot:
+	$(MAKE) slot-release
+
+# The compact part's sign-off runs beside the others, so it leaves
+# runs/signoff.csv to them and checks its figures against the rows
 # committed there.
 signoff-compact:
 	$(MAKE) compact-release RECORD=
@@ -180,6 +195,19 @@ signoff-compact:
 signoff-fast: fast-signoff
 
 signoff-compact-handoff: compact-compact-handoff
+
+# The grade's abstract against the 1.2 GHz part's: the same outline, pins,
+# layers and M7 cover
+slot-compare-cover:
+	$(MAKE) compare-lef-cover compare-lef-cover-bad VIEWS_DIR=build/$(DESIGN)_slot/views \
+	  GRADE_LEF=build/$(DESIGN)_slot/views/$(DESIGN).lef TRACKS_DEF=build/$(DESIGN)_slot/layout/6_final.def \
+	  COVER_LEF=build/$(DESIGN)_fast/views/$(DESIGN).lef
+
+# Releases 1.1 to 1.4: the ECO, the metal-only change and the strap move on
+# the frozen database, which commit 0976db3 builds and signs off. make signoff
+# no longer runs the targets from here to own-checks, nor early-eco,
+# early-metal, early-grid, eco, metal and grid, since the 1.2 GHz part is now
+# laid out afresh (slot/grade.mk). They stay for that commit's databases.
 
 # Release digests
 # The 1.1 check is the metal stage's start (metal-digest), which make signoff

@@ -31,13 +31,14 @@ judge-route: $(LAYOUT_DIR)/4_cts.odb
 	  || { tail -5 $(LAYOUT_DIR)/logs/judge_route.log; exit 1; }
 	@grep "^judged_route\|GRT-9010" $(LAYOUT_DIR)/logs/judge_route.log
 
-# Thread counts pinned for the branch that make signoff runs beside the 1.2
-# chain; the layout at 4 threads is the one at 8 to the byte (run 018).
+# Thread counts pinned for the branch that make signoff runs beside the
+# frozen level and the 1.2 GHz part; the layout at 4 threads is the one at 8
+# to the byte (run 018).
 override PNR_THREADS := 4
 override SIGNOFF_CORES := 4
 
-# The 1.2 function: the frozen RTL with the three patches, as the metal-only
-# level and the grade build it, for the equivalence proof and the checks'
+# The 1.2 function: the frozen RTL with the three patches, as the 1.2 GHz
+# part and the grade build it, for the equivalence proof and the checks'
 # testbenches
 COMPACT_SOURCE := build/$(DESIGN)_metal/src
 SYNTH_RTL_FILES = $(addprefix $(COMPACT_SOURCE)/,$(RTL_FILES))
@@ -52,11 +53,11 @@ INSERTION_TARGETS := SS:270.7 TT:196.3 FF:154.7
 
 # The hand-off netlist against sign-off's final netlist of the part; the 1.2
 # netlist that the layout starts from, with no scan chains or clock tree,
-# must fail against it. The GDS of the 1.2 part's metal-only level must fail
-# against the part's netlist.
+# must fail against it. The GDS of the 1.2 GHz part must fail against the
+# part's netlist.
 HANDOFF_SIGNOFF_NETLIST := $(SIGNOFF_OUT)/layout/final.v
 FROZEN_SIGNOFF_NETLIST := $(SYNTH_DIR)/synth.v
-OTHER_GDS := build/$(DESIGN)_metal/layout/7_metal.gds
+OTHER_GDS := build/$(DESIGN)_slot/layout/6_final.gds
 
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
@@ -64,9 +65,9 @@ FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 
 # The part's sign-off: layout to GDS, its feed points as committed, the views,
 # the sign-off command, the checks of our own and the equivalence of the
-# hand-off netlist. The views' acceptance (compact-handoff) needs the 1.2
-# metal-only database for two of its bad cases, so make signoff runs it after
-# the 1.2 chain.
+# hand-off netlist. The views' acceptance (compact-handoff) needs the 1.2 GHz
+# part's database for two of its bad cases, so make signoff runs it after
+# that part's.
 release: gds views compact-power-sources
 	@git diff --quiet -- $(COMPACT_POWER_SOURCES) || { echo "$(COMPACT_POWER_SOURCES) is stale: commit the regenerated feed points"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
@@ -91,14 +92,13 @@ compact-handoff: views
 	$(MAKE) check-views handoff-acceptance
 	$(MAKE) map-read-compare
 
-# The map reads beside the 1.2 part's, read on the strap move's database,
-# which keeps the 1.2 layout of the macros and their clocks
+# The map reads beside the 1.2 GHz part's
 .PHONY: map-read-compare
 
 map-read-compare:
 	$(MAKE) map-read
-	$(MAKE) map-read MAP_READ_DB=build/$(DESIGN)_grid/layout/8_grid.odb \
-	  MAP_READ_SPEF=build/signoff/$(DESIGN)_grid/parasitics/SS.spef MAP_READ_REPORT=$(CHECKS_DIR)/map_read_1.2.txt
+	$(MAKE) map-read MAP_READ_DB=build/$(DESIGN)_slot/layout/6_final.odb \
+	  MAP_READ_SPEF=build/signoff/$(DESIGN)_slot/parasitics/SS.spef MAP_READ_REPORT=$(CHECKS_DIR)/map_read_1.2.txt
 
 # Placement picture of the part, for its run record and integration notes
 .PHONY: compact-image

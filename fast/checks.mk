@@ -9,7 +9,7 @@ FLOORPLAN_REFERENCE := build/$(DESIGN)/layout/2_floorplan.def
 FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(FAST_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE)
 SPARES_CHECK_OPTIONS = --grade $(GRADE_TCL)
 
-# Testbenches of the patched copy, which the metal-only change simulates too
+# Testbenches of the patched copy
 CHECKS_TESTS := $(FAST_SOURCE)/tests
 
 $(CHECKS_TESTS)/scan/% $(CHECKS_TESTS)/reset_x/%: $(FAST_SOURCE)/patched ;

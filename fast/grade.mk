@@ -7,7 +7,7 @@ BUILD := build/$(DESIGN)_fast
 SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
 
-# The patched copy that the metal-only change also builds from
+# The patched copy of the 1.2 function, which the 1.2 GHz part builds from too
 FAST_SOURCE := build/$(DESIGN)_metal/src
 SYNTH_RTL_FILES = $(addprefix $(FAST_SOURCE)/,$(RTL_FILES))
 
@@ -36,14 +36,15 @@ INSERTION_TARGETS := SS:253.9 TT:185.2 FF:147.0
 # The grade's views against sign-off's netlist of the grade, the 1.2 part's
 # must fail against them, and its abstract against the 1.2 part's.
 HANDOFF_SIGNOFF_NETLIST := $(SIGNOFF_OUT)/layout/final.v
-FROZEN_SIGNOFF_NETLIST := build/signoff/$(DESIGN)_metal/layout/final.v
-OTHER_GDS := build/$(DESIGN)_metal/layout/7_metal.gds
+FROZEN_SIGNOFF_NETLIST := build/signoff/$(DESIGN)_slot/layout/final.v
+OTHER_GDS := build/$(DESIGN)_slot/layout/6_final.gds
+RELEASED_LEF := build/$(DESIGN)_slot/views/$(DESIGN).lef
 
 grade-handoff: views
 	$(MAKE) check-views handoff-acceptance compare-lef compare-lef-bad
 
-# The grade's whole sign-off, after the 1.2 part's metal-only level, whose
-# database its outline and pins are held to: layout to GDS, the sign-off
+# The grade's whole sign-off, after the 1.2 GHz part, whose database its
+# outline and pins are held to: layout to GDS, the sign-off
 # command, the checks of our own, the hand-off views and their acceptance.
 # The grade shares the 1.2 part's feed points file, so its own must match it
 # but for the header line that names the DEF.
@@ -66,7 +67,7 @@ grade-power-sources-bad: $(GRADE_POWER_SOURCES)
 	@echo "a moved feed point fails as it should"
 
 release: gds views grade-power-sources grade-power-sources-bad
-	@test -s build/$(DESIGN)_metal/layout/7_metal.def || { echo "the 1.2 metal-only database is missing: run make metal first"; exit 1; }
+	@test -s build/$(DESIGN)_slot/layout/6_final.def || { echo "the 1.2 GHz part's database is missing: run make slot-gds first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	$(MAKE) grade-own-checks clock-report clock-insertion clock-insertion-bad
 	$(MAKE) grade-handoff

@@ -127,17 +127,17 @@ check-model-bad: check-model
 	@$(call model_slacks,SS,FF,$(MODEL_CHECK_DIR)/SS_model_FF)
 	$(call expect_check_failure,$(MODEL_CHECK) $(MODEL_CHECK_DIR)/SS_block.tsv $(MODEL_CHECK_DIR)/SS_model_FF.tsv --label "FF model at SS" $(MODEL_CHECK_UNTIMED),$(MODEL_CHECK_DIR)/bad.log,disagree with the block)
 
-# Hand-off netlist against sign-off's final netlist of the metal level. The
-# frozen level's must fail against it.
-HANDOFF_SIGNOFF_NETLIST ?= $(METAL_SIGNOFF_OUT)/layout/final.v
-FROZEN_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+# Hand-off netlist against sign-off's final netlist of the level, which each
+# part names. The frozen level's must fail against it.
+HANDOFF_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+FROZEN_SIGNOFF_NETLIST ?= build/signoff/$(DESIGN)/layout/final.v
 NETLIST_CHECK_DIR = $(HANDOFF_CHECKS_DIR)/netlist
 NETLIST_CHECK = $(PYTHON) scripts/check_handoff_netlist.py --design $(DESIGN) $(addprefix --lef ,$(GDS_LEFS))
 
 .PHONY: check-handoff-netlist check-handoff-netlist-bad check-gds-cells check-gds-cells-bad
 
 check-handoff-netlist: $(VIEWS_DIR)/$(DESIGN).v
-	@test -s $(HANDOFF_SIGNOFF_NETLIST) || { echo "$(HANDOFF_SIGNOFF_NETLIST) is missing: run make metal-signoff first"; exit 1; }
+	@test -s $(HANDOFF_SIGNOFF_NETLIST) || { echo "$(HANDOFF_SIGNOFF_NETLIST) is missing: run the level's sign-off first"; exit 1; }
 	$(NETLIST_CHECK) $< $(HANDOFF_SIGNOFF_NETLIST)
 
 check-handoff-netlist-bad: $(VIEWS_DIR)/$(DESIGN).v
@@ -152,8 +152,7 @@ GDS_CELLS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --design $(DESIGN) --
 check-gds-cells: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
 	$(GDS_CELLS_CHECK) $^
 
-# The hand-off's own GDS against another database's; the grade takes the
-# 1.2 part's metal-only GDS.
+# The hand-off's own GDS against another database's, which each part names
 OTHER_GDS ?= $(LAYOUT_DIR)/6_final.gds
 
 check-gds-cells-bad: $(VIEWS_DIR)/$(DESIGN).v
@@ -161,14 +160,14 @@ check-gds-cells-bad: $(VIEWS_DIR)/$(DESIGN).v
 	@mkdir -p $(HANDOFF_CHECKS_DIR)
 	$(call expect_check_failure,$(GDS_CELLS_CHECK) $(OTHER_GDS) $<,$(HANDOFF_CHECKS_DIR)/gds_cells_bad.log,does not hold the netlist)
 
-# A speed grade's abstract against the 1.2 part's, whose slot it takes: the
+# A part's abstract against the one whose slot it takes: the
 # same outline, pins and layers, and every free M7 track over the outline
 # blocked with the reserved ones clear and wide enough for a chip wire at the
 # kit's spacing. The tracks come from the DEF. The log counts the free tracks
 # that the 1.2 abstract leaves open somewhere and the cover withdraws.
 # make compare-lef GRADE=fast, or with GRADE_LEF, RELEASED_LEF and TRACKS_DEF
 GRADE_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
-RELEASED_LEF ?= $(METAL_DIR)/views/$(DESIGN).lef
+RELEASED_LEF ?= build/$(DESIGN)/views/$(DESIGN).lef
 TRACKS_DEF ?= $(LAYOUT_DIR)/6_final.def
 LEF_CHECK_DIR ?= $(HANDOFF_CHECKS_DIR)/lef
 COMPARE_LEF = $(PYTHON) scripts/compare_lef.py

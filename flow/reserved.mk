@@ -25,24 +25,23 @@ check-reserved-tracks:
 reserved-tracks-placed: $(LAYOUT_DIR)/3_repair.def
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=$< RESERVED_LIST=$(CROWDED_STRAPS)
 
-# Releases 1.0 to 1.2 crowd the same straps; the 1.3 grade, the 1.4 strap
-# move and the compact part must be clear.
+# The frozen level keeps the grid of releases 1.0 to 1.2 and crowds the
+# listed straps; the 1.2 GHz part, the 1.3 GHz grade and the compact part
+# must be clear.
 reserved-tracks-released:
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)/layout/6_final.def RESERVED_LIST=$(CROWDED_STRAPS)
-	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_eco/layout/7_eco.def RESERVED_LIST=$(CROWDED_STRAPS)
-	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_metal/layout/7_metal.def RESERVED_LIST=$(CROWDED_STRAPS)
+	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_slot/layout/6_final.def RESERVED_LIST=
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_fast/layout/6_final.def RESERVED_LIST=
-	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_grid/layout/8_grid.def RESERVED_LIST=
 	$(MAKE) --no-print-directory check-reserved-tracks RESERVED_DEF=build/$(DESIGN)_compact/layout/6_final.def RESERVED_LIST=
 
-# The list is written from the released 1.2 database.
+# The list is written from the frozen level's database.
 reserved-tracks-list:
-	$(RESERVED_CHECK) build/$(DESIGN)_metal/layout/7_metal.def --write $(CROWDED_STRAPS)
+	$(RESERVED_CHECK) build/$(DESIGN)/layout/6_final.def --write $(CROWDED_STRAPS)
 
-# Bad cases on the 1.2 database: the list short of its first strap, the list
-# with a strap that is not there, and no list at all
-RESERVED_BAD_DEF = build/$(DESIGN)_metal/layout/7_metal.def
-RESERVED_BAD_DIR ?= build/$(DESIGN)_metal/checks
+# Bad cases on the frozen level's database: the list short of its first
+# strap, the list with a strap that is not there, and no list at all
+RESERVED_BAD_DEF = build/$(DESIGN)/layout/6_final.def
+RESERVED_BAD_DIR ?= build/$(DESIGN)/checks
 RESERVED_DROPPED = $(shell grep -v -m1 '^\#' $(CROWDED_STRAPS))
 
 check-reserved-tracks-bad:

@@ -119,13 +119,13 @@ check-views-cover-bad: views
 	$(PYTHON) tests/layout/join_cover.py $(VIEWS_DIR)/$(DESIGN).lef --platform $(PLATFORM) --out $(JOINED_COVER_DIR)/$(DESIGN).lef
 	$(call expect_check_failure,$(CHECK_VIEWS) $(JOINED_COVER_DIR),$(JOINED_COVER_DIR)/check.log,reserved M7 tracks cannot take)
 
-# A tracks cover of the 1.2 metal-only database must stop the views, since
+# A tracks cover of the frozen level's database must stop the views, since
 # its M7 straps lie 16 nm off their tracks, outside the free tracks' wires.
-COVER_OFF_TRACKS_DB ?= $(METAL_LAYOUT_DIR)/7_metal.odb
+COVER_OFF_TRACKS_DB ?= build/$(DESIGN)/layout/6_final.odb
 COVER_OFF_TRACKS_DIR = $(VIEWS_DIR)/checks/cover_off_tracks
 
 abstract-cover-bad:
-	@test -s $(COVER_OFF_TRACKS_DB) || { echo "$(COVER_OFF_TRACKS_DB) is missing: run make metal first"; exit 1; }
+	@test -s $(COVER_OFF_TRACKS_DB) || { echo "$(COVER_OFF_TRACKS_DB) is missing: build the frozen level first"; exit 1; }
 	@rm -rf $(COVER_OFF_TRACKS_DIR) && mkdir -p $(COVER_OFF_TRACKS_DIR)
 	$(call expect_check_failure,LAYOUT_DIR=$(COVER_OFF_TRACKS_DIR) VIEWS_DIR=$(COVER_OFF_TRACKS_DIR) IN_DB=$(COVER_OFF_TRACKS_DB) \
 	  PNR_THREADS=$(VIEWS_THREADS) VIEW_LEF=$(COVER_OFF_TRACKS_DIR)/$(DESIGN).lef VIEW_M7_OBSTRUCTION=tracks \

@@ -10,9 +10,9 @@ def = "build/arboga_iwf_fast/layout/6_final.def"
 gds = "build/arboga_iwf_fast/layout/6_final.gds"
 
 # A drop-in for the 1.2 part's slot: the same outline, ports, pins and pin
-# order as the released metal-only database. Everything inside is new.
+# order as the 1.2 GHz part's database. Everything inside is new.
 [frozen]
-start = "build/arboga_iwf_metal/layout/7_metal.def"
+start = "build/arboga_iwf_slot/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -47,7 +47,7 @@ reason = "the register port ignores the two byte-offset bits of reg_addr, as the
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, the chains are stitched after global placement, and the ECO links its own flops into them"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # Resets are asserted at any time and released through their domain's two-flop synchronizer.
 [[crossing]]
