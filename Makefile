@@ -46,12 +46,14 @@ $(error GRADE is empty, slot, fast or compact, not $(GRADE))
 endif
 
 # Stages rerun on content, not on time: each keeps a stamp of its inputs'
-# hashes and settings, rewritten only when that text changes.
+# hashes and settings, rewritten only when that text changes. Branches of
+# make signoff share the patched copy's stamps, so each writes its own
+# scratch file and the stamp is replaced in one rename.
 # $(call update_stamp,STAMP,FILES,SETTINGS)
 define update_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@scratch=$(1).new.$$$$; { echo "$(3)"; sha256sum $(2); } > $$scratch \
+	  && if cmp -s $$scratch $(1); then rm $$scratch; else mv $$scratch $(1); fi
 endef
 
 .PHONY: cases all synth floorplan place equivalence early early-synth early-eco early-metal early-grid early-slot early-fast early-compact compact-floorplan-checks ci signoff own-checks handoff
@@ -149,26 +151,28 @@ signoff-ci:
 ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early early-slot early-fast early-compact check-floorplan check-floorplan-bad compact-floorplan-checks reserved-tracks-placed check-reserved-tracks-cases check-spares check-spares-bad check-flow-guards
 
 # The whole sign-off, in branches side by side at pinned thread counts.
-# First the frozen level (every stage to GDS, the sign-off command, the views
-# and the checks of our own on the final database) beside the 1.2 GHz part's
-# layout and the compact part's, both from the 1.2 netlist at 4 threads. The
-# 1.2 GHz part's sign-off and hand-off then read the frozen level's database
-# and views. Then the 1.3 GHz grade, whose [frozen] start is the 1.2 GHz
+# The layouts run beside one another, but each --record run of the sign-off
+# command rewrites runs/signoff.csv, so those four runs follow one another:
+# the frozen level's (with its views and the checks of our own) beside the
+# 1.2 GHz part's and the compact part's layouts; the 1.2 GHz part's sign-off,
+# own checks and hand-off, which read the frozen level's database and views,
+# beside the grade's layout; the grade's, whose [frozen] start is the 1.2 GHz
 # part's DEF, beside the compact part's hand-off acceptance, whose bad cases
-# read that database too; last the grade's cover against the 1.2 GHz part's
-# and the reserved tracks of every level. Each branch's output is also kept in
-# build/signoff/logs. SIGNOFF OPEN (every miss listed in signoff/pending)
-# passes; RECORD=1 renews runs/signoff.csv but for the compact part's rows.
+# read that database too; then the compact part's. Last come the grade's cover
+# against the 1.2 GHz part's and the reserved tracks of every level. Each
+# branch's output is also kept in build/signoff/logs. SIGNOFF OPEN (every
+# miss listed in signoff/pending) passes; RECORD=1 renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_LOGS := build/signoff/logs
 
-.PHONY: signoff-frozen signoff-slot signoff-slot-layout signoff-compact signoff-fast signoff-compact-handoff slot-compare-cover
+.PHONY: signoff-frozen signoff-slot signoff-slot-layout signoff-compact signoff-compact-layout signoff-fast signoff-fast-layout signoff-compact-handoff slot-compare-cover
 
 signoff:
 	$(MAKE) -j 1 metal-synth
-	$(MAKE) -j 3 PNR_THREADS=4 signoff-branch-frozen signoff-branch-slot-layout signoff-branch-compact
-	$(MAKE) -j 1 signoff-branch-slot
+	$(MAKE) -j 3 PNR_THREADS=4 signoff-branch-frozen signoff-branch-slot-layout signoff-branch-compact-layout
+	$(MAKE) -j 2 signoff-branch-slot signoff-branch-fast-layout
 	$(MAKE) -j 2 signoff-branch-fast signoff-branch-compact-handoff
+	$(MAKE) -j 1 signoff-branch-compact
 	$(MAKE) -j 1 slot-compare-cover
 	$(MAKE) -j 1 reserved-tracks-released check-reserved-tracks-bad
 
@@ -186,15 +190,16 @@ signoff-slot-layout: slot-gds slot-views
 signoff-slot:
 	$(MAKE) slot-release
 
-# The compact part's sign-off runs beside the others, so it leaves
-# runs/signoff.csv to them and checks its figures against the rows
-# committed there.
-signoff-compact:
-	$(MAKE) compact-release RECORD=
+signoff-fast-layout: fast-gds fast-views
 
 signoff-fast: fast-signoff
 
+signoff-compact-layout: compact-gds compact-views
+
 signoff-compact-handoff: compact-compact-handoff
+
+signoff-compact:
+	$(MAKE) compact-release
 
 # The grade's abstract against the 1.2 GHz part's: the same outline, pins,
 # layers and M7 cover

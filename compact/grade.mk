@@ -31,11 +31,9 @@ judge-route: $(LAYOUT_DIR)/4_cts.odb
 	  || { tail -5 $(LAYOUT_DIR)/logs/judge_route.log; exit 1; }
 	@grep "^judged_route\|GRT-9010" $(LAYOUT_DIR)/logs/judge_route.log
 
-# Thread counts pinned for the branch that make signoff runs beside the
-# frozen level and the 1.2 GHz part; the layout at 4 threads is the one at 8
-# to the byte (run 018).
+# Layout at 4 threads, pinned for the branches of make signoff; the layout at
+# 4 threads is the one at 8 to the byte (run 018).
 override PNR_THREADS := 4
-override SIGNOFF_CORES := 4
 
 # The 1.2 function: the frozen RTL with the three patches, as the 1.2 GHz
 # part and the grade build it, for the equivalence proof and the checks'

@@ -24,6 +24,9 @@ include tools/grade_fast.mk
 
 GRADE_SETTINGS := grade=fast period=$(CORE_PERIOD) synth_vt=$(SYNTH_VT_FLAVOURS) $(PNR_GRADE_SETTINGS)
 
+# Layout at 4 threads, pinned for the branches of make signoff
+override PNR_THREADS := 4
+
 include fast/checks.mk
 
 # Mean clk insertion at the registers, held to the 1.2 part's at each corner

@@ -16,10 +16,8 @@ export GRADE_TCL
 
 GRADE_SETTINGS := grade=slot
 
-# Thread counts pinned for the branch that make signoff runs beside the
-# frozen level and the compact part
+# Layout at 4 threads, pinned for the branches of make signoff
 override PNR_THREADS := 4
-override SIGNOFF_CORES := 4
 
 # The 1.2 function: the frozen RTL with the three patches, as the grade and
 # the compact part build it, for the equivalence proof and the checks'
