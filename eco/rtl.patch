@@ -90,9 +90,9 @@
      output logic         inner_waiting,
      output logic         inner_valid,
      output logic [511:0] inner_data,
-@@ -333,6 +334,7 @@
+@@ -384,6 +385,7 @@
      assign inner_first   = !stall && active && frame_forward && !skip_pending && !draining && held_valid
-                            && !inner_valid && (held_eop || fifo_valid) && first_pending;
+                            && !inner_valid && (held_eop || later_valid) && first_pending;
      assign inner_waiting = draining;
 +    assign inner_first_head = shifted[507:498];
  

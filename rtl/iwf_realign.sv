@@ -1,10 +1,10 @@
 // Byte realigner of the back end.
 // A FORWARD frame's inner packet starts at byte s = 42 + H, and output beat k takes input beat
 // floor(s/64) + k from offset s mod 64 on, followed by the start of the next beat. We hold the earlier beat
-// in a register and take the later one straight from the FIFO read port, so every output byte is a one-hot
-// choice among the shift amounts and the unshifted path, with the select decoded once a frame. Bytes past
-// the inner length are dropped, and the last output beat waits for the frame's end beat, whose abort flag
-// can still turn the frame into ERROR.
+// in a register and take the later one from a second register or straight from the FIFO read port, so every
+// output byte is a one-hot choice among the shift amounts and the unshifted path, with the select decoded
+// once a frame. Bytes past the inner length are dropped, and the last output beat waits for the frame's end
+// beat, whose abort flag can still turn the frame into ERROR.
 module iwf_realign #(
     parameter int PARSE_WINDOW_BYTES = 48
 ) (
@@ -45,13 +45,33 @@ module iwf_realign #(
     localparam logic [1:0] FORWARD = 2'd0;
     localparam logic [1:0] ERROR   = 2'd3;
 
-    // held beat
+    // held beat, and the beat after it when one has been read ahead
     logic [511:0] held_data;
     logic         held_valid;
     logic         held_sop;
     logic         held_eop;
     logic [5:0]   held_empty;
     logic         held_abort;
+
+    logic [511:0] next_data;
+    logic         next_valid;
+    logic         next_sop;
+    logic         next_eop;
+    logic [5:0]   next_empty;
+    logic         next_abort;
+
+    // the later beat of a step
+    logic [511:0] later_data;
+    logic         later_valid;
+    logic         later_eop;
+    logic [5:0]   later_empty;
+    logic         later_abort;
+
+    assign later_data  = next_valid ? next_data : fifo_data;
+    assign later_valid = next_valid || fifo_valid;
+    assign later_eop   = next_valid ? next_eop : fifo_eop;
+    assign later_empty = next_valid ? next_empty : fifo_empty;
+    assign later_abort = next_valid ? next_abort : fifo_abort;
 
     // frame state
     logic            active;
@@ -92,10 +112,10 @@ module iwf_realign #(
     assign inner_free = !inner_valid || inner_take;
 
     // end of the frame's data in the window
-    logic fifo_short;
+    logic later_short;
     logic fits;
 
-    assign fifo_short = {1'b0, fifo_empty} + {1'b0, offset} >= 7'd64;
+    assign later_short = {1'b0, later_empty} + {1'b0, offset} >= 7'd64;
 
     // Steps. A FORWARD frame whose inner packet starts in beat 1 first skips beat 0, and a drain step
     // drops a beat past the inner length while the last output beat waits for the end beat.
@@ -115,11 +135,11 @@ module iwf_realign #(
 
     assign unmodified_step = !stall && frame_here && !forward_now && !draining && held_valid && inner_free;
     assign skip_step       = !stall && frame_here && forward_now && skip_now && !draining && held_valid
-                             && fifo_valid;
+                             && later_valid;
     assign shift_step      = !stall && active && frame_forward && !skip_pending && !draining && held_valid
-                             && inner_free && (held_eop || fifo_valid);
+                             && inner_free && (held_eop || later_valid);
     assign drain_step      = !stall && draining && held_valid;
-    assign drain_pair      = drain_step && !held_eop && fifo_valid && fifo_eop;
+    assign drain_pair      = drain_step && !held_eop && later_valid && later_eop;
     assign drain_end       = drain_step && (held_eop || drain_pair);
 
     // The next descriptor is taken with the last output beat of a frame, so its select is ready for the
@@ -130,48 +150,79 @@ module iwf_realign #(
     assign next_start  = active && last_step && align_desc_valid;
     assign start       = fresh_start || next_start;
 
-    assign shift_final = held_eop || (fifo_eop && (fits || fifo_short));
-    assign shift_drain = !held_eop && fits && !fifo_eop;
+    assign shift_final = held_eop || (later_eop && (fits || later_short));
+    assign shift_drain = !held_eop && fits && !later_eop;
 
-    // The end beat of a shifted or drained frame is taken from the read port together with the held beat,
-    // and the register is then left empty for a cycle because the port can't show the following beat yet.
+    // A step takes the held beat, or the held beat and the later one together at a frame's end. The read
+    // port refills both registers in order, one beat a cycle, and fills the second one ahead while a step
+    // waits, so that taking two beats at once leaves the held register full for the next step.
     logic held_consumed;
-    logic fifo_dropped;
+    logic later_consumed;
+    logic held_from_next;
+    logic held_from_fifo;
+    logic next_from_fifo;
 
-    assign held_consumed   = unmodified_step || skip_step || shift_step || drain_step;
-    assign fifo_dropped    = (shift_step && !held_eop && shift_final) || drain_pair;
-    assign fifo_take       = !stall && fifo_valid && (held_consumed || !held_valid);
+    assign held_consumed  = unmodified_step || skip_step || shift_step || drain_step;
+    assign later_consumed = (shift_step && !held_eop && shift_final) || drain_pair;
+    assign fifo_take      = !stall && fifo_valid && (!held_valid || !next_valid || held_consumed);
+    assign held_from_next = next_valid && held_consumed && !later_consumed;
+    assign held_from_fifo = fifo_take && (!held_valid || (held_consumed && (next_valid == later_consumed)));
+    assign next_from_fifo = fifo_take && held_valid && (next_valid ? held_consumed && !later_consumed
+                                                                   : !held_consumed);
     assign align_desc_take = start;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             held_valid <= 1'b0;
-        end else if (fifo_take) begin
-            held_valid <= !fifo_dropped;
-        end else if (held_consumed) begin
-            held_valid <= 1'b0;
+            next_valid <= 1'b0;
+        end else begin
+            held_valid <= held_from_next || held_from_fifo || (held_valid && !held_consumed);
+            next_valid <= next_from_fifo || (next_valid && !held_consumed);
         end
     end
 
     logic held_clk;
+    logic next_clk;
 
     clock_gate u_held_gate (
         .clk         (clk),
-        .enable      (fifo_take || core_reset),
+        .enable      (held_from_next || held_from_fifo || core_reset),
         .test_enable (scan_en),
         .gated_clk   (held_clk)
     );
 
+    clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_from_fifo || core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
     always_ff @(posedge held_clk) begin
-        held_data <= fifo_data;
+        held_data <= held_from_next ? next_data : fifo_data;
+    end
+
+    always_ff @(posedge next_clk) begin
+        next_data <= fifo_data;
     end
 
     always_ff @(posedge clk) begin
-        if (fifo_take) begin
+        if (held_from_next) begin
+            held_sop   <= next_sop;
+            held_eop   <= next_eop;
+            held_empty <= next_empty;
+            held_abort <= next_abort;
+        end else if (held_from_fifo) begin
             held_sop   <= fifo_sop;
             held_eop   <= fifo_eop;
             held_empty <= fifo_empty;
             held_abort <= fifo_abort;
+        end
+        if (next_from_fifo) begin
+            next_sop   <= fifo_sop;
+            next_eop   <= fifo_eop;
+            next_empty <= fifo_empty;
+            next_abort <= fifo_abort;
         end
     end
 
@@ -268,19 +319,19 @@ module iwf_realign #(
 
     // bytes present in the held and read beats
     logic [63:0] held_present;
-    logic [63:0] fifo_present;
+    logic [63:0] later_present;
 
     always_comb begin
         for (int position = 0; position < 64; position++) begin
             held_present[position] = !held_eop || 7'(position) + {1'b0, held_empty} < 7'd64;
-            fifo_present[position] = !held_eop && (!fifo_eop || 7'(position) + {1'b0, fifo_empty} < 7'd64);
+            later_present[position] = !held_eop && (!later_eop || 7'(position) + {1'b0, later_empty} < 7'd64);
         end
     end
 
     // Byte-sliced realign mux. The presence bits take the same one-hot select as the data, and the
     // unshifted path marks every byte present, so unmodified beats pass whole.
     logic [7:0]   held_byte [64];
-    logic [7:0]   fifo_byte [64];
+    logic [7:0]   later_byte [64];
     logic [7:0]   shifted_byte [64];
     logic [63:0]  present;
     logic [63:0]  kept;
@@ -292,7 +343,7 @@ module iwf_realign #(
     always_comb begin
         for (int position = 0; position < 64; position++) begin
             held_byte[position] = held_data[511 - 8 * position -: 8];
-            fifo_byte[position] = fifo_data[511 - 8 * position -: 8];
+            later_byte[position] = later_data[511 - 8 * position -: 8];
         end
         for (int position = 0; position < 64; position++) begin
             shifted_byte[position] = {8{lane_select[position / 8][UNSHIFTED]}} & held_byte[position];
@@ -305,9 +356,9 @@ module iwf_realign #(
                         | (lane_select[position / 8][shift] & held_present[position + (50 + 4 * shift) % 64]);
                 end else begin
                     shifted_byte[position] = shifted_byte[position]
-                        | ({8{lane_select[position / 8][shift]}} & fifo_byte[position + (50 + 4 * shift) % 64 - 64]);
+                        | ({8{lane_select[position / 8][shift]}} & later_byte[position + (50 + 4 * shift) % 64 - 64]);
                     present[position] = present[position]
-                        | (lane_select[position / 8][shift] & fifo_present[position + (50 + 4 * shift) % 64 - 64]);
+                        | (lane_select[position / 8][shift] & later_present[position + (50 + 4 * shift) % 64 - 64]);
                 end
             end
         end
@@ -331,7 +382,7 @@ module iwf_realign #(
     // Header timing for the builder. A frame's first inner beat loads in this cycle into an empty
     // register, or the register holds a last beat that waits for its frame's end beat.
     assign inner_first   = !stall && active && frame_forward && !skip_pending && !draining && held_valid
-                           && !inner_valid && (held_eop || fifo_valid) && first_pending;
+                           && !inner_valid && (held_eop || later_valid) && first_pending;
     assign inner_waiting = draining;
 
     // output register
@@ -375,8 +426,8 @@ module iwf_realign #(
             inner_sop     <= first_pending;
             inner_eop     <= shift_final || shift_drain;
             inner_empty   <= kept_empty;
-            inner_disp    <= ((shift_final && !fits) || (held_eop ? held_abort : fifo_abort)) ? ERROR : FORWARD;
-        end else if (drain_end && (held_eop ? held_abort : fifo_abort)) begin
+            inner_disp    <= ((shift_final && !fits) || (held_eop ? held_abort : later_abort)) ? ERROR : FORWARD;
+        end else if (drain_end && (held_eop ? held_abort : later_abort)) begin
             inner_disp <= ERROR;
         end
     end
