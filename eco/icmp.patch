@@ -136,7 +136,7 @@
  
  # case files
  
-@@ -463,7 +488,7 @@
+@@ -464,7 +489,7 @@
  
      # traffic
  
@@ -145,7 +145,7 @@
          if max((gap,) + tuple(later_gaps)) > MAX_GAP:
              raise ModelError("gap over %d" % MAX_GAP)
          beats = frame_beats(frame, gap)
-@@ -471,6 +496,9 @@
+@@ -472,6 +497,9 @@
              raise ModelError("more gaps than beats after the first")
          for beat, pause in zip(beats[1:], later_gaps):
              beat.gap = pause
@@ -155,7 +155,7 @@
          self.beats.extend(beats)
          self.expect.append(expect)
  
-@@ -585,7 +613,7 @@
+@@ -588,7 +616,7 @@
              handle.write("Frames: %s\n\n" % ", ".join("%s %d" % (DISPOSITION_NAMES[d], totals[d]) for d in range(4)))
              hits = {}
              for record in self.model.frames:
@@ -164,7 +164,7 @@
                      key = (record.parse.hit.way, record.parse.hit.entry)
                      hits[key] = hits.get(key, 0) + 1
              handle.write("Lookup hits by way and entry: %s\n"
-@@ -613,13 +641,18 @@
+@@ -624,13 +652,18 @@
  def build_directed(window, seed):
      case = Case("directed", window, seed, """
  Every disposition and every recognition step, one or a few frames each, in step order: outer
@@ -190,7 +190,7 @@
  """)
      rng = case.rng
      lep = [ipv4(10, 200, 0, 1 + i) for i in range(8)]
-@@ -663,38 +696,38 @@
+@@ -674,38 +707,38 @@
  
      # FORWARD, every way and entry, both inner versions
      flow = inner_ipv4(rng, 84, 17, source=ipv4(10, 0, 0, 1), destination=ipv4(10, 0, 0, 2), sport=1234, dport=80)
@@ -249,7 +249,7 @@
  
      # step 1
      ipv4_frame = setup.gpdu(plain[0], length=60)
-@@ -706,62 +739,94 @@
+@@ -717,62 +750,94 @@
                expect=(byp, 1))
      case.send(setup.gpdu(teid=plain[0].teid, endpoint=4, length=60), expect=(byp, 1))
      case.send(ipv4_frame[:12], expect=(byp, 1))
@@ -383,7 +383,7 @@
      return case
  
  
-@@ -772,10 +837,10 @@
+@@ -783,10 +848,10 @@
  Chains ending exactly at the parse window (H = W) and one step past it, the last length byte just inside
  and just outside the window, for inner IPv4 and IPv6; truncated frames (ERROR), padded frames (padding
  dropped, some of it nonzero), GTP-U lengths shorter and longer than the data, wrong outer and inner
@@ -396,7 +396,7 @@
  length inside the window and in the GTP-U header, next types on both sides of each edge of the known
  set (0x7F, 0x80, 0x81, 0x85, 0x86, 0xBF, 0xC0, 0xC1, 0xFF).
  """)
-@@ -792,25 +857,25 @@
+@@ -803,25 +868,25 @@
          tunnel = rng.choice(tunnels)
          length = 100 if version == 4 else 120
          # H = W exactly
@@ -429,7 +429,7 @@
  
      # truncated, padded and length-mismatched
      for version in (4, 6):
-@@ -818,63 +883,63 @@
+@@ -829,63 +894,63 @@
          base = 20 if version == 4 else 40
          for header_length in (8, W):
              frame = setup.gpdu(tunnel, version=version, length=300, header_length=header_length)
@@ -515,7 +515,7 @@
  
      # boundary next types at every chain position
      carriers = (0x81, 0x82, 0x83, 0x84, 0x85, 0x40, 0xC0, 0x05)
-@@ -889,13 +954,13 @@
+@@ -900,13 +965,13 @@
                  known = not next_type & 0x80 or next_type in KNOWN_EXTENSIONS
                  case.send(setup.gpdu(rng.choice(tunnels), version=4 + 2 * (next_type & 1), length=60,
                                       chain=(0x4, extensions)),
@@ -531,7 +531,7 @@
  
      read_counters(case)
      return case
-@@ -958,16 +1023,16 @@
+@@ -969,16 +1034,16 @@
      # closed FORWARD frames: cut inside the inner packet and after it
      tunnel = rng.choice(tunnels)
      close(setup.gpdu(tunnel, length=300, header_length=8), 2, setup.gpdu(tunnel, length=100),
@@ -552,7 +552,7 @@
  
      # one-beat frames back to back
      for i in range(16):
-@@ -976,18 +1041,18 @@
+@@ -987,18 +1052,18 @@
              expect = (BYPASS, 1)
          elif i % 3 == 1:
              frame = setup.gpdu(rng.choice(tunnels), inner=b"", chain=(0x2, []), gtpu={"message_type": 1})
@@ -575,7 +575,7 @@
  
      read_counters(case)
      return case
-@@ -1001,7 +1066,7 @@
+@@ -1012,7 +1077,7 @@
      missing = [(rng.getrandbits(32), rng.choice(setup.endpoints)) for _ in range(8)]
      invalid_lep = [i for i in range(8) if not (setup.lep_valid >> i) & 1]
      weights = (("forward4", 30), ("forward6", 20), ("truncated", 4), ("padded", 3), ("bypass", 14),
@@ -584,7 +584,7 @@
                 ("inner", 3), ("short", 2), ("stray", 2 if strays else 0), ("close", 2 if strays else 0))
      names = [name for name, _ in weights]
      cumulative = [weight for _, weight in weights]
-@@ -1055,7 +1120,7 @@
+@@ -1066,7 +1131,7 @@
              if choice == 2 and invalid_lep:
                  return setup.gpdu(teid=tunnel.teid, endpoint=rng.choice(invalid_lep), length=80)
              if choice == 3:
@@ -593,7 +593,7 @@
              return setup.gpdu(tunnel, length=inner_length() + 20, ip={"dport": rng.choice((53, 2123, 4789, 2153))})
          if kind == "miss":
              teid, endpoint = rng.choice(missing)
-@@ -1068,6 +1133,20 @@
+@@ -1079,6 +1144,20 @@
          if kind == "fragment":
              return setup.gpdu(tunnel, length=inner_length() + 20,
                                ip={"flags": rng.choice((0x2000, 0x0010, 0x2100, 0x00B9))})
@@ -614,16 +614,16 @@
          if kind == "flags":
              return setup.gpdu(tunnel, length=80, gtpu={"flags": rng.choice((0x20, 0x50, 0x70, 0x0A))})
          if kind == "chain":
-@@ -1149,7 +1228,7 @@
-     for _ in range(2400):
-         tunnel = rng.choice(tunnels)
-         case.send(setup.gpdu(tunnel, version=4, length=64, header_length=8, protocol=rng.choice((6, 17))),
+@@ -1243,7 +1322,7 @@
+ 
+     def send_forward(frame, gap=0):
+         case.send(frame, gap=gap,
 -                  expect=(FORWARD, 12))
 +                  expect=(FORWARD, 13))
-     read_counters(case)
-     return case
  
-@@ -1278,16 +1357,16 @@
+     def send_unmodified(frame_and_disposition, gap=0):
+         frame, disposition = frame_and_disposition
+@@ -1476,16 +1555,16 @@
      case.mid.append((mid_start, OP_READ, profile_address(new_profile, 3), None, latest))
  
      new_tunnel = Tunnel(new_teid, busy.endpoint, new_profile, 0, busy.bucket, 1)
@@ -646,7 +646,7 @@
  
      # Profile accesses back to back against a profile read every second cycle. Rows that the
      # traffic uses are read and rewritten unchanged, and spare rows in every bank get new values.
-@@ -1313,7 +1392,7 @@
+@@ -1511,7 +1590,7 @@
          accesses.append((OP_READ, profile_address(used, (round_number + 1) % 4), None))
      for _ in range(2000):
          case.send(setup.gpdu(rng.choice(hitting), version=4, length=64, header_length=8,
@@ -666,7 +666,7 @@
  
      localparam int WATCHDOG_CYCLES = 20000;
      localparam int RUN_LIMIT_CYCLES = 2000000;
-@@ -383,7 +385,16 @@
+@@ -395,7 +397,16 @@
                  endpoint = i;
              end
          end
@@ -684,7 +684,7 @@
              return pack_result(REASON_NONE, -1, BYPASS);
          end
          if (bytes[14][3:0] != 4'd5) begin
-@@ -463,6 +474,8 @@
+@@ -474,6 +485,8 @@
      int  fragments_checked = 0;
      int  short_frames_checked = 0;
      int  closed_frames_checked = 0;
@@ -693,7 +693,7 @@
      int  frames_classified = 0;
      int  latency_max = 0;
      int  blocked_run = 0;
-@@ -735,6 +748,8 @@
+@@ -740,6 +753,8 @@
                  REASON_FRAGMENT: fail($sformatf("frame %0d is an outer fragment and left with disposition %0d, not PUNT", egress_frames, disposition));
                  REASON_SHORT: fail($sformatf("frame %0d is a 79-byte G-PDU and left with disposition %0d, not FORWARD", egress_frames, disposition));
                  REASON_CLOSED: fail($sformatf("frame %0d was closed by a start and left with disposition %0d, not ERROR", egress_frames, disposition));
@@ -702,7 +702,7 @@
                  default: fail($sformatf("frame %0d left with disposition %0d, its headers give %0d", egress_frames, disposition, expected));
              endcase
          end
-@@ -742,6 +757,8 @@
+@@ -747,6 +762,8 @@
              REASON_FRAGMENT: fragments_checked++;
              REASON_SHORT: short_frames_checked++;
              REASON_CLOSED: closed_frames_checked++;
@@ -711,7 +711,7 @@
              default: ;
          endcase
      endtask
-@@ -1715,6 +1732,8 @@
+@@ -1720,6 +1737,8 @@
                  play_short_gpdu();
                  require(fragments_checked > 0, "review case 2: no outer fragment in the directed case");
                  require(short_frames_checked > 0, "review case 3: no 79-byte G-PDU in the directed case");

@@ -12,7 +12,7 @@
          ip[8] = ttl
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -618,7 +618,8 @@
+@@ -629,7 +629,8 @@
  type, ends beyond the window), inner version and length limits, short frames, lookup misses, and
  FORWARD for inner IPv4 and IPv6 through every way and entry. Also covers the step order where two
  checks fail, a key placed twice (lowest way and entry 0 win), the flow-hash example flow, both TTL
@@ -22,7 +22,7 @@
  """)
      rng = case.rng
      lep = [ipv4(10, 200, 0, 1 + i) for i in range(8)]
-@@ -663,6 +664,9 @@
+@@ -674,6 +675,9 @@
      # FORWARD, every way and entry, both inner versions
      flow = inner_ipv4(rng, 84, 17, source=ipv4(10, 0, 0, 1), destination=ipv4(10, 0, 0, 2), sport=1234, dport=80)
      case.send(setup.gpdu(example, inner=flow), expect=(fw, 12))
@@ -34,7 +34,7 @@
      case.send(setup.gpdu(plain[1], inner=keepalive), expect=(fw, 12))
 --- a/tb/tb_arboga_iwf.sv
 +++ b/tb/tb_arboga_iwf.sv
-@@ -209,7 +209,11 @@
+@@ -220,7 +220,11 @@
      // simulation too.
      task automatic load_case(string name);
          string folder;

@@ -436,6 +436,7 @@ class Case:
         self.post = []
         self.expect = []
         self.outputs = None
+        self.phases = []
 
     # register operations before traffic
 
@@ -573,6 +574,8 @@ class Case:
         dump("out.hex", beats_out)
         dump("post.hex", post)
         dump("mid.hex", mid)
+        if self.phases:
+            dump("phases.hex", ["%02x%06x%06x" % (kind, first, count) for kind, first, count in self.phases])
 
         totals = self.counts()
         with open(os.path.join(path, "meta.txt"), "w") as handle:
@@ -596,6 +599,14 @@ class Case:
             handle.write("Frames by disposition and recognition step (closed = ended by a start inside it):\n")
             for (name, step, closed), count in sorted(self.steps().items()):
                 handle.write("  %-8s step %2d%s: %d\n" % (name, step, ", closed" if closed else "", count))
+            if self.phases:
+                handle.write("\nPhases (frames in order, from frame 0):\n")
+                for kind, first, count in self.phases:
+                    records = self.model.frames[first:first + count]
+                    handle.write("  %d %s: frames %d to %d, %d beats in, %d beats out\n"
+                                 % (kind, PHASE_NAMES[kind], first, first + count - 1,
+                                    sum(record.in_beats for record in records),
+                                    sum(record.out_beats for record in records)))
 
     def check_limits(self):
         for beat, op, address, data, latest in self.mid:
@@ -1132,22 +1143,209 @@ with random lengths and gaps, over tunnels in every way and entry.
 
 # workload
 
+# The testbench knows the phases by these numbers.
+PHASE_UNMODIFIED_AND_LONG = 1
+PHASE_SHORT_AND_LONG = 2
+PHASE_TWO_BEAT_MIX = 3
+PHASE_THREE_BEAT = 4
+PHASE_LONG_MIX = 5
+PHASE_ISOLATED = 6
+PHASE_TRAILING = 7
+PHASE_NAMES = {
+    PHASE_UNMODIFIED_AND_LONG: "two-beat frames, unmodified alternating with FORWARD H >= 24",
+    PHASE_SHORT_AND_LONG: "two-beat FORWARD frames, H <= 20 alternating with H >= 24",
+    PHASE_TWO_BEAT_MIX: "two-beat frames of every kind",
+    PHASE_THREE_BEAT: "three-beat FORWARD frames",
+    PHASE_LONG_MIX: "frames of three or more beats of every kind",
+    PHASE_ISOLATED: "isolated frames of every shape",
+    PHASE_TRAILING: "isolated FORWARD frames with whole beats past the inner packet",
+}
+TWO_BEAT_PHASES = (PHASE_UNMODIFIED_AND_LONG, PHASE_SHORT_AND_LONG, PHASE_TWO_BEAT_MIX)
+SUSTAINED_PHASES = TWO_BEAT_PHASES + (PHASE_THREE_BEAT, PHASE_LONG_MIX)
+
+# A frame of the isolated phases waits this long, so that every frame before it has left. The first
+# waits longer, for a queue that a slow back end leaves behind the sustained part.
+ISOLATION_GAP = 20
+DRAIN_GAP = 200
+
+
+def beats_of(length):
+    return (length + BEAT_BYTES - 1) // BEAT_BYTES
+
+
 def build_workload(window, seed):
     case = Case("workload", window, seed, """
-Back-to-back two-beat G-PDUs without gaps: H = 8, inner IPv4 of 64 bytes (input 114 bytes in 2 beats,
-output 64 + 64 bytes in 2 beats), all FORWARD, for the throughput and latency figures.
+Back-to-back frames without gaps, each as many beats out as in, in five phases: two-beat unmodified
+frames alternating with two-beat G-PDUs of H >= 24, two-beat G-PDUs alternating H <= 20 and H >= 24,
+two-beat frames of every kind, three-beat G-PDUs, and frames of 3 to 24 beats of every kind. The
+G-PDUs are FORWARD with H from 8 to W and inner IPv4 and IPv6. The unmodified frames are BYPASS (other
+EtherType, another destination, another UDP port) and PUNT (message type, lookup miss, fragment, IHL).
+Then isolated frames, each after a gap that lets the slice empty. These are G-PDUs of every H and both
+inner versions with one and with several inner beats, frames that grow, padded and truncated (ERROR)
+frames, BYPASS and PUNT frames of 1 to 24 beats, and last G-PDUs whose inner packet fits one output
+beat (and a few longer ones) followed by 1 to 9 whole input beats. The run gives the throughput and
+latency figures and the activity for power.
 """)
     rng = case.rng
     setup = Setup(case, lep_valid=0x0F, encap_ttl=64, encap_port=4789)
     profiles = setup.add_profiles(8)
     tunnels = setup.add_cluster(1, profiles) + setup.add_random_tunnels(8, profiles)
     setup.program()
-    for _ in range(2400):
+    out = setup.outer
+    header_lengths = list(range(8, window + 1, 4))
+    short_headers = [h for h in header_lengths if 42 + h < BEAT_BYTES]
+    long_headers = [h for h in header_lengths if 42 + h >= BEAT_BYTES]
+    missing = [(rng.getrandbits(32), rng.choice(setup.endpoints)) for _ in range(4)]
+
+    def inner_lengths(header_length, version, beats_in, beats_out):
+        low = max(20 if version == 4 else 40, BEAT_BYTES * (beats_in - 1) + 1 - 42 - header_length,
+                  BEAT_BYTES * (beats_out - 2) + 1)
+        high = min(BEAT_BYTES * beats_in - 42 - header_length, BEAT_BYTES * (beats_out - 1))
+        return low, high
+
+    def forward(beats_in, beats_out=None, headers=None):
+        beats_out = beats_in if beats_out is None else beats_out
+        shapes = [(h, v) for h in (headers or header_lengths) for v in (4, 6)
+                  if inner_lengths(h, v, beats_in, beats_out)[0] <= inner_lengths(h, v, beats_in, beats_out)[1]]
+        header_length, version = rng.choice(shapes)
+        low, high = inner_lengths(header_length, version, beats_in, beats_out)
+        return setup.gpdu(rng.choice(tunnels), version=version, length=rng.randint(low, high),
+                          header_length=header_length)
+
+    def unmodified(beats):
+        low, high = BEAT_BYTES * (beats - 1) + 1, BEAT_BYTES * beats
+        kind = rng.choice(("ethertype", "address", "port", "message", "miss", "fragment", "ihl"))
+        if kind == "ethertype":
+            size = rng.randint(max(low, 60), high)
+            if rng.random() < 0.6:
+                return out.ethernet(0x86DD, inner_ipv6(rng, size - 14, rng.choice((6, 17)))), BYPASS
+            return out.ethernet(rng.choice((0x0806, 0x88CC, 0x8100)), random_bytes(rng, size - 14)), BYPASS
+        overhead = 54 if kind == "ihl" else 50
+        length = rng.randint(max(low, overhead + 20), high) - overhead
         tunnel = rng.choice(tunnels)
-        case.send(setup.gpdu(tunnel, version=4, length=64, header_length=8, protocol=rng.choice((6, 17))),
+        if kind == "address":
+            return setup.gpdu(tunnel, length=length, lep_address=ipv4(10, 99, rng.randrange(256),
+                                                                      rng.randrange(1, 255))), BYPASS
+        if kind == "port":
+            return setup.gpdu(tunnel, length=length, ip={"dport": rng.choice((53, 2123, 2153, 4789))}), BYPASS
+        if kind == "message":
+            return setup.gpdu(tunnel, length=length, gtpu={"message_type": rng.choice((1, 2, 26, 254))}), PUNT
+        if kind == "miss":
+            teid, endpoint = rng.choice(missing)
+            return setup.gpdu(teid=teid, endpoint=endpoint, length=length), PUNT
+        if kind == "fragment":
+            return setup.gpdu(tunnel, length=length, ip={"flags": rng.choice((0x2000, 0x0010, 0x2100))}), PUNT
+        return setup.gpdu(tunnel, length=length, ip={"ihl": 6}), PUNT
+
+    def send_forward(frame, gap=0):
+        case.send(frame, gap=gap,
                   expect=(FORWARD, 12))
+
+    def send_unmodified(frame_and_disposition, gap=0):
+        frame, disposition = frame_and_disposition
+        case.send(frame, gap=gap, expect=(disposition, None))
+
+    def phase(kind, first):
+        case.phases.append((kind, first, len(case.expect) - first))
+        return len(case.expect)
+
+    # sustained
+    first = len(case.expect)
+    for _ in range(120):
+        send_unmodified(unmodified(2))
+        send_forward(forward(2, headers=long_headers))
+    first = phase(PHASE_UNMODIFIED_AND_LONG, first)
+    for _ in range(120):
+        send_forward(forward(2, headers=short_headers))
+        send_forward(forward(2, headers=long_headers))
+    first = phase(PHASE_SHORT_AND_LONG, first)
+    for _ in range(1600):
+        if rng.random() < 0.55:
+            send_forward(forward(2))
+        else:
+            send_unmodified(unmodified(2))
+    first = phase(PHASE_TWO_BEAT_MIX, first)
+    for _ in range(300):
+        send_forward(forward(3))
+    first = phase(PHASE_THREE_BEAT, first)
+    beats = 0
+    while beats < 2400:
+        count = rng.choice((rng.randint(3, 6), rng.randint(3, 6), rng.randint(7, 12), rng.randint(13, 24)))
+        if rng.random() < 0.55:
+            send_forward(forward(count))
+        else:
+            send_unmodified(unmodified(count))
+        beats += count
+    first = phase(PHASE_LONG_MIX, first)
+
+    # isolated, every shape
+    drain = iter([DRAIN_GAP])
+    for header_length in header_lengths:
+        for version in (4, 6):
+            base = 20 if version == 4 else 40
+            for length in (rng.randint(base, BEAT_BYTES), rng.randint(BEAT_BYTES + 1, 700)):
+                send_forward(setup.gpdu(rng.choice(tunnels), version=version, length=length,
+                                        header_length=header_length), gap=next(drain, ISOLATION_GAP))
+    for _ in range(2):
+        send_forward(forward(2, beats_out=3), gap=ISOLATION_GAP)
+        send_forward(setup.gpdu(rng.choice(tunnels), version=4, length=rng.randint(20, 60),
+                                header_length=rng.choice(header_lengths), padding=bytes(rng.randint(1, 12))),
+                     gap=ISOLATION_GAP)
+    case.send(out.ethernet(0x0806, random_bytes(rng, 28)), gap=ISOLATION_GAP, expect=(BYPASS, None))
+    case.send(setup.gpdu(rng.choice(tunnels), inner=b"", chain=(0x2, []), gtpu={"message_type": 1}),
+              gap=ISOLATION_GAP, expect=(PUNT, None))
+    for count in (2, 2, 3, 5, 9, 16, 24):
+        send_unmodified(unmodified(count), gap=ISOLATION_GAP)
+    case.send(setup.gpdu(rng.choice(tunnels), length=200, truncate=150), gap=ISOLATION_GAP, expect=(ERROR, None))
+    case.send(setup.gpdu(rng.choice(tunnels), version=6, length=120, header_length=window, truncate=100 + window),
+              gap=ISOLATION_GAP, expect=(ERROR, None))
+    first = phase(PHASE_ISOLATED, first)
+
+    # isolated, with input past the inner packet, first 480 bytes whose inner packet ends at byte 89
+    send_forward(setup.gpdu(rng.choice(tunnels), version=4, length=40, header_length=8,
+                            padding=bytes(480 - 90)), gap=ISOLATION_GAP)
+    for trailing in range(1, 10):
+        for short in (True, True, True, trailing % 3 == 0):
+            header_length, version = rng.choice(header_lengths), rng.choice((4, 6))
+            base = 20 if version == 4 else 40
+            length = rng.randint(base, BEAT_BYTES) if short else rng.randint(BEAT_BYTES + 1, 300)
+            end = 42 + header_length + length
+            size = rng.randint(BEAT_BYTES * (beats_of(end) + trailing - 1) + 1, BEAT_BYTES * (beats_of(end) + trailing))
+            padding = bytes(size - end) if rng.random() < 0.5 else random_bytes(rng, size - end)
+            send_forward(setup.gpdu(rng.choice(tunnels), version=version, length=length,
+                                    header_length=header_length, padding=padding), gap=ISOLATION_GAP)
+    phase(PHASE_TRAILING, first)
+
     read_counters(case)
+    case.finish()
+    check_workload_phases(case)
     return case
+
+
+def check_workload_phases(case):
+    for kind, first, count in case.phases:
+        for number, record in enumerate(case.model.frames[first:first + count]):
+            parse = record.parse
+            odd = bool(number % 2)
+            long_header = record.disposition == FORWARD and 42 + parse.header_length >= BEAT_BYTES
+            if kind in SUSTAINED_PHASES and record.in_beats != record.out_beats:
+                problem = "has %d beats in and %d out" % (record.in_beats, record.out_beats)
+            elif kind in TWO_BEAT_PHASES and record.in_beats != 2:
+                problem = "has %d beats" % record.in_beats
+            elif kind == PHASE_THREE_BEAT and (record.in_beats != 3 or record.disposition != FORWARD):
+                problem = "is not a three-beat FORWARD frame"
+            elif kind == PHASE_LONG_MIX and record.in_beats < 3:
+                problem = "has fewer than three beats"
+            elif kind == PHASE_UNMODIFIED_AND_LONG and not (long_header if odd else record.disposition != FORWARD):
+                problem = "breaks the alternation of unmodified frames and H >= 24"
+            elif kind == PHASE_SHORT_AND_LONG and (record.disposition != FORWARD or long_header != odd):
+                problem = "breaks the alternation of H <= 20 and H >= 24"
+            elif kind == PHASE_TRAILING and (record.disposition != FORWARD or record.in_beats
+                                             <= beats_of(42 + parse.header_length + parse.inner_length)):
+                problem = "has no whole beat past its inner packet"
+            else:
+                continue
+            raise ModelError("workload: frame %d of phase %s %s" % (first + number, PHASE_NAMES[kind], problem))
 
 
 # register port

@@ -27,8 +27,18 @@ module tb_arboga_iwf;
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int RUN_LIMIT_CYCLES = 2000000;
     localparam int LATENCY_LIMIT = 16;
-    localparam int MEASURE_CYCLES = 4096;
-    localparam int MEASURE_WARMUP_FRAMES = 100;
+    localparam int NOMINAL_LATENCY = 11;
+
+    // workload phases, numbered as the case generator numbers them
+    localparam int PHASE_UNMODIFIED_AND_LONG = 1;
+    localparam int PHASE_SHORT_AND_LONG      = 2;
+    localparam int PHASE_TWO_BEAT_MIX        = 3;
+    localparam int PHASE_THREE_BEAT          = 4;
+    localparam int PHASE_LONG_MIX            = 5;
+    localparam int PHASE_ISOLATED            = 6;
+    localparam int PHASE_TRAILING            = 7;
+    localparam int MAX_PHASES = 16;
+    localparam int PHASE_WARMUP_FRAMES = 8;
 
     localparam logic [15:0] ADDR_ID            = 16'h0000;
     localparam logic [15:0] ADDR_OUTER_SMAC_HI = 16'h0008;
@@ -203,6 +213,7 @@ module tb_arboga_iwf;
     int post_count = 0;
     int mid_count = 0;
     string case_name = "";
+    string case_folder = "";
 
     // The last word of each file is preset to all ones, which no legal word
     // is, so that a file shorter than count.hex says is caught in two-state
@@ -256,6 +267,7 @@ module tb_arboga_iwf;
             $readmemh({folder, "mid.hex"}, mid_words, 0, mid_count - 1);
             check_loaded($isunknown(mid_words[mid_count - 1]) || mid_words[mid_count - 1] === '1, folder, "mid.hex");
         end
+        case_folder = folder;
         $display("case %s: %0d register ops, %0d beats in, %0d beats out, %0d post ops, %0d mid ops",
                  name, regs_count, in_count, out_count, post_count, mid_count);
     endtask
@@ -426,7 +438,6 @@ module tb_arboga_iwf;
     bit  ingress_hold = 1'b0;
     int  offered_beat = -1;
     bit  compare_enabled = 1'b0;
-    bit  check_latency = 1'b0;
     bit  measuring = 1'b0;
     logic [524:0] expected_beats [$];
     int  out_frame_disposition [$];
@@ -464,11 +475,14 @@ module tb_arboga_iwf;
     int  blocked_run = 0;
     int  blocked_max = 0;
     int  disposition_counts [0:3];
-    int  measure_start = 0;
-    int  measure_in = 0;
-    int  measure_out = 0;
-    int  measure_frames = 0;
-    bit  measure_done = 1'b0;
+
+    // each frame's start at the ingress and the egress, with the beats moved by then
+    int  frame_in_cycle [$];
+    int  frame_in_beats [$];
+    int  frame_waiting [$];
+    int  frame_out_cycle [$];
+    int  frame_out_beats [$];
+    int  frame_latency [$];
 
     function automatic logic [523:0] egress_beat();
         return {2'b00, out_disp, out_empty, out_eop, out_sop, out_data};
@@ -596,11 +610,13 @@ module tb_arboga_iwf;
             if (in_valid && in_ready) begin
                 accepted_beats++;
                 last_progress = cycle;
-                if (measuring && !measure_done && measure_start > 0) begin
-                    measure_in++;
-                end
                 if (!ingress_open) begin
                     if (in_sop) begin
+                        if (measuring) begin
+                            frame_in_cycle.push_back(cycle);
+                            frame_in_beats.push_back(accepted_beats);
+                            frame_waiting.push_back(frame_checks.size());
+                        end
                         accepted_frames++;
                         egress_quiet = 1'b0;
                         start_cycles.push_back(cycle);
@@ -610,9 +626,6 @@ module tb_arboga_iwf;
                         if (in_eop) begin
                             close_ingress_frame(1'b0, int'(in_empty));
                             ready_low_due = 1'b1;
-                        end
-                        if (measuring && measure_start == 0 && accepted_frames == MEASURE_WARMUP_FRAMES) begin
-                            measure_start = cycle;
                         end
                     end else begin
                         dropped_outside++;
@@ -651,12 +664,6 @@ module tb_arboga_iwf;
             if (out_valid && out_ready) begin
                 taken_beats++;
                 last_progress = cycle;
-                if (measuring && !measure_done && measure_start > 0) begin
-                    measure_out++;
-                    if (out_eop) begin
-                        measure_frames++;
-                    end
-                end
                 if ($isunknown(beat[513:512])) begin
                     fail("out_sop or out_eop is unknown on a taken beat");
                 end
@@ -674,9 +681,10 @@ module tb_arboga_iwf;
                         if (latency > latency_max) begin
                             latency_max = latency;
                         end
-                        if (check_latency && latency > LATENCY_LIMIT) begin
-                            fail($sformatf("frame %0d left %0d cycles after its start was accepted, the limit is %0d",
-                                           egress_frames, latency, LATENCY_LIMIT));
+                        if (measuring) begin
+                            frame_out_cycle.push_back(cycle);
+                            frame_out_beats.push_back(taken_beats);
+                            frame_latency.push_back(latency);
                         end
                     end
                 end
@@ -703,9 +711,6 @@ module tb_arboga_iwf;
                     end
                     egress_frames++;
                 end
-            end
-            if (measuring && measure_start > 0 && !measure_done && cycle >= measure_start + MEASURE_CYCLES) begin
-                measure_done = 1'b1;
             end
         end else if (core_low_edges > 0) begin
             held_valid = 1'b0;
@@ -1733,7 +1738,6 @@ module tb_arboga_iwf;
                 require(mid_end_beat < in_count - 64, "the mid.hex accesses outlasted the traffic");
             end
             "workload": begin
-                check_latency = 1'b1;
                 measuring = 1'b1;
                 play_case("workload", 1'b0);
                 report_workload();
@@ -1770,22 +1774,244 @@ module tb_arboga_iwf;
         end
     endtask
 
+    function automatic string phase_name(int kind);
+        case (kind)
+            PHASE_UNMODIFIED_AND_LONG: return "two-beat frames, unmodified alternating with FORWARD H >= 24";
+            PHASE_SHORT_AND_LONG:      return "two-beat FORWARD frames, H <= 20 alternating with H >= 24";
+            PHASE_TWO_BEAT_MIX:        return "two-beat frames of every kind";
+            PHASE_THREE_BEAT:          return "three-beat FORWARD frames";
+            PHASE_LONG_MIX:            return "frames of three or more beats of every kind";
+            PHASE_ISOLATED:            return "isolated frames of every shape";
+            default:                   return "isolated FORWARD frames with whole beats past the inner packet";
+        endcase
+    endfunction
+
+    // part of the workload: 0 two-beat frames and 1 longer ones back to back, 2 isolated frames
+    function automatic int phase_part(int kind);
+        if (kind <= PHASE_TWO_BEAT_MIX) begin
+            return 0;
+        end
+        return (kind <= PHASE_LONG_MIX) ? 1 : 2;
+    endfunction
+
+    // phases.hex: {kind, first frame, frames} for each phase, in frame order
+    logic [55:0] phase_words [0:MAX_PHASES-1];
+    int phase_count = 0;
+
+    task automatic load_phases();
+        for (int i = 0; i < MAX_PHASES; i++) begin
+            phase_words[i] = '1;
+        end
+        $readmemh({case_folder, "phases.hex"}, phase_words);
+        phase_count = 0;
+        while (phase_count < MAX_PHASES && phase_words[phase_count] !== '1 && !$isunknown(phase_words[phase_count])) begin
+            phase_count++;
+        end
+        if (phase_count == 0) begin
+            fail($sformatf("%sphases.hex is missing or empty", case_folder));
+            finish_run();
+        end
+    endtask
+
+    // A window runs from the start of frame first to the start of frame last,
+    // at the ingress and at the egress apart, and so holds frames first to
+    // last - 1. It misses the rate where fewer beats moved than cycles passed,
+    // or for two-beat frames, fewer than one frame every two cycles.
+    function automatic int window_cycles(int first, int last, bit egress);
+        return egress ? frame_out_cycle[last] - frame_out_cycle[first] : frame_in_cycle[last] - frame_in_cycle[first];
+    endfunction
+
+    function automatic int window_beats(int first, int last, bit egress);
+        return egress ? frame_out_beats[last] - frame_out_beats[first] : frame_in_beats[last] - frame_in_beats[first];
+    endfunction
+
+    function automatic real per_cycle(int count, int cycles);
+        return (cycles > 0) ? real'(count) / real'(cycles) : 0.0;
+    endfunction
+
+    // egress cycles without a beat between the starts of frames first and last
+    function automatic int egress_idle(int first, int last, output int after);
+        int idle;
+        int gap;
+        idle = 0;
+        after = -1;
+        for (int f = first; f < last; f++) begin
+            gap = (frame_out_cycle[f + 1] - frame_out_cycle[f]) - (frame_out_beats[f + 1] - frame_out_beats[f]);
+            if (gap > 0 && after < 0) begin
+                after = f;
+            end
+            idle += gap;
+        end
+        return idle;
+    endfunction
+
+    function automatic string rate_miss(int first, int last, bit by_frames);
+        int in_cycles;
+        int out_cycles;
+        int idle;
+        int after;
+        string rates;
+        in_cycles = window_cycles(first, last, 1'b0);
+        out_cycles = window_cycles(first, last, 1'b1);
+        if (by_frames) begin
+            if (2 * (last - first) >= in_cycles && 2 * (last - first) >= out_cycles) begin
+                return "";
+            end
+            rates = $sformatf("%0.3f frames a cycle in and %0.3f out, where one frame every two cycles is required",
+                              per_cycle(last - first, in_cycles), per_cycle(last - first, out_cycles));
+        end else begin
+            if (window_beats(first, last, 1'b0) >= in_cycles && window_beats(first, last, 1'b1) >= out_cycles) begin
+                return "";
+            end
+            rates = $sformatf("%0.3f beats a cycle in and %0.3f out, where one beat a cycle is required",
+                              per_cycle(window_beats(first, last, 1'b0), in_cycles),
+                              per_cycle(window_beats(first, last, 1'b1), out_cycles));
+        end
+        idle = egress_idle(first, last, after);
+        if (idle == 0) begin
+            return {rates, " (the egress never idles between these frames)"};
+        end
+        return {rates, $sformatf(" (the egress idles %0d cycles between frames, first after frame %0d)", idle, after)};
+    endfunction
+
     task automatic report_workload();
+        int kinds [$];
+        int firsts [$];
+        int counts [$];
+        int frames;
+        int frame;
+        int two_beat_last;
+        int sustained_last;
+        int warm;
+        int last;
+        int limit;
+        int over;
+        int worst;
+        int shortest;
+        int longest;
+        int waiting;
+        real in_packets;
+        real out_packets;
+        string problem;
+        string problems [$];
+
+        // phases in frame order: two-beat, then longer, then isolated
+        load_phases();
+        frames = 0;
+        two_beat_last = -1;
+        sustained_last = -1;
+        for (int p = 0; p < phase_count; p++) begin
+            kinds.push_back(int'(phase_words[p][55:48]));
+            firsts.push_back(int'(phase_words[p][47:24]));
+            counts.push_back(int'(phase_words[p][23:0]));
+            if (kinds[p] < PHASE_UNMODIFIED_AND_LONG || kinds[p] > PHASE_TRAILING || firsts[p] != frames || counts[p] == 0
+                || (phase_part(kinds[p]) < 2 && counts[p] <= PHASE_WARMUP_FRAMES + 1)
+                || (p == 0 && phase_part(kinds[p]) != 0) || (p > 0 && phase_part(kinds[p]) < phase_part(kinds[p - 1]))) begin
+                fail($sformatf("%sphases.hex: phase %0d (%h) is out of order, empty or too short to measure", case_folder, p + 1, phase_words[p]));
+                finish_run();
+            end
+            frames += counts[p];
+            if (phase_part(kinds[p]) == 0) begin
+                two_beat_last = frames - 1;
+            end
+            if (phase_part(kinds[p]) < 2) begin
+                sustained_last = frames - 1;
+            end
+        end
+        if (sustained_last == two_beat_last) begin
+            fail("the workload has no sustained phase of longer frames");
+        end
+        if (frames != frame_in_cycle.size() || frames != frame_out_cycle.size()) begin
+            fail($sformatf("the workload's phases hold %0d frames, %0d started at the ingress and %0d at the egress",
+                           frames, frame_in_cycle.size(), frame_out_cycle.size()));
+            finish_run();
+        end
+        frame = -1;
         for (int k = 0; k < in_count; k++) begin
-            if (in_words[k][531:520] != 12'd0) begin
-                fail("the workload case has gaps");
+            if (in_words[k][512]) begin
+                frame++;
+            end
+            if (in_words[k][531:520] != 12'd0 && (!in_words[k][512] || frame <= sustained_last)) begin
+                fail($sformatf("the workload has a gap before input beat %0d, inside a frame or in the sustained part", k));
                 break;
             end
         end
-        if (!measure_done) begin
-            fail("the workload ended before the measurement window closed");
-        end
-        $display("FIGURE ingress_beats_per_cycle %0.3f", real'(measure_in) / real'(MEASURE_CYCLES));
-        $display("FIGURE egress_beats_per_cycle %0.3f", real'(measure_out) / real'(MEASURE_CYCLES));
-        $display("FIGURE packets_per_cycle %0.3f", real'(measure_frames) / real'(MEASURE_CYCLES));
+
+        // figures: rates over the sustained part, packets over its two-beat part
+        warm = PHASE_WARMUP_FRAMES;
+        in_packets = per_cycle(two_beat_last - warm, window_cycles(warm, two_beat_last, 1'b0));
+        out_packets = per_cycle(two_beat_last - warm, window_cycles(warm, two_beat_last, 1'b1));
+        $display("FIGURE ingress_beats_per_cycle %0.3f",
+                 per_cycle(window_beats(warm, sustained_last, 1'b0), window_cycles(warm, sustained_last, 1'b0)));
+        $display("FIGURE egress_beats_per_cycle %0.3f",
+                 per_cycle(window_beats(warm, sustained_last, 1'b1), window_cycles(warm, sustained_last, 1'b1)));
+        $display("FIGURE packets_per_cycle %0.3f", (in_packets < out_packets) ? in_packets : out_packets);
         $display("FIGURE sop_latency_cycles %0d", latency_max);
-        if (measure_in < MEASURE_CYCLES || measure_out < MEASURE_CYCLES || measure_frames < MEASURE_CYCLES / 2 - 1) begin
-            fail("the slice did not sustain one beat a cycle and one frame every two cycles");
+
+        // Each phase: the rate over its frames after the warm-up, and the
+        // latency of every frame. An isolated frame must find the slice empty
+        // and leave at the nominal latency. Every phase is reported before
+        // the first failure, since Verilator stops at the first $error.
+        for (int p = 0; p < phase_count; p++) begin
+            limit = (phase_part(kinds[p]) == 2) ? NOMINAL_LATENCY : LATENCY_LIMIT;
+            over = 0;
+            worst = firsts[p];
+            shortest = frame_latency[firsts[p]];
+            longest = shortest;
+            waiting = 0;
+            for (int f = firsts[p]; f < firsts[p] + counts[p]; f++) begin
+                if (frame_latency[f] > limit) begin
+                    over++;
+                end
+                if (frame_latency[f] > longest) begin
+                    longest = frame_latency[f];
+                    worst = f;
+                end
+                if (frame_latency[f] < shortest) begin
+                    shortest = frame_latency[f];
+                end
+                if (frame_waiting[f] != 0) begin
+                    waiting++;
+                end
+            end
+            problem = "";
+            if (phase_part(kinds[p]) < 2) begin
+                warm = firsts[p] + PHASE_WARMUP_FRAMES;
+                last = firsts[p] + counts[p] - 1;
+                $display("workload phase %0d, %s: frames %0d to %0d, %0.3f beats and %0.3f frames a cycle in, %0.3f beats and %0.3f frames a cycle out, sop latency %0d to %0d cycles",
+                         p + 1, phase_name(kinds[p]), warm, last - 1,
+                         per_cycle(window_beats(warm, last, 1'b0), window_cycles(warm, last, 1'b0)),
+                         per_cycle(last - warm, window_cycles(warm, last, 1'b0)),
+                         per_cycle(window_beats(warm, last, 1'b1), window_cycles(warm, last, 1'b1)),
+                         per_cycle(last - warm, window_cycles(warm, last, 1'b1)), shortest, longest);
+                problem = rate_miss(warm, last, phase_part(kinds[p]) == 0);
+            end else begin
+                $display("workload phase %0d, %s: frames %0d to %0d, sop latency %0d to %0d cycles",
+                         p + 1, phase_name(kinds[p]), firsts[p], firsts[p] + counts[p] - 1, shortest, longest);
+                if (waiting > 0) begin
+                    problems.push_back($sformatf("workload phase %0d: %0d frames started while earlier frames were still in the slice, so the phase is void",
+                                                 p + 1, waiting));
+                end
+            end
+            if (over > 0) begin
+                problem = {problem, (problem == "") ? "" : ", and ",
+                           $sformatf("%0d of %0d frames left more than %0d cycles after their start was accepted, frame %0d after %0d",
+                                     over, counts[p], limit, worst, longest)};
+            end
+            if (problem != "") begin
+                problems.push_back($sformatf("workload phase %0d, %s: %s", p + 1, phase_name(kinds[p]), problem));
+            end
+        end
+        problem = rate_miss(PHASE_WARMUP_FRAMES, sustained_last, 1'b0);
+        if (problem != "") begin
+            problems.push_back($sformatf("workload, sustained part, frames %0d to %0d: %s", PHASE_WARMUP_FRAMES, sustained_last - 1, problem));
+        end
+        problem = rate_miss(PHASE_WARMUP_FRAMES, two_beat_last, 1'b1);
+        if (problem != "") begin
+            problems.push_back($sformatf("workload, two-beat part, frames %0d to %0d: %s", PHASE_WARMUP_FRAMES, two_beat_last - 1, problem));
+        end
+        foreach (problems[i]) begin
+            fail(problems[i]);
         end
     endtask
 
