@@ -163,10 +163,13 @@ accepted ``in_sop`` (at most 16 are allowed), when the frame's second and
 third beats follow its first back to back. A pause before either delays the
 start by the pause.
 
-Frames that grow on the output, sent back to back, arrive faster than the
-egress can send them and wait in the queue. The slice sustains one beat a cycle in and
-out, and one frame every two cycles, when every frame is two beats in and two
-beats out.
+With ``out_ready`` held high, the slice takes one beat a cycle and sends one
+beat a cycle while the frames have as many output beats as input beats,
+whatever their dispositions and header lengths. Two-beat frames then pass at
+one frame every two cycles. A frame with fewer output beats than input beats
+leaves one idle egress cycle for each beat it loses. Frames that grow on the
+output, sent back to back, arrive faster than the egress can send them and
+wait in the queue.
 
 Register port
 -------------

@@ -399,6 +399,20 @@ fields of its own lookup in its descriptor. The back end pops a descriptor,
 builds the header beat and merges it ahead of the realigned inner packet. Its
 stages stall together on a registered copy of ``out_valid & !out_ready``.
 
+The realigner takes at most one beat a cycle from the FIFO's read port into
+two registers: the held beat, and the beat after it, which is read ahead
+while a step waits (in a header beat's cycle, for example). A step takes the
+held beat, or at a frame's end the held beat and the later one together, so
+the held register is full again for the next frame. A FORWARD frame whose
+inner packet starts at byte 64 or later spends a cycle dropping beat 0. The
+builder covers that cycle with the header beat, which it sends in the cycle
+that the frame's first inner beat loads into the realigner's empty output
+register. The header also goes while that beat waits in the register for the
+frame's end beat, so trailing beats past the inner packet never hold up the
+start of a frame. The egress therefore idles between frames only for a frame
+with fewer output beats than input beats, one cycle for each beat it loses,
+or when ``out_ready`` holds it back.
+
 The nominal latency from ``in_sop`` accepted to ``out_sop`` is 11 cycles with
 ``out_ready`` high. The requirement is at most 16, and the 5 cycles between
 are kept for stages that timing closure may add.
@@ -454,7 +468,7 @@ The map read and its compare share one cycle. Each way compares its own bucket
 next to its two macros and sends only a hit and a 10-bit profile index to the
 central hit select, so the long wire from the farthest way carries 11 bits,
 not 256. The outer checksum adds the word holding version, IHL and TOS last,
-in stage M, where the realigned first inner beat is already registered.
+in stage M.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~
