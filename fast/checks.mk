@@ -25,7 +25,7 @@ $(CHECKS_TESTS)/scan/% $(CHECKS_TESTS)/reset_x/%: $(FAST_SOURCE)/patched ;
 # with the floorplan's rows) and each later stage's DEF, spares included. The
 # targeted SLVT pass (the tune stage) is checked between routing and the fillers.
 SLVT_PASS_STAGE ?= 5_tune
-SLVT_STAGES ?= synth 3_repair 4_cts 5_route $(SLVT_PASS_STAGE) 6_final
+SLVT_STAGES ?= synth 3_repair 4_cts 5_route 5_hold $(SLVT_PASS_STAGE) 6_final
 SLVT_UP_TO ?= $(basename $(notdir $(CHECKS_DB)))
 
 slvt-stages:

@@ -80,17 +80,19 @@ check-flow-guards: $(LAYOUT_DIR)/2_floorplan.odb
 
 $(eval $(call layout_stage,cts,4_cts,$(LAYOUT_DIR)/3_repair.odb))
 $(eval $(call layout_stage,route,5_route,$(LAYOUT_DIR)/4_cts.odb))
+# Hold buffers where the routed parasitics miss, or the routed database as it is
+$(eval $(call layout_stage,hold,5_hold,$(LAYOUT_DIR)/5_route.odb))
 # A grade may swap flavours on the routed database ahead of the fillers.
 ifeq ($(ROUTE_TUNE),1)
-$(eval $(call layout_stage,tune,5_tune,$(LAYOUT_DIR)/5_route.odb))
+$(eval $(call layout_stage,tune,5_tune,$(LAYOUT_DIR)/5_hold.odb))
 FINISH_INPUT := $(LAYOUT_DIR)/5_tune.odb
 else
-FINISH_INPUT := $(LAYOUT_DIR)/5_route.odb
+FINISH_INPUT := $(LAYOUT_DIR)/5_hold.odb
 endif
 $(eval $(call layout_stage,finish,6_final,$(FINISH_INPUT)))
 
 # Both timing stages also read the scenes' file and the sign-off modes' constraints.
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb: flow/corners.tcl constraints/func.sdc constraints/shift.sdc
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_hold.odb: flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 
