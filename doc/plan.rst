@@ -987,6 +987,12 @@ The ECO keeps the outline, so both levels are held to it.
 Late change
 ~~~~~~~~~~~
 
+Releases 1.1, 1.2 and 1.4 were built as changes on the frozen database, as
+this section, Metal-only change and Strap move describe. Commit 0976db3
+builds and signs them off.
+Since release 1.6 the 1.2 GHz part is laid out afresh instead (see The 1.2
+GHz part below), and ``make signoff`` no longer runs these steps.
+
 After sign-off, a profile's spare copy flag was given its function: with it
 set, the outer DSCP comes from the inner packet and the outer checksum
 follows. The change is an ECO on the signed-off routed database, so the
@@ -1139,6 +1145,34 @@ removed and the ties are routed again whole. ``scripts/compare_wiring.py``
 stops the stage if any shape above M4 changes or a net outside the change
 changes at all. The masks that change are M2, M3, M4, V1, V2 and V3, six in
 all, which the layer XOR against the 1.1 GDS confirms.
+
+The 1.2 GHz part
+~~~~~~~~~~~~~~~~
+
+Release 1.6 mends the back end in the frozen RTL and in the late change's
+builder (eco/rtl.patch), so that the egress no longer idles between frames.
+The 1.1 ECO script and the metal-only change were written for the databases
+of the old RTL and don't fit the new ones, so the 1.2 GHz part is laid out
+afresh from the 1.2 function: the frozen RTL with the three patches, as the
+grade and the compact part build it. ``make slot-STAGE`` (``GRADE=slot``,
+``slot/grade.mk``) places and routes the 1.2 synthesized netlist (``make
+metal-synth``) into ``build/arboga_iwf_slot/``, at four threads, and
+the part signs off as the level ``arboga_iwf_slot``. Its layout settings
+(``flow/grade_slot.tcl``) keep the frozen level's floorplan, grid and spare
+clusters, and add three things from the later releases. The M7 straps stand
+on their free tracks, as in release 1.4. The SRAMs are clocked at the
+registers' mean arrival, with port registers hung within 15 ps of it, as on
+the grade. The tune stage trims the mean ``clk`` insertion to 253.9 ps at
+SS, the figure that the integration notes give for the slot, so that the
+chip keeps its tree.
+
+Sign-off's ``[frozen]`` table holds the part's ports, pins, pin order and
+outline to the frozen level's database, and the checks of our own hold the
+die and rows to it and every M7 shape clear of the reserved tracks' wires.
+The frozen level is still built and signed off, and its abstract is the
+reference that the part's is compared with. The grade's ``[frozen]`` start,
+its LEF compare and the compact part's bad cases now read the 1.2 GHz part's
+database.
 
 Speed grade
 ~~~~~~~~~~~
