@@ -913,7 +913,7 @@ def main():
             master = master_of(source)
             if master.startswith("ICG"):
                 net = net_of.get((source, "CLK"))
-            elif re.match(r"^(BUF|INV|HB)", master):
+            elif re.match(r"^(BUF|INV|CKINV|HB)", master):
                 net = net_of.get((source, "A"))
             else:
                 return None
@@ -941,7 +941,7 @@ def main():
                 master = master_of(source)
                 if master.startswith("SDF"):
                     found.append(("flop", source))
-                elif through_logic or re.match(r"^(BUF|INV|HB)", master):
+                elif through_logic or re.match(r"^(BUF|INV|CKINV|HB)", master):
                     for other_pin, entry in cells.get(master, {}).get("pins", {}).items():
                         if entry["direction"] == "INPUT" and entry["use"] == "SIGNAL":
                             queue.append(net_of.get((source, other_pin)))
@@ -969,7 +969,7 @@ def main():
                     found.append(("port", unescape(pin)))
                 elif pin == "SI":
                     found.append(("flop", instance))
-                elif instance != "PIN" and pin == "A" and re.match(r"^(BUF|HB|INV|AND2)", master_of(instance)):
+                elif instance != "PIN" and pin == "A" and re.match(r"^(BUF|HB|INV|CKINV|AND2)", master_of(instance)):
                     output = net_of.get((instance, "Y"))
                     if output:
                         queue.append(output)

@@ -1,8 +1,11 @@
 # Checks of our own for the 1.2 GHz part, read from slot/grade.mk
 
-# The part keeps the frozen level's die and rows to the database unit.
+# The part keeps the frozen level's die and rows to the database unit. Its
+# netlist, the 1.2 function's, fills more of them than the plan's 48%, so the
+# starting utilization is capped at the grade's 52%.
+SLOT_MAX_UTILIZATION := 52
 FLOORPLAN_REFERENCE := build/$(DESIGN)/layout/2_floorplan.def
-FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --die-from $(FLOORPLAN_REFERENCE)
+FLOORPLAN_CHECK_OPTIONS = --grade $(GRADE_TCL) --max-utilization $(SLOT_MAX_UTILIZATION) --die-from $(FLOORPLAN_REFERENCE)
 
 .PHONY: check-floorplan-slot check-floorplan-slot-bad
 
