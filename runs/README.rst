@@ -188,3 +188,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 7,949.7 (compact)
+   * - :doc:`020-backend-trials`
+     - 6038acd
+     - the mended back end at every level, trial layouts to GDS in a clean clone and sign-off's slack check on each; the compact part missed hold by 2.6 ps at one scan input, which a hold stage on the routed database then mended (cd30a5d)
+     - +42.9 (frozen), +39.0 (1.2 GHz), +31.0 (grade), +44.3 (compact)
+     - 0
+     - +3.4 (frozen), +8.2 (1.2 GHz), +8.3 (grade), -2.6 then +3.2 (compact)
+     - 0
+     - n/a
+     - n/a
