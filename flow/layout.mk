@@ -20,6 +20,11 @@ layout-image: $(LAYOUT_DIR)/3_repair.def
 	  || { tail -20 $(LAYOUT_DIR)/logs/layout_image.log; exit 1; }
 
 # A speed grade adds its own settings and limits in FLOORPLAN_CHECK_OPTIONS and SPARES_CHECK_OPTIONS.
+# The outline was fixed at RTL freeze from a 48% starting utilization. The
+# back end's read-ahead register of release 1.6 adds about 2,000 cells inside
+# it (48.6%), so the frozen level takes the grade's 52% cap as well.
+FLOORPLAN_CHECK_OPTIONS ?= --max-utilization 52
+
 check-floorplan: $(LAYOUT_DIR)/3_repair.def
 	$(PYTHON) scripts/check_floorplan.py $< --floorplan $(LAYOUT_DIR)/2_floorplan.def $(FLOORPLAN_CHECK_OPTIONS)
 
