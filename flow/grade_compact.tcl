@@ -2,8 +2,10 @@
 # after flow/settings.tcl when GRADE_TCL names this file
 
 # Floorplan
-# Core of whole sites and rows nearest 3:2 whose die fits 41,730 um2
-set start_utilization 0.602
+# Core of whole sites and rows nearest 3:2 whose die fits 41,730 um2. The
+# starting utilization follows from it: 60.2% with the 1.2 netlist of
+# release 1.5, 60.9% with the back end's read-ahead register.
+set start_utilization 0.609
 set core_sites 4591
 set core_rows 610
 
