@@ -157,9 +157,10 @@ ci: check-tools check-cases signoff-ci turnaround-bad place equivalence early ea
 # 1.2 GHz part's and the compact part's layouts; the 1.2 GHz part's sign-off,
 # own checks and hand-off, which read the frozen level's database and views,
 # beside the grade's layout; the grade's, whose [frozen] start is the 1.2 GHz
-# part's DEF, beside the compact part's hand-off acceptance, whose bad cases
-# read that database too; then the compact part's. Last come the grade's cover
-# against the 1.2 GHz part's and the reserved tracks of every level. Each
+# part's DEF; then the compact part's, and its hand-off acceptance, which
+# reads its sign-off netlist and, for its bad cases, the 1.2 GHz part's
+# database. Last come the grade's cover against the 1.2 GHz part's and the
+# reserved tracks of every level. Each
 # branch's output is also kept in build/signoff/logs. SIGNOFF OPEN (every
 # miss listed in signoff/pending) passes; RECORD=1 renews runs/signoff.csv.
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
@@ -171,8 +172,9 @@ signoff:
 	$(MAKE) -j 1 metal-synth
 	$(MAKE) -j 3 PNR_THREADS=4 signoff-branch-frozen signoff-branch-slot-layout signoff-branch-compact-layout
 	$(MAKE) -j 2 signoff-branch-slot signoff-branch-fast-layout
-	$(MAKE) -j 2 signoff-branch-fast signoff-branch-compact-handoff
+	$(MAKE) -j 1 signoff-branch-fast
 	$(MAKE) -j 1 signoff-branch-compact
+	$(MAKE) -j 1 signoff-branch-compact-handoff
 	$(MAKE) -j 1 slot-compare-cover
 	$(MAKE) -j 1 reserved-tracks-released check-reserved-tracks-bad
 
