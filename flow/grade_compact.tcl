@@ -26,8 +26,11 @@ set stream_pin_pitch {M4 0.288 M6 0.256}
 set m7_straps_on_tracks 1
 
 # Clock tree
-# The SRAMs are clocked at the registers' mean arrival.
+# The SRAMs are clocked at the registers' mean arrival. Port registers beyond
+# 15 ps of it move to a nearer leaf after the tree: the mended back end's
+# layout left one 40.2 ps late, over the 30 ps that the chip allows.
 set sram_clock_feed mean
+set port_register_spread 15
 
 # The map macros' clock pins stand 84 um north of the band, so each macro's
 # own clock buffer goes to its channel mouth and drives the pins from there.
