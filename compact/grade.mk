@@ -9,6 +9,8 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)_compact
 SYNTH_FROM := build/$(DESIGN)_metal/synth/synth.v
 
 GRADE_TCL := flow/grade_compact.tcl
+# Late port registers' tree buffers to SLVT on the routed database (flow/tune.tcl)
+ROUTE_TUNE := 1
 export GRADE_TCL
 
 GRADE_SETTINGS := grade=compact
@@ -103,4 +105,4 @@ map-read-compare:
 
 compact-image: $(LAYOUT_DIR)/6_final.def scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py $< $(addprefix --lef ,$(GDS_LEFS)) \
-	  --source "Placement in 6_final.def of the compact part, run 019" --out doc/images/placement_compact.png
+	  --source "Placement in 6_final.def of the compact part, run 021" --out doc/images/placement_compact.png

@@ -27,10 +27,16 @@ set m7_straps_on_tracks 1
 
 # Clock tree
 # The SRAMs are clocked at the registers' mean arrival. Port registers beyond
-# 15 ps of it move to a nearer leaf after the tree: the mended back end's
-# layout left one 40.2 ps late, over the 30 ps that the chip allows.
+# 15 ps of it move to a nearer leaf after the tree.
 set sram_clock_feed mean
 set port_register_spread 15
+
+# Flavour swaps on the routed database (flow/tune.tcl): the tree buffers above
+# port registers that routing left late go to SLVT. The insertion is not
+# trimmed, and only a path that misses setup takes SLVT cells.
+set insertion_target ""
+set slvt_target_slack 0.0
+set slvt_hold_floor 3.0
 
 # The map macros' clock pins stand 84 um north of the band, so each macro's
 # own clock buffer goes to its channel mouth and drives the pins from there.
