@@ -15,17 +15,18 @@ Ingress pins are on the west edge, egress pins on the east edge, both in the
 south band, and the register port, clocks, resets and scan ports are centred
 on the south edge. The north edge has no pins. :doc:`pins` gives the outline
 and every bus by edge and layer, with its span along the edge. That page is
-generated from the routed ECO database by ``scripts/pin_table.py`` (``make
-pin-table``), and ``make handoff`` fails if it is stale.
+generated from the 1.2 GHz part's routed database by ``scripts/pin_table.py``
+(``make pin-table``), and the part's release target fails if it is stale.
 
 Views
 -----
 
-``make handoff`` builds the hand-off views of the 1.2 GHz part from the
-strap move's database of release 1.4 into ``build/arboga_iwf_grid/views/``,
-and runs the acceptance checks below on them. ``make views`` writes the same
-set from the frozen design into ``build/arboga_iwf/views/``. The 1.3 GHz
-speed grade has views of its own, described under Release 1.3.
+``make slot-release`` builds the hand-off views of the 1.2 GHz part from its
+routed database into ``build/arboga_iwf_slot/views/``, and runs the
+acceptance checks below on them. ``make views`` writes the same set from the
+frozen level into ``build/arboga_iwf/views/``. The 1.3 GHz speed grade and
+the compact part have views of their own, described under Release 1.3 and
+Release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +74,14 @@ take one. Each constraint file names the pin found at its own corner in
 plain ``-reference_pin`` options, so it needs no procedure of the block's own
 environment, but a timing session must read the file of the corner it
 loads. On the release 1.1 ECO database the slow corner's file read at TT
-moves port slacks by up to 18.5 ps (``in_ready`` setup), as the bad case of
-``make handoff`` shows.
+moved port slacks by up to 18.5 ps (``in_ready`` setup), and the
+constraints check's bad case holds each part's files to the same rule.
 
 Acceptance checks
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` runs these on the views, and each has a bad input that it
-is seen to reject.
+Each part's release target runs these on its views, and each has a bad
+input that it is seen to reject.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ is seen to reject.
        routed netlist with SPEF, within 1% or 2 ps, at every corner
    * - Netlist
      - ``check-handoff-netlist``
-     - The same cells and nets as sign-off's final netlist of the ECO level
+     - The same cells and nets as sign-off's final netlist of the part's level
    * - GDS cells
      - ``check-gds-cells``
      - Every cell that the netlist names is placed in the GDS as often, and
@@ -123,29 +124,39 @@ Clocks and resets
 synchronizes everything between them, and the chip must not time them
 together. Both clocks enter on the south edge and each has its own tree inside
 the block. The chip's clock tree must deliver each clock pin early by the
-block's insertion delay, which the timing models carry. On the routed ECO
-database of release 1.1 with its parasitics, from the earliest early to the
-latest late arrival at a register clock pin, and the mean of each register's
-midway arrival (the 100 spare flops are ``clk`` registers):
+block's insertion delay, which the timing models carry. The 1.2 GHz part's
+layout trims the mean ``clk`` insertion at SS to the figure below, which the
+chip's tree was built for, and the sign-off checks hold the means at all
+three corners within 10 ps of it. On the part's routed database of run 021,
+as the mean of each register's midway arrival (the 100 spare flops are
+``clk`` registers):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - ``clk`` insertion (9,670 registers)
-     - ``mgmt_clk`` insertion (236 registers)
-   * - SS
-     - 220.3 to 301.7 ps, mean 253.9
-     - 129.9 to 161.0 ps, mean 144.3
-   * - TT
-     - 159.4 to 221.8 ps, mean 185.2
-     - 94.0 to 117.5 ps, mean 104.4
-   * - FF
-     - 125.2 to 176.8 ps, mean 147.0
-     - 74.2 to 93.3 ps, mean 82.2
+   * - Clock
+     - Registers
+     - SS, earliest to latest, mean
+     - TT mean
+     - FF mean
+     - Target means (SS, TT, FF)
+   * - ``clk``
+     - 10,192
+     - 224.3 to 293.0 ps, 255.1
+     - 184.7 ps
+     - 146.6 ps
+     - 253.9, 185.2, 147.0 ps
+   * - ``mgmt_clk``
+     - 236
+     - 132.3 to 157.6 ps, 145.2
+     -
+     -
+     -
 
-The SRAM clock pins of ``clk`` arrive from 35.4 ps before to 41.4 ps after
-the register mean at SS (``make clock-report`` on the routed frozen database). The specification's clocking section gives where the spread comes from.
+The SRAM clock pins of ``clk`` arrive from 36.0 ps before to 27.1 ps after
+the register mean at SS, and every port register lies within 12.0 ps of it
+(``make slot-clock-report``). The specification's clocking section gives
+where the spread comes from.
 
 ``rst_n`` and ``mgmt_rst_n`` are asynchronous at the pins and synchronized
 inside. Both clocks must run while a reset is low, and each reset must stay
@@ -190,8 +201,8 @@ straps run vertically, 0.48 um wide and alternating VDD and VSS at a 1.12 um
 pitch, and are where the chip connects. The static IR drop inside the block
 is held to 2% per rail with the chip's bump pattern assumed (a bump per rail
 every 50 um in x and y, VSS offset by 25 um, 16 um pads), and sign-off
-measured 1.45% on VDD and 1.36% on VSS at 163.6 mW in release 1.4 (1.45%
-and 1.35% in releases 1.1 and 1.2). The drop inside the block and the drop
+measured 1.47% on VDD and 1.35% on VSS at 163.7 mW on the 1.2 GHz part of
+run 021. The drop inside the block and the drop
 above it add, so the chip must budget its own share against the
 rest of the supply tolerance. SRAM power is the Liberty figure plus the
 specification's 3 mW a ``fakeram_256x128`` and 1.5 mW a ``fakeregfile_64x64``,
@@ -219,8 +230,8 @@ The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on
 ``mgmt_clk``. ``scan_out`` is held at 0 while ``scan_en`` is low. Shift runs
 at 10 ns on both clocks, with 2.0 ns budgets on every port. The scan flops
 have only an inverted output, so a chain with an odd number of flops returns
-its pattern complemented. The 100 spare flops are on no chain. After the
-ECO, which linked its 21 flops into the nearest ``clk`` chains:
+its pattern complemented. The 100 spare flops are on no chain. In the 1.2
+GHz part:
 
 .. list-table::
    :header-rows: 1
@@ -229,29 +240,21 @@ ECO, which linked its 21 flops into the nearest ``clk`` chains:
      - Domain
      - Flops
      - Output
-   * - 0, 2, 5, 7, 12
+   * - 0, 5, 10
      - ``clk``
-     - 636
+     - 672
      - as shifted in
-   * - 1, 3, 4, 6, 8, 11, 13, 14
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
-     - 637
+     - 673
      - complemented
-   * - 9
-     - ``clk``
-     - 638
-     - as shifted in
-   * - 10
-     - ``clk``
-     - 656
-     - as shifted in
    * - 15
      - ``mgmt_clk``
      - 236
      - as shifted in
 
-The stitch and ECO stages write the chains, with their first and last flops,
-to ``scan_chains.rpt`` beside the database.
+The stitch stage writes the chains, with their first and last flops, to
+``scan_chains.rpt`` beside the database.
 
 Spare cells
 -----------
@@ -266,13 +269,14 @@ specification's floorplan section says why. Cells are named
 ``spare_c<N>_<kind>_<i>`` (``spare_c12_nand2_0``, ``spare_c12_dff_1``,
 ``spare_c12_tie_0``) and each cluster's tie net is ``spare_c<N>_tie``, so a
 script finds them by name. :doc:`spares` lists every cluster with its centre
-and region. That page is generated from the routed ECO database by
-``scripts/check_spares.py`` (``make spare-table``), and ``make check-spares``
-checks the clusters of a placed or routed database.
+and region. That page is generated from the 1.2 GHz part's routed database
+by ``scripts/check_spares.py`` (``make spare-table``), and ``make
+check-spares`` checks the clusters of a placed or routed database. The part
+of release 1.6 uses no spare.
 
 A metal-only change goes as follows. Release 1.2 was made this way
-(``eco/metal.tcl``, ``make metal``), and the procedure below is the one that
-its checks showed to hold:
+(``eco/metal.tcl``, ``make metal`` at commit 0976db3), and the procedure
+below is the one that its checks showed to hold:
 
 1. Make the change in the RTL, synthesize it with the units built apart, and
    find in the released netlist the nets that the new gates read. Pick, for
@@ -659,6 +663,52 @@ parasitics.
   ``arboga_iwf.v``, ``arboga_iwf_SS.spef`` to ``arboga_iwf_FF.spef`` and
   ``func_SS.sdc`` to ``shift_FF.sdc``, the same set under the same names
   as the 1.2 part's views.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the back end of every part. With ``out_ready`` high the
+slice now takes and sends one beat a cycle for frames of every shape with as
+many output beats as input beats, and a frame's start leaves 11 cycles after
+it was accepted even when its input runs on past the inner packet (see
+:doc:`interface`). The frame contents, the dispositions, the registers and
+the ports are as before. All three parts are laid out again, and their views
+replace those of releases 1.4 and 1.5. Figures in this section are from run
+021.
+
+The 1.2 GHz part is now laid out afresh from the 1.2 function
+(``arboga_iwf_slot``, ``make slot-release``, views in
+``build/arboga_iwf_slot/views/``) instead of by changes on the 1.0 database,
+so its netlist, GDS, timing models, parasitics and constraints are all new.
+What the chip sees of the slot stays as in 1.4:
+
+- The outline, the pins with their layers and order (:doc:`pins` is
+  unchanged but for its source line), the supply straps and feed points,
+  and the abstract's M7 cover of one 32 nm rectangle on each free track.
+  The abstract is compared with the frozen level's and passes.
+- The mean ``clk`` insertion, trimmed to 253.9 ps at SS and within 1.2 ps of
+  the targets under Clocks and resets at every corner (255.1, 184.7 and
+  146.6 ps), so the chip keeps its tree. Every port register lies within
+  12.0 ps of the mean.
+- 16 scan chains and 50 spare clusters, as listed above. The chains are
+  restitched: 672 or 673 flops on each ``clk`` chain in place of 636 to 656.
+  No spare is used, so the 11 spares that release 1.2 wired are free again.
+
+The 1.3 GHz grade and the compact part are laid out again from the mended
+function with their own settings, and keep their outlines, pins and
+abstract covers. The grade's mean ``clk`` insertion is trimmed to 253.9 ps at
+SS as before (252.6, 188.5 and 153.4 ps at SS, TT and FF). The compact part
+now runs the tune stage too, which moves its late port registers' tree
+buffers to SLVT, and its mean insertion stays within 10 ps of the figures
+under Release 1.5.
+
+The 1.2 GHz part's FF timing model gives the ``reg_rdata`` outputs a
+clock-to-output delay up to 2.26 ps longer than the block with its
+parasitics, where the acceptance check allows 2 ps (1% of the path where
+that is more). 76 port paths are over, all ``mgmt_clk`` outputs, and the SS
+and TT models agree. The model is therefore pessimistic by that much for
+setup and optimistic for hold on those ports at FF, where their hold slack
+is over 150 ps.
 
 Estimates
 ---------

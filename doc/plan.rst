@@ -1356,22 +1356,21 @@ third track for the chip, and the integration notes say so.
 
 ``scripts/check_reserved_tracks.py`` measures every M7 shape of a DEF
 (straps, signal wires, via landings, patches) against a 32 nm wire on each
-reserved track with the kit's M7 spacing table. Releases 1.0 to 1.2 crowd
-the same 962 straps and nothing else, and pass only when what it finds equals
-``eco/crowded_straps.txt``; the grade and the strap move pass with no list.
+reserved track with the kit's M7 spacing table. Releases 1.0 to 1.2 and the
+frozen level, which keeps their grid, crowd the same 962 straps and nothing
+else, and pass only when what it finds equals ``eco/crowded_straps.txt``.
+The 1.2 GHz part, the grade and the compact part pass with no list.
 
 Status
 ------
 
-This is release 1.4, which moves the 1.2 GHz part's M7 supply straps onto
-their tracks (level ``arboga_iwf_grid``, whose views replace 1.2's) and
-reissues the 1.3 GHz grade's abstract with the new M7 cover. The frozen
-design, the 1.1 ECO database, the 1.2 metal-only database and the 1.3 grade
-are rebuilt from the same scripts and held to the committed digests of
-releases 1.1, 1.2 and 1.3, the last with its abstract's M7 obstructions
-free to differ. The sign-off results of all five levels and the run that
-made them (016) are given in the README and in run record 016.
-Timing through the SRAMs, SRAM power and the rule deck's sampled windows are
-estimates. The review rows H1 to H6, N1 to N4, M1 to M6, G1 to G5 and S1 to
-S6 of :doc:`design_review` cover what readings of the landed design and the
-runs found.
+This is release 1.6, which mends the back end of every part and lays out
+afresh the 1.2 GHz part (level ``arboga_iwf_slot``, whose views replace
+1.4's), the 1.3 GHz grade and the compact part from the mended 1.2 function.
+The frozen level is built from the mended frozen RTL and signed off as well.
+The sign-off results of all four levels and the run that made them (021)
+are given in the README and in run record 021. Releases 1.1 to 1.5 are
+built and signed off by commit 0976db3. Timing through the SRAMs, SRAM power
+and the rule deck's sampled windows are estimates. The review rows of
+:doc:`design_review` cover what readings of the landed design and the runs
+found up to release 1.5.
