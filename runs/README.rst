@@ -197,3 +197,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - n/a
      - n/a
+   * - :doc:`021-release-1.6`
+     - dfec76b
+     - the mended back end at every level; make signoff, clean checkout (stopped once at the 1.2 GHz part's timing-model check, finished in the same clone; the compact part's branch run again at f162a7f after its port-register fix): PASS at all four levels, reserved tracks clear, views accepted but for the timing-model check of two parts
+     - +42.9 (frozen), +39.0 (1.2 GHz), +31.0 (grade), +46.0 (compact)
+     - 0
+     - +3.4 (frozen), +8.2 (1.2 GHz), +8.3 (grade), +5.1 (compact)
+     - 0
+     - pass
+     - 8,167.3 (1.2 GHz), 8,350.3 (grade), 8,463.5 (compact)
