@@ -161,7 +161,7 @@ With ``out_ready`` held high and no earlier frame still waiting in the queue,
 ``out_sop`` is taken at the 11th rising ``clk`` edge after the edge that
 accepted ``in_sop`` (at most 16 are allowed), when the frame's second and
 third beats follow its first back to back. A pause before either delays the
-start by the pause.
+start by the pause less one cycle, and pauses before both count together.
 
 With ``out_ready`` held high, the slice takes one beat a cycle and sends one
 beat a cycle while the frames have as many output beats as input beats,
