@@ -309,7 +309,7 @@ grid-compare-cover:
 
 own-checks: $(FINAL_DB)
 	$(MAKE) scan-shift reset-x check-netlist CHECKS_DB=$(FINAL_DB)
-	$(MAKE) clock-report check-views
+	$(MAKE) clock-report check-views check-port-nets check-port-nets-bad
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/6_final.def --floorplan $(LAYOUT_DIR)/2_floorplan.def $(FLOORPLAN_CHECK_OPTIONS)
 	$(MAKE) check-spares SPARES_DEF=$(LAYOUT_DIR)/6_final.def
 	@git diff --quiet -- signoff/$(DESIGN).power.toml || { echo "signoff/$(DESIGN).power.toml is stale: commit the regenerated feed points"; exit 1; }

@@ -81,7 +81,7 @@ compact-own-checks: $(FINAL_DB)
 	$(MAKE) check-netlist check-netlist-bad CHECKS_DB=$(FINAL_DB)
 	$(MAKE) check-floorplan-compact check-floorplan-compact-bad CHECKS_DB=$(FINAL_DB)
 	$(MAKE) check-spares check-spares-bad SPARES_DEF=$(FINAL_DB:.odb=.def)
-	$(MAKE) clock-report clock-report-bad clock-insertion clock-insertion-bad
+	$(MAKE) clock-report clock-report-bad clock-insertion clock-insertion-bad check-port-nets check-port-nets-bad
 
 # The hand-off netlist against the 1.2 RTL, in the two chained steps of
 # the equivalence rule, in a folder of its own

@@ -72,5 +72,5 @@ grade-power-sources-bad: $(GRADE_POWER_SOURCES)
 release: gds views grade-power-sources grade-power-sources-bad
 	@test -s build/$(DESIGN)_slot/layout/6_final.def || { echo "the 1.2 GHz part's database is missing: run make slot-gds first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
-	$(MAKE) grade-own-checks clock-report clock-insertion clock-insertion-bad
+	$(MAKE) grade-own-checks clock-report clock-insertion clock-insertion-bad check-port-nets check-port-nets-bad
 	$(MAKE) grade-handoff

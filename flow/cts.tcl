@@ -18,6 +18,11 @@ set block [ord::get_db_block]
 # logic. A port that reaches other logic gets a buffer at its pin here, ahead
 # of the repairs. Left to hold repair, most ports get one anyway, but not the
 # stream handshakes that feed in_ready, the resets or the scan-out gates.
+# An output port's net holds its driver alone: where the block also reads the
+# signal, as the parser reads in_ready, the readers move behind the buffer
+# with the driver. Read on the port's own net, the chip's load would slow the
+# block's inner paths, which a timing model cannot show, so the model takes
+# the port's largest allowed load for them (4.8 ps on the in_sop setup).
 proc is_buffer {master} {
     return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
@@ -48,12 +53,14 @@ foreach bterm [$block getBTerms] {
             continue
         }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set direct 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![is_buffer [[$iterm getInst] getMaster]]} {
-                lappend moved $iterm
+            lappend moved $iterm
+            if {![$iterm isOutputSignal] || ![is_buffer [[$iterm getInst] getMaster]]} {
+                set direct 1
             }
         }
-        if {[llength $moved] == 0} {
+        if {!$direct} {
             continue
         }
     } else {
@@ -105,6 +112,44 @@ set clock_max_skew 25
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# A clock buffer at the mgmt_clk pin
+# The tree builder puts a root amid its loads, 30 to 75 um from the pin, so
+# the chip's clock driver would see a long resistive net. A timing model gives
+# the pin one lumped capacitance, through which that driver is slower than
+# through the net itself, by 2.5 ps at FF for mgmt_clk. mgmt_clk's pin
+# therefore drives a tree buffer beside it, which drives the net to the root,
+# and the root keeps its place amid its loads. clk keeps its net from the pin
+# to the root: a buffer there adds some 10 ps of insertion at every corner,
+# which the insertion trim takes back at SS but not at FF, where the grade's
+# mean would then lie 12.6 ps from the figure the chip's tree is built for.
+set clock_pin_buffers {mgmt_clk}
+foreach clock_port $clock_pin_buffers {
+    set bterm [$block findBTerm $clock_port]
+    set port_net [$bterm getNet]
+    set readers [list]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend readers $iterm
+        }
+    }
+    if {[llength $readers] == 0} {
+        fail "clock port $clock_port drives no tree"
+    }
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_pin_$clock_port]
+    set tree_net [odb::dbNet_create $block clknet_pin_$clock_port]
+    $tree_net setSigType CLOCK
+    foreach iterm $readers {
+        $iterm disconnect
+        $iterm connect $tree_net
+    }
+    [$pin_buffer findITerm A] connect $port_net
+    [$pin_buffer findITerm Y] connect $tree_net
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    $pin_buffer setLocation $pin_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    puts "Clock pin $clock_port: buffer [$pin_buffer getName] before [llength $readers] pins of its tree"
+}
 
 # Leaf nets of a clock: reached from its root net through tree buffers alone,
 # and driving register clock pins

@@ -32,8 +32,10 @@ foreach scene [get_scenes] {
 }
 if {[llength $missed] == 0} {
     puts "Hold on the routed database: met in every scene, no change"
+    # The copy keeps the source's time, which make would read as out of date.
     foreach suffix {.odb .def .spef} {
         file copy -force [file rootname $in_db]$suffix [file rootname $out_db]$suffix
+        file mtime [file rootname $out_db]$suffix [clock seconds]
     }
     exit
 }

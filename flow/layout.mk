@@ -173,6 +173,19 @@ clock-report-bad: $(LAYOUT_DIR)/6_final.odb
 	$(call expect_failure,$(LAYOUT_ENV) PORT_SPREAD_LIMIT=0.1 CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_bad.txt \
 	  $(PNR) -exit -threads $(PNR_THREADS) scripts/clock_report.tcl,from the mean arrival)
 
+# Port nets fit for the timing model: each output port's net holds its driver
+# alone, and mgmt_clk drives one clock buffer beside its pin. The same
+# database with a reader on an output net and that buffer moved must fail.
+.PHONY: check-port-nets check-port-nets-bad
+
+check-port-nets: $(LAYOUT_DIR)/6_final.odb
+	@$(LAYOUT_ENV) $(PNR) -exit -threads $(PNR_THREADS) scripts/check_port_nets.tcl > $(LAYOUT_DIR)/logs/port_nets.log 2>&1 \
+	  || { grep "^port nets:" $(LAYOUT_DIR)/logs/port_nets.log | head -20; tail -3 $(LAYOUT_DIR)/logs/port_nets.log; exit 1; }
+	@grep "^port nets:" $(LAYOUT_DIR)/logs/port_nets.log
+
+check-port-nets-bad: $(LAYOUT_DIR)/6_final.odb
+	$(call expect_failure,$(LAYOUT_ENV) PORT_NETS_BREAK=1 $(PNR) -exit -threads $(PNR_THREADS) scripts/check_port_nets.tcl,port nets unfit for the timing model)
+
 # Mean clk insertion at the registers at each corner, held to a part's
 # targets (INSERTION_TARGETS, corner:ps) within INSERTION_TOLERANCE
 INSERTION_TOLERANCE ?= 10.0

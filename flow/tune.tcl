@@ -87,10 +87,24 @@ if {$insertion_target ne ""} {
         return [expr {$total / [llength $pins]}]
     }
 
+    # A level moves the mean by some 11 ps, so the walk can pass the target:
+    # a level that leaves the mean further from it than before goes back to
+    # its cells, and the trim ends there.
+    set last_offset ""
+    set last_swaps [list]
     for {set level 0} {1} {incr level} {
         set mean [mean_insertion $insertion_pins]
         set offset [expr {$mean - $insertion_target}]
         puts [format "Insertion: mean %.1f ps at SS, %+.1f ps from %.1f ps" $mean $offset $insertion_target]
+        if {$last_offset ne "" && abs($offset) > abs($last_offset)} {
+            foreach {name master} $last_swaps {
+                replace_cell [get_cells [list $name]] [get_lib_cells */$master]
+            }
+            set mean [mean_insertion $insertion_pins]
+            puts [format "Insertion: tree level %d back to its cells, mean %.1f ps at SS, %+.1f ps from %.1f ps" \
+                [expr {$level - 1}] $mean [expr {$mean - $insertion_target}] $insertion_target]
+            break
+        }
         if {abs($offset) <= $insertion_tolerance} {
             break
         }
@@ -110,10 +124,13 @@ if {$insertion_target ne ""} {
             break
         }
         set changed 0
+        set last_offset $offset
+        set last_swaps [list]
         foreach name [dict keys $buffers] {
             set inst [$block findInst $name]
             set twin [flavour_twin [[$inst getMaster] getName] $flavour]
             if {$twin ne "" && $twin ne [[$inst getMaster] getName]} {
+                lappend last_swaps $name [[$inst getMaster] getName]
                 replace_cell [get_cells [list $name]] [get_lib_cells */$twin]
                 incr changed
             }
