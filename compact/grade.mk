@@ -105,4 +105,4 @@ map-read-compare:
 
 compact-image: $(LAYOUT_DIR)/6_final.def scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py $< $(addprefix --lef ,$(GDS_LEFS)) \
-	  --source "Placement in 6_final.def of the compact part, run 021" --out doc/images/placement_compact.png
+	  --source "Placement in 6_final.def of the compact part, run $(DOC_RUN)" --out doc/images/placement_compact.png

@@ -2,7 +2,7 @@
 
 DOC_DEF ?= build/$(DESIGN)_slot/layout/6_final.def
 DOC_SOURCE := the 1.2 GHz part's routed database
-DOC_RUN ?= 021
+DOC_RUN ?= 022
 DOC_CHECKS_DIR := build/$(DESIGN)_slot/checks
 
 .PHONY: placement-image pin-table check-pin-table check-pin-table-bad spare-table
