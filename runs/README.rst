@@ -206,3 +206,12 @@ area in um2. The record of each run gives its cause and what followed.
      - 0
      - pass
      - 8,167.3 (1.2 GHz), 8,350.3 (grade), 8,463.5 (compact)
+   * - :doc:`022-release-1.6`
+     - 69c3f2c
+     - port nets that a timing model can stand for (output nets without readers, a clock buffer at the mgmt_clk pin), trials of three clock-pin layouts in a clone; make signoff, clean checkout, uninterrupted (125 min): PASS at all four levels, every own check and every acceptance check of the three parts' views, the timing models' bad cases included
+     - +42.1 (frozen), +60.6 (1.2 GHz), +34.3 (grade), +59.7 (compact)
+     - 0
+     - +6.3 (frozen), +6.2 (1.2 GHz), +4.1 (grade), +3.7 (compact)
+     - 0
+     - pass
+     - 8,155.3 (1.2 GHz), 8,353.9 (grade), 8,395.6 (compact)

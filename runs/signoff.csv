@@ -3,36 +3,36 @@ arboga_iwf,bench_egress_beats_per_cycle,1
 arboga_iwf,bench_ingress_beats_per_cycle,1
 arboga_iwf,bench_packets_per_cycle,0.5
 arboga_iwf,bench_sop_latency_cycles,11
-arboga_iwf,cell_area_um2,8193.58
+arboga_iwf,cell_area_um2,8178.71
 arboga_iwf,core_area_um2,51160.1
 arboga_iwf,die_area_um2,52162
 arboga_iwf,excepted_endpoints,748
 arboga_iwf,exceptions,9
-arboga_iwf,hold_slack_ns,0.003424
+arboga_iwf,hold_slack_ns,0.00628
 arboga_iwf,max_delays_ns,0.833
 arboga_iwf,period_ns,0.833
-arboga_iwf,power_mw,163.41
-arboga_iwf,setup_slack_ns,0.042915
+arboga_iwf,power_mw,163.398
+arboga_iwf,setup_slack_ns,0.04205
 arboga_iwf,synth_cells,39128
 arboga_iwf,timed_endpoints,57422
-arboga_iwf,wire_length_um,675575
+arboga_iwf,wire_length_um,674878
 arboga_iwf_compact,bench_egress_beats_per_cycle,1
 arboga_iwf_compact,bench_ingress_beats_per_cycle,1
 arboga_iwf_compact,bench_packets_per_cycle,0.5
 arboga_iwf_compact,bench_sop_latency_cycles,11
-arboga_iwf_compact,cell_area_um2,8463.47
+arboga_iwf_compact,cell_area_um2,8395.65
 arboga_iwf_compact,core_area_um2,19746.4
 arboga_iwf_compact,die_area_um2,41727.3
 arboga_iwf_compact,excepted_endpoints,748
 arboga_iwf_compact,exceptions,9
-arboga_iwf_compact,hold_slack_ns,0.005062
+arboga_iwf_compact,hold_slack_ns,0.003714
 arboga_iwf_compact,max_delays_ns,0.833
 arboga_iwf_compact,period_ns,0.833
-arboga_iwf_compact,power_mw,164.273
-arboga_iwf_compact,setup_slack_ns,0.045959
+arboga_iwf_compact,power_mw,164.218
+arboga_iwf_compact,setup_slack_ns,0.059713
 arboga_iwf_compact,synth_cells,39333
 arboga_iwf_compact,timed_endpoints,57527
-arboga_iwf_compact,wire_length_um,727008
+arboga_iwf_compact,wire_length_um,725532
 arboga_iwf_eco,added_cell_area_pct,0.205511
 arboga_iwf_eco,bench_egress_beats_per_cycle,1
 arboga_iwf_eco,bench_ingress_beats_per_cycle,1
@@ -55,19 +55,19 @@ arboga_iwf_fast,bench_egress_beats_per_cycle,1
 arboga_iwf_fast,bench_ingress_beats_per_cycle,1
 arboga_iwf_fast,bench_packets_per_cycle,0.5
 arboga_iwf_fast,bench_sop_latency_cycles,11
-arboga_iwf_fast,cell_area_um2,8350.32
+arboga_iwf_fast,cell_area_um2,8353.87
 arboga_iwf_fast,core_area_um2,51160.1
 arboga_iwf_fast,die_area_um2,52162
 arboga_iwf_fast,excepted_endpoints,748
 arboga_iwf_fast,exceptions,9
-arboga_iwf_fast,hold_slack_ns,0.008274
+arboga_iwf_fast,hold_slack_ns,0.004053
 arboga_iwf_fast,max_delays_ns,0.769
 arboga_iwf_fast,period_ns,0.769
-arboga_iwf_fast,power_mw,176.133
-arboga_iwf_fast,setup_slack_ns,0.030984
+arboga_iwf_fast,power_mw,176.139
+arboga_iwf_fast,setup_slack_ns,0.034282
 arboga_iwf_fast,synth_cells,40629
 arboga_iwf_fast,timed_endpoints,57527
-arboga_iwf_fast,wire_length_um,702020
+arboga_iwf_fast,wire_length_um,700859
 arboga_iwf_grid,bench_egress_beats_per_cycle,1
 arboga_iwf_grid,bench_ingress_beats_per_cycle,1
 arboga_iwf_grid,bench_packets_per_cycle,0.5
@@ -106,16 +106,16 @@ arboga_iwf_slot,bench_egress_beats_per_cycle,1
 arboga_iwf_slot,bench_ingress_beats_per_cycle,1
 arboga_iwf_slot,bench_packets_per_cycle,0.5
 arboga_iwf_slot,bench_sop_latency_cycles,11
-arboga_iwf_slot,cell_area_um2,8167.29
+arboga_iwf_slot,cell_area_um2,8155.31
 arboga_iwf_slot,core_area_um2,51160.1
 arboga_iwf_slot,die_area_um2,52162
 arboga_iwf_slot,excepted_endpoints,748
 arboga_iwf_slot,exceptions,9
-arboga_iwf_slot,hold_slack_ns,0.008199
+arboga_iwf_slot,hold_slack_ns,0.006215
 arboga_iwf_slot,max_delays_ns,0.833
 arboga_iwf_slot,period_ns,0.833
-arboga_iwf_slot,power_mw,163.693
-arboga_iwf_slot,setup_slack_ns,0.03903
+arboga_iwf_slot,power_mw,163.709
+arboga_iwf_slot,setup_slack_ns,0.06055
 arboga_iwf_slot,synth_cells,39333
 arboga_iwf_slot,timed_endpoints,57527
-arboga_iwf_slot,wire_length_um,671786
+arboga_iwf_slot,wire_length_um,670748
