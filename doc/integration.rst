@@ -127,7 +127,7 @@ the block. The chip's clock tree must deliver each clock pin early by the
 block's insertion delay, which the timing models carry. The 1.2 GHz part's
 layout trims the mean ``clk`` insertion at SS to the figure below, which the
 chip's tree was built for, and the sign-off checks hold the means at all
-three corners within 10 ps of it. On the part's routed database of run 021,
+three corners within 10 ps of it. On the part's routed database of run 022,
 as the mean of each register's midway arrival (the 100 spare flops are
 ``clk`` registers):
 
@@ -142,21 +142,30 @@ as the mean of each register's midway arrival (the 100 spare flops are
      - Target means (SS, TT, FF)
    * - ``clk``
      - 10,192
-     - 224.3 to 293.0 ps, 255.1
-     - 184.7 ps
-     - 146.6 ps
+     - 218.7 to 285.6 ps, 248.7
+     - 181.6 ps
+     - 144.8 ps
      - 253.9, 185.2, 147.0 ps
    * - ``mgmt_clk``
      - 236
-     - 132.3 to 157.6 ps, 145.2
+     - 134.9 to 160.8 ps, 148.0
      -
      -
      -
 
-The SRAM clock pins of ``clk`` arrive from 36.0 ps before to 27.1 ps after
-the register mean at SS, and every port register lies within 12.0 ps of it
+The SRAM clock pins of ``clk`` arrive from 40.4 ps before to 27.9 ps after
+the register mean at SS, and every port register lies within 13.8 ps of it
 (``make slot-clock-report``). The specification's clocking section gives
 where the spread comes from.
+
+The ``mgmt_clk`` pin drives one clock buffer beside it, so the chip's clock
+driver sees the pin capacitance that the timing models give. The ``clk``
+pin drives the net to its tree's root, 49 um into the 1.2 GHz part (33 um
+in the grade and the compact part), whose resistance the models cannot
+show: timed through a model, a ``clk`` port path reads up to 1.75 ps from
+the block, inside the acceptance check's 1% of the path. Every output
+port's net holds only its driver, so no inner path depends on the chip's
+load on an output.
 
 ``rst_n`` and ``mgmt_rst_n`` are asynchronous at the pins and synchronized
 inside. Both clocks must run while a reset is low, and each reset must stay
@@ -202,7 +211,7 @@ pitch, and are where the chip connects. The static IR drop inside the block
 is held to 2% per rail with the chip's bump pattern assumed (a bump per rail
 every 50 um in x and y, VSS offset by 25 um, 16 um pads), and sign-off
 measured 1.47% on VDD and 1.35% on VSS at 163.7 mW on the 1.2 GHz part of
-run 021. The drop inside the block and the drop
+run 022. The drop inside the block and the drop
 above it add, so the chip must budget its own share against the
 rest of the supply tolerance. SRAM power is the Liberty figure plus the
 specification's 3 mW a ``fakeram_256x128`` and 1.5 mW a ``fakeregfile_64x64``,
@@ -674,7 +683,7 @@ it was accepted even when its input runs on past the inner packet (see
 :doc:`interface`). The frame contents, the dispositions, the registers and
 the ports are as before. All three parts are laid out again, and their views
 replace those of releases 1.4 and 1.5. Figures in this section are from run
-021.
+022.
 
 The 1.2 GHz part is now laid out afresh from the 1.2 function
 (``arboga_iwf_slot``, ``make slot-release``, views in
@@ -686,10 +695,10 @@ What the chip sees of the slot stays as in 1.4:
   unchanged but for its source line), the supply straps and feed points,
   and the abstract's M7 cover of one 32 nm rectangle on each free track.
   The abstract is compared with the frozen level's and passes.
-- The mean ``clk`` insertion, trimmed to 253.9 ps at SS and within 1.2 ps of
-  the targets under Clocks and resets at every corner (255.1, 184.7 and
-  146.6 ps), so the chip keeps its tree. Every port register lies within
-  12.0 ps of the mean.
+- The mean ``clk`` insertion, trimmed towards 253.9 ps at SS and within
+  5.2 ps of the targets under Clocks and resets at every corner (248.7,
+  181.6 and 144.8 ps), so the chip keeps its tree. Every port register lies
+  within 13.8 ps of the mean.
 - 16 scan chains and 50 spare clusters, as listed above. The chains are
   restitched: 672 or 673 flops on each ``clk`` chain in place of 636 to 656.
   No spare is used, so the 11 spares that release 1.2 wired are free again.
@@ -697,18 +706,16 @@ What the chip sees of the slot stays as in 1.4:
 The 1.3 GHz grade and the compact part are laid out again from the mended
 function with their own settings, and keep their outlines, pins and
 abstract covers. The grade's mean ``clk`` insertion is trimmed to 253.9 ps at
-SS as before (252.6, 188.5 and 153.4 ps at SS, TT and FF). The compact part
+SS as before (251.4, 187.1 and 152.0 ps at SS, TT and FF). The compact part
 now runs the tune stage too, which moves its late port registers' tree
 buffers to SLVT, and its mean insertion stays within 10 ps of the figures
 under Release 1.5.
 
-The 1.2 GHz part's FF timing model gives the ``reg_rdata`` outputs a
-clock-to-output delay up to 2.26 ps longer than the block with its
-parasitics, where the acceptance check allows 2 ps (1% of the path where
-that is more). 76 port paths are over, all ``mgmt_clk`` outputs, and the SS
-and TT models agree. The model is therefore pessimistic by that much for
-setup and optimistic for hold on those ports at FF, where their hold slack
-is over 150 ps.
+In every part the ``mgmt_clk`` pin drives a clock buffer beside it, and
+``in_ready``, which the parser also reads, leaves through a port buffer of
+its own (see Clocks and resets). The timing models of all three parts agree
+with the block at every corner: the worst disagreement is 1.75 ps of the
+4.19 ps allowed (the 1.2 GHz part at SS, on an ``out_data`` output).
 
 Estimates
 ---------

@@ -608,7 +608,12 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock has one tree of ``BUFx12`` from its pin on the south edge, built
-with a 25 ps skew bound. A clock gate takes the place of a buffer in the tree
+with a 25 ps skew bound. The ``mgmt_clk`` pin drives one more ``BUFx12``
+beside it, which drives the net to the tree's root, so that the chip's
+clock driver sees no long net that a timing model, with its one pin
+capacitance, would misstate. ``clk`` keeps the net from its pin to its
+root (33 to 49 um), since that buffer would add about 10 ps of insertion at
+every corner. A clock gate takes the place of a buffer in the tree
 and drives a subtree of its own. The SRAM clock pins are hung on the ``clk``
 tree after it is built, each on a buffer of its own at the foot of its macro,
 fed from a tree net one level above the leaves, because the tree builder
@@ -1217,7 +1222,8 @@ each found in the slow corner's paths or the clock reports:
   1.2 part's 253.9 ps. The same stage first trims the mean to 253.9 ps
   within 3 ps, timed on one corner as sign-off times it, by swapping whole
   levels of the tree from the root, which every register passes once, to
-  SLVT (or to RVT if early). The release build took its top three levels,
+  SLVT (or to RVT if early). A level whose swap leaves the mean further
+  from the target goes back, and the trim ends there. The release build took its top three levels,
   13 buffers, to 253.8 ps.
 
 On the release database the stage swapped 15 tree buffers and no path
@@ -1368,8 +1374,8 @@ This is release 1.6, which mends the back end of every part and lays out
 afresh the 1.2 GHz part (level ``arboga_iwf_slot``, whose views replace
 1.4's), the 1.3 GHz grade and the compact part from the mended 1.2 function.
 The frozen level is built from the mended frozen RTL and signed off as well.
-The sign-off results of all four levels and the run that made them (021)
-are given in the README and in run record 021. Releases 1.1 to 1.5 are
+The sign-off results of all four levels and the run that made them (022)
+are given in the README and in run record 022. Releases 1.1 to 1.5 are
 built and signed off by commit 0976db3. Timing through the SRAMs, SRAM power
 and the rule deck's sampled windows are estimates. The review rows of
 :doc:`design_review` cover what readings of the landed design and the runs

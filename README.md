@@ -14,7 +14,7 @@ third M7 track over the block is reserved for the chip's own wires.
 
 ![Placement: the 20 SRAMs named, standard cells coloured by unit, pins on the west, east and south edges](doc/images/placement.png)
 
-Placement of the 1.2 GHz part's `6_final.def` from run 021, drawn by
+Placement of the 1.2 GHz part's `6_final.def` from run 022, drawn by
 `scripts/placement_image.py` (`make placement-image`). The 50 spare-cell
 clusters are black.
 
@@ -22,27 +22,24 @@ clusters are black.
 
 The 1.2 GHz part is the level `arboga_iwf_slot`, the 1.3 GHz grade
 `arboga_iwf_fast` and the compact part `arboga_iwf_compact`. Every figure
-comes from run 021, `make signoff` of commit dfec76b in a clean clone, which
-stopped once at the 1.2 GHz part's timing-model check and was finished in
-the same clone. The compact part's column comes from its branch run again
-there at f162a7f, after two changes that bring its port registers nearer
-the mean ([runs/021](runs/021-release-1.6.rst)).
+comes from run 022, one uninterrupted `make signoff` of commit 69c3f2c in a
+clean clone ([runs/022](runs/022-release-1.6.rst)).
 
 | Target | 1.2 GHz | 1.3 GHz | Compact |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 27 passed |
 | Die area | 52,162 um2 (279.18 x 186.84 um), limit 52,162 | the same | 41,727 um2 (250.07 x 166.86 um), limit 41,730 |
 | Starting utilization, planned 48% at RTL freeze | 48.6%, the frozen outline (cap 52%) | 48.9%, the same outline (cap 52%) | 60.9% of its own outline |
-| Setup, every mode, SS and FF | +39.0 ps (func, SS) | +31.0 ps (func, SS) | +46.0 ps (func, SS) |
-| Hold, every mode, SS and FF | +8.2 ps (FF) | +8.3 ps (FF) | +5.1 ps (FF) |
-| Static IR drop, at most 2% per rail | 1.465% VDD, 1.351% VSS | 1.555% VDD, 1.455% VSS | 1.233% VDD, 1.147% VSS |
-| SLVT share, at most 28% of cells | 12.1% (6,285) | 6 of 53,816 cells | 10.8% (5,980) |
-| Port registers from the mean `clk` arrival, at most 30 ps | 12.0 ps (sign-off 10.8 of 41.65) | 14.6 ps (sign-off 14.3 of 38.45) | 16.7 ps (sign-off 16.3 of 41.65) |
-| Mean `clk` insertion at SS, TT, FF | 255.1, 184.7, 146.6 ps (targets 253.9, 185.2, 147.0 +/- 10) | 252.6, 188.5, 153.4 ps (the same targets) | 273.5, 201.7, 162.6 ps (targets 270.7, 196.3, 154.7 +/- 10) |
+| Setup, every mode, SS and FF | +60.6 ps (func, SS) | +34.3 ps (func, SS) | +59.7 ps (func, SS) |
+| Hold, every mode, SS and FF | +6.2 ps (FF) | +4.1 ps (FF) | +3.7 ps (FF) |
+| Static IR drop, at most 2% per rail | 1.465% VDD, 1.351% VSS | 1.555% VDD, 1.455% VSS | 1.408% VDD, 1.146% VSS |
+| SLVT share, at most 28% of cells | 17.9% (9,229) | 7 of 53,829 cells | 12.0% (6,505) |
+| Port registers from the mean `clk` arrival, at most 30 ps | 13.8 ps (sign-off 13.5 of 41.65) | 15.3 ps (sign-off 14.4 of 38.45) | 18.3 ps (sign-off 18.0 of 41.65) |
+| Mean `clk` insertion at SS, TT, FF | 248.7, 181.6, 144.8 ps (targets 253.9, 185.2, 147.0 +/- 10) | 251.4, 187.1, 152.0 ps (the same targets) | 271.0, 200.0, 161.1 ps (targets 270.7, 196.3, 154.7 +/- 10) |
 | Reserved M7 tracks that take a 32 nm chip wire, layout and abstract | 1,454 of 1,454 in both | 1,454 of 1,454 in both | 1,303 of 1,303 in both |
 | Every logic cell within 25 um of a spare cluster | met, 20.4 um at most | met, 20.4 um at most | met, 20.8 um at most |
 | Bench: beats in and out, packets per cycle (1.0, 1.0, 0.5), latency at most 16 cycles, on the workload of every frame shape | 1.000, 1.000, 0.500; 11 | 1.000, 1.000, 0.500; 11 | 1.000, 1.000, 0.500; 11 |
-| Hand-off views, every acceptance check | all but the FF timing model (below) | all but the SS timing model (below) | every check passes |
+| Hand-off views, every acceptance check; timing models against the block (1% or 2 ps) | every check passes; worst model disagreement 1.75 ps of 4.19 | every check passes; 0.92 ps of 4.14 | every check passes; 1.27 ps of 4.37 |
 
 Timing through the SRAMs and the IR drop are estimates (the kit's SRAM views
 are typical-only, derated 10%, and SRAM power is the Liberty figure plus the
@@ -51,34 +48,31 @@ windows.
 
 ## Status
 
-Release 1.6 is commit f162a7f, signed off by run 021: `make signoff` of
-dfec76b in a clean clone, finished in the same clone, with the compact
-part's branch run again at f162a7f. The commits between change only the
-recipe's order and the compact part's settings.
+Release 1.6 is commit 69c3f2c, signed off by run 022: one uninterrupted
+`make signoff` of that commit in a clean clone, 125 minutes. The commits
+after it change documents, run records and the pictures' labels only.
 
 Closed: the back end passes one beat a cycle in and out for frames of every
 shape with as many output beats as input beats, and every frame leaves 11
 cycles after its start, on the testbench's workload of seven phases, which
-fails on the RTL of release 1.5. Run 021 laid out the frozen level and the
+fails on the RTL of release 1.5. Run 022 laid out the frozen level and the
 three parts from synthesis and signed each off: SIGNOFF PASS at all four
-levels (frozen level 27 passed, setup +42.9 ps, hold +3.4 ps). The reserved
-tracks of the three parts are clear in layout and abstract. CI (`.ci/run`,
-empty HOME) passed 27 of 27 steps on f162a7f in 17.7 minutes.
+levels (frozen level 27 passed, setup +42.1 ps, hold +6.3 ps), with every
+own check and its bad case, the equivalence of the hand-off netlists, and
+every acceptance check of the three parts' views, the timing models' bad
+case included. The reserved tracks of the three parts are clear in layout
+and abstract.
 
 Open:
 
-- The views' timing-model check misses by a fraction of a picosecond on two parts: the 1.2 GHz part's FF model reads the `reg_rdata` outputs up to 2.26 ps late (2 ps allowed, 76 paths) and the grade's SS model reads `in_sop`, `in_eop` and `in_valid` 4.68 ps off (4.61 ps allowed). The cause was not found, and that check's bad case did not run on those parts. Every other acceptance check of all three parts' views passes.
+- `clk`'s pin drives a net of 33 to 49 um to its tree's root, which a timing model gives as one lumped capacitance, so the models read `clk` port paths up to 1.75 ps apart from the block (within the check's 1% of the path). A buffer at the pin would take that away, but in a trial it added about 10 ps of insertion at every corner and left the grade's FF mean 12.6 ps from its target, where 10 ps are allowed; `mgmt_clk`'s pin has such a buffer.
 - The frozen level and the 1.2 GHz part start at 48.6% of the outline that RTL freeze fixed from 48%; the floorplan check caps them at 52%, as it does the grade.
-- Run 021 stopped once at the timing-model check and was finished in the same clone, step by step, and the compact part's port-register fix that it found was run only as that part's branch there. No uninterrupted `make signoff` of f162a7f was made ([runs/021](runs/021-release-1.6.rst)).
+- The 1.2 GHz part's SLVT share is 17.9% (limit 28%), because the tree stage's setup repair swaps the flavour of 7,534 cells there.
+- Hold is met by 4.1 ps on the grade and 3.7 ps on the compact part at FF, less than in release 1.5; the hold stage's 3 ps margin rests on one case.
 - `signoff/pending` holds one row, for CI's early sign-off of the 1.2 GHz part's synthesized netlist, whose scan exceptions match no path before the scan swap.
 - The abstracts' M7 cover withdraws every free track over the outline.
 
-The ECO of release 1.1, the metal-only change of 1.2 and the strap move of
-1.4 were changes on the frozen database. The mended RTL gives other
-databases, so the 1.2 GHz part is now laid out afresh and these steps have
-left `make signoff` and CI; their scripts, patches and digests stay in
-`eco/` and run at commit 0976db3. The weaknesses of each release are in
-[CHANGES.rst](CHANGES.rst).
+The weaknesses of each release are in [CHANGES.rst](CHANGES.rst).
 
 ## Building
 
