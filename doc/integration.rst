@@ -545,7 +545,7 @@ unless marked otherwise.
 
 .. figure:: images/placement_compact.png
 
-   Placement of the compact part's ``6_final.def`` (run 019), drawn by
+   Placement of the compact part's ``6_final.def`` (run 022), drawn by
    ``make compact-compact-image``: the macro row under the north edge, the
    FIFO block in the band, spare clusters in black.
 

@@ -61,7 +61,8 @@ levels (frozen level 27 passed, setup +42.1 ps, hold +6.3 ps), with every
 own check and its bad case, the equivalence of the hand-off netlists, and
 every acceptance check of the three parts' views, the timing models' bad
 case included. The reserved tracks of the three parts are clear in layout
-and abstract.
+and abstract. CI (`.ci/run`, empty HOME) passed 27 of 27 steps on 704ef83
+in 15.6 minutes.
 
 Open:
 
@@ -117,8 +118,8 @@ cases, sign-off's CI checks, the flow through placement with equivalence, the
 early sign-off of all four levels (the frozen level, the grade and the
 compact part placed, the 1.2 GHz part on its synthesized netlist), the
 compact part's floorplan check (in a lane of its own), and our own checks
-with their bad cases. Its 27 steps took 17.7 minutes with an empty HOME on
-f162a7f.
+with their bad cases. Its 27 steps took 15.6 minutes with an empty HOME on
+704ef83.
 
 ## Contents
 
