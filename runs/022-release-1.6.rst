@@ -2,8 +2,8 @@ Release 1.6: timing models that agree with the block, signed off
 =================================================================
 
 Run 022 is ``make signoff RECORD=1 SIGNOFF_CORES=8`` in a clean clone of
-commit 69c3f2c, started at 13:43 UTC. It ran through without a stop and ended at 15:49 (125 minutes): synthesis of
-the 1.2 function, the four layouts from synthesis, the four ``--record``
+commit 69c3f2c, started at 13:43 UTC. It ran through without a stop and
+ended at 15:49 (125 minutes): synthesis of the 1.2 function, the four layouts from synthesis, the four ``--record``
 sign-offs, every level's own checks with their bad inputs, the equivalence
 of the 1.2 GHz part's and the compact part's hand-off netlists with the 1.2
 RTL, the three parts' views with every acceptance check and its bad case,
@@ -43,15 +43,17 @@ pessimistic. The parser's AND4 that these ports feed also reads ``in_ready``
 itself, on the output port's own net, so the inner path's delay depends on
 the chip's load on ``in_ready``::
 
-  load on in_ready        5      10      20      40      92.16 fF
-  in_sop fall to D      172.52  172.85  173.50  174.72  177.72 ps
+  load on in_ready                    5      10      20      40      92.16 fF
+  in_sop fall to D, without derates  172.52  172.85  173.50  174.72  177.72 ps
 
 The model cannot make an input's arc depend on an output's load; its arcs
 match the block with about 84 fF there, near the port's largest allowed load
 (92.16 fF, less the pin's own 8.3 fF). The layout's port-buffer step had moved
 only an output port's non-buffer drivers behind the buffer, so readers of
 the port's net stayed on it; ``in_ready`` was the only such port at every
-level but the compact one.
+level but the compact one. ``check-port-nets`` fails on the final databases
+of run 021 at all four levels: ``in_ready`` read on its own net at three,
+and ``mgmt_clk``'s root 54 to 74 um from its pin at all four.
 
 Trials
 ------
